@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in
+two rounds. The reviewers had no part in the plan and worked concrete cases
+through it. Every finding below is now part of the specification. The last
+column names the testbench run (``+test=NAME``), script or flow run that
+covers it. A row whose check has not run yet says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The SRAMs have a typical view only. The kit's other 1rw1r macro reads
+       in 5.9 to 7.8 ns at 100 C against 0.6 ns at 25 C, so a read captured
+       half a cycle after launch could miss by up to 2 ns at the slow corner.
+     - high
+     - Superseded by R2-01 below: read data is captured on the rising edge
+       after the read by flops beside the macro pins, and registered again
+       in the spine. The read latency stays two cycles. The half cycle from
+       the falling-edge launch is what the requirements allow, and the
+       typical view is derated by 10%.
+     - Slow-corner setup of every SRAM read path and fast-corner hold of the
+       capture flops, in the placement runs and at sign-off. Figures on the
+       macros' typical view are marked as estimates.
+   * - DR-02
+     - A capture armed during a search needs the B macros' read-write port
+       while the tap reads use it, and rewrites data before the zoom pass
+       reads it.
+     - high
+     - Arming is a command in the search queue and runs in order. No search
+       runs while a capture fills.
+     - ``+test=arm_order``: an arm pushed in each of the four passes and
+       between rate steps.
+   * - DR-03
+     - With separate FIFOs for A and B, the streams can start one sample
+       apart, a silent 40 ns delay bias.
+     - high
+     - A and B are paired in ``clk_sample`` and cross in one 64-bit FIFO.
+       ``A[n]`` and ``B[n]`` are the n-th samples accepted on each port
+       after the capture opens.
+     - ``+test=pairing``: running index on both streams, random arm times,
+       B lagging A.
+   * - DR-04
+     - A sample reset in mid-capture loses one word of a pair and splices
+       the capture without telling the host.
+     - medium
+     - A sample reset aborts the capture, leaves it incomplete and sets the
+       sticky ``CAPTURE_ABORTED`` event. A search on it gives an error
+       record.
+     - ``+test=sample_reset``: resets at several capture indices and in each
+       core cycle of a pointer transfer.
+   * - DR-05
+     - A reset released between the setup and access phases of an APB
+       transfer leaves ``apb_pready`` low or writes the wrong register.
+     - medium
+     - The bridge changes between the in-reset answer and normal service
+       only between transfers.
+     - ``+test=apb_reset``: core and APB resets released at every
+       ``clk_apb`` phase of back-to-back transfers.
+   * - DR-06
+     - A core reset in mid-record leaves a consumer that counts five words
+       per record out of step for good.
+     - medium
+     - Bit 63 marks the header word. A core reset drops the record in
+       flight.
+     - ``+test=result_reset``: throttled ``result_ready`` and a core reset
+       after each word of a record.
+   * - DR-07
+     - A flop cleared asynchronously by another domain's reset can change in
+       the middle of a live cycle there.
+     - medium
+     - Foreign resets enter a domain only as synchronized levels. The APB
+       request is a four-phase level, and ``apb_pready`` and
+       ``apb_pslverr`` come from ``clk_apb`` flops.
+     - ``+test=resets``: each reset alone mid-push and mid-transfer. The
+       netlist check that every flop's reset comes from its own domain's
+       synchronizer is not written yet.
+   * - DR-08
+     - With one butterfly unit the cycle budget leaves 12 cycles of stage
+       turnaround, not 18.
+     - medium
+     - The budget is stated for each size.
+     - ``scripts/run_one_unit_workload.sh``: the workload built with one
+       butterfly unit.
+   * - DR-09
+     - The tag and the delay acceleration were outside the queue entry, so
+       a second push changed the running search.
+     - medium
+     - Every field that a search uses is copied into its queue entry.
+     - ``+test=back_to_back``: two searches with different tags and
+       accelerations.
+   * - DR-10
+     - The hill-climb ends on a worse hypothesis, so the peak unit holds the
+       wrong bins at the end.
+     - medium
+     - The controller keeps a copy of the best hypothesis and writes the
+       record from it.
+     - ``+test=search``: a search whose true rate is the centre.
+   * - DR-11
+     - The SRAM address and mask pins' 0.04 ns slew limit can be met by a
+       large inverter close to the pin, so listing every pin as unmeetable
+       would be untrue.
+     - medium
+     - The floorplan places a large inverter at every address and mask pin.
+       A pin goes on the list of macro pins held to the SDC's limit only
+       with a measured slew.
+     - Slew report at the slow corner on every macro pin after placement.
+       The check of each pin's driver cell and distance is not written yet.
+   * - DR-12
+     - A 6.0 ns output delay against about 3.8 ns of clock insertion would
+       leave 0.6 ns at the result port.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers.
+       Every output is driven from a flop and every input goes to one.
+     - Port-path slack in both modes at sign-off (not run yet).
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-01
+     - The macros drive read data after the falling edge and hold it only
+       until just after the next rising edge. A negative-edge flop a full
+       cycle after the launch samples it after it has become invalid, while
+       setup and hold on the launch arc still pass.
+     - high
+     - Read data is captured on the next rising edge by flops beside the
+       pins and registered again in the spine. The hold window after that
+       edge is covered by keeping the flops beside the pins.
+     - Every bench run, with an SRAM model whose output turns unknown 1 ns
+       after the rising edge. Slow-corner setup and fast-corner hold of the
+       capture flops.
+   * - R2-02
+     - An APB transfer in its access phase when ``rst_core_n`` asserts never
+       completes, because the request is cleared and the bridge may not
+       change its answer mid-transfer.
+     - medium
+     - A transfer open when the synchronized core reset arrives completes
+       once with ``apb_pslverr`` and its acknowledge is dropped. The
+       between-transfers rule applies only to the return to service.
+     - ``+test=apb_reset``.
+   * - R2-03
+     - A sample reset when both FIFO pointers are at 15 clears the write
+       pointer to a code that also means one more word. If the reset level
+       arrives a cycle after the pointer, the core pops a stale pair and
+       completes the capture.
+     - medium
+     - The synchronized write pointer passes two more stages than the reset
+       level, and pops and completion are blocked while the level is active.
+     - ``+test=sample_reset``, with the reset in each core cycle around the
+       last pair.
+   * - R2-04
+     - Registering every handshake input repeats a result word when ready
+       stays high, and lets a sample port accept a second word into a full
+       holding register.
+     - medium
+     - ``result_ready`` drives the result register's next state directly,
+       and the sample valids drive the next-state logic of the ready flops.
+       The outputs stay registered.
+     - ``+test=backpressure`` and ``+test=pairing``, with one stream valid
+       for several cycles while the other is idle.

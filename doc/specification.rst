@@ -1,0 +1,348 @@
+Hongze-CAF specification
+========================
+
+Hongze-CAF computes the cross-ambiguity function of two 1,024-sample
+captures: one from a fixed reference sensor (A) and one from a moving sensor
+(B). For each hypothesis of delay, delay rate, delay acceleration and Doppler
+rate, the block resamples B with a cubic Farrow interpolator, removes the
+Doppler rate with a quadratic-phase NCO, multiplies A by the conjugate of the
+result and transforms the product with a 1,024-point FFT. It then mixes the
+product down to the coarse peak, decimates it by 8 and transforms it again at
+one eighth of the bin spacing, and keeps the four largest zoom bins. A search
+controller steps the Doppler rate around the best result and reports the
+winner as a record of five 64-bit words.
+
+The block is one flat level (``hongze_caf``) in sky130hd, clocked at
+83.3 MHz (12.0 ns), with eight SRAM macros. Port, register and result-word
+tables are in the interface description. This document defines the function
+exactly, so that the reference model, the RTL and the testbench can be written
+from it, and derives the main sizes and margins.
+
+Number formats
+--------------
+
+A sample is a 32-bit word with the in-phase part in bits 31:16 and the
+quadrature part in bits 15:0, each a signed 16-bit two's-complement number.
+Spectrum words use the same layout. In the formulas below every variable is an
+integer of unbounded width unless a width is given, ``>>>`` is an arithmetic
+(floor) shift right, and ``sat16(x)`` clips ``x`` to the range
+[-32768, 32767]. All operations on I and Q are done separately for each part
+unless a complex product is written out.
+
+Captures
+--------
+
+Capture A holds samples ``A[0]`` to ``A[1023]`` and capture B holds ``B[0]``
+to ``B[1023]``. ``A[n]`` and ``B[n]`` are the n-th samples accepted on each
+port after the capture opens in the ``clk_sample`` domain. Each port has a
+one-word holding register, and a pair ``{A[n], B[n]}`` moves into the
+crossing FIFO when both registers hold a word. After 1,024 pairs the capture
+closes and both ready outputs stay low. Ready is also low while no capture is
+open, and data offered then is ignored.
+
+A capture is complete once all 1,024 pairs are written to the capture
+memories. It is incomplete from the moment an arm command starts it, and
+after a sample-domain reset that aborts it.
+
+Hypothesis processing
+---------------------
+
+Each hypothesis has four parameters from its command, where ``i`` is the
+step index of the rate search (see below):
+
+* ``delay``: 44-bit signed position of ``B`` for output 0, in units of
+  2^-32 sample (12 integer bits, 32 fraction bits);
+* ``delay_rate``: 32-bit signed, units of 2^-32 sample per sample;
+* ``accel(i) = delay_accel + i * accel_step`` modulo 2^32, signed, units of
+  2^-32 sample per sample squared;
+* ``doppler(i) = doppler_rate + i * doppler_step`` modulo 2^32, signed,
+  units of 2^-32 cycle per sample squared.
+
+Delay accumulator
+~~~~~~~~~~~~~~~~~
+
+For n = 0 to 1023::
+
+    p[0] = delay                              (44-bit)
+    r[0] = delay_rate                         (32-bit)
+    p[n+1] = (p[n] + 2^32 + r[n]) mod 2^44    (r sign-extended)
+    r[n+1] = (r[n] + accel(i)) mod 2^32
+    k[n]   = p[n][43:32] as signed            (-2048 to 2047)
+    mu[n]  = p[n][31:16] as unsigned          (Q0.16)
+
+The four taps of output n are ``x_j = B[k[n] + j]`` for j = -1, 0, 1, 2, with
+``x_j = 0`` where ``k[n] + j`` lies outside 0 to 1023.
+
+Capture B is stored even/odd: ``B[2w]`` at word w of the even macro and
+``B[2w+1]`` at word w of the odd macro. The four taps of one output always
+fall two in each macro, at consecutive words, so both ports of both macros
+read one word each per cycle. For even k the even macro reads words k/2 and
+k/2+1 and the odd macro k/2-1 and k/2. For odd k the even macro reads
+(k-1)/2 and (k+1)/2, and the odd macro the same two words.
+
+The adder that forms ``p[n+1]``, the tap address logic and the B macro
+address pins close in one core cycle: the next value of ``p`` addresses the
+macros at the same clock edge that loads it.
+
+Farrow interpolator
+~~~~~~~~~~~~~~~~~~~
+
+A cubic Lagrange interpolator in Horner form, with the coefficients scaled by
+6 so that they stay integers::
+
+    d3 = -x_-1 + 3 x_0 - 3 x_1 + x_2
+    d2 = 3 x_-1 - 6 x_0 + 3 x_1
+    d1 = -2 x_-1 - 3 x_0 + 6 x_1 - x_2
+    d0 = 6 x_0
+    h2 = d2 + ((d3 * mu) >>> 16)
+    h1 = d1 + ((h2 * mu) >>> 16)
+    h0 = d0 + ((h1 * mu) >>> 16)
+    y  = sat16((h0 * 10923 + 2^15) >>> 16)
+
+``y`` is the resampled sample ``B'[n]``. The multiplication by 10923/65536
+stands for the division by 6. The largest magnitudes are 2^18 for d3, 20 x
+2^15 for h2 and 38 x 2^15 for h0, so h0 needs 22 bits.
+
+NCO and rotation
+~~~~~~~~~~~~~~~~
+
+The NCO holds a 32-bit phase and a 32-bit frequency, both modulo 2^32, in
+units of 2^-32 cycle::
+
+    theta[0] = 0
+    f[0]     = 0 in the coarse pass, k0 * 2^22 in the zoom pass
+    theta[n+1] = theta[n] + f[n]
+    f[n+1]     = f[n] + doppler(i)
+
+The table index is ``t = theta[n][31:22]``. Sine and cosine come from one
+quarter-wave table ``Q[m] = floor(32767 * sin(2 pi m / 1024) + 0.5)`` for
+m = 0 to 256, with ``t = 256 q + m``:
+
+===  ==========  ===========
+q    SIN(t)      COS(t)
+===  ==========  ===========
+0    Q[m]        Q[256-m]
+1    Q[256-m]    -Q[m]
+2    -Q[m]       -Q[256-m]
+3    -Q[256-m]   Q[m]
+===  ==========  ===========
+
+The rotated sample ``B''[n]`` with ``C = COS(t)`` and ``S = SIN(t)``::
+
+    B''_I = sat16((B'_I * C - B'_Q * S + 2^14) >>> 15)
+    B''_Q = sat16((B'_I * S + B'_Q * C + 2^14) >>> 15)
+
+Product
+~~~~~~~
+
+::
+
+    P_I = sat16((A_I * B''_I + A_Q * B''_Q + 2^15) >>> 16)
+    P_Q = sat16((A_Q * B''_I - A_I * B''_Q + 2^15) >>> 16)
+
+In the coarse pass ``P[n]`` is written to FFT address n for n = 0 to 1023.
+
+Zoom pass and decimator
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The zoom pass repeats the resampling, rotation and product with the NCO
+started at ``f[0] = k0 * 2^22`` (mod 2^32), which moves coarse bin ``k0`` to
+0. Groups of eight products are summed::
+
+    Z[m] = sat16((P[8m] + ... + P[8m+7] + 4) >>> 3)      m = 0 to 127
+
+``Z[m]`` is written to FFT address m. Addresses 128 to 1023 are written with
+zero in the same pass.
+
+FFT with block floating point
+-----------------------------
+
+The transform is a radix-2 decimation-in-frequency FFT of 1,024 points, done
+in place in four spectrum banks. Let ``x[a]`` be the word at address a. Stage
+s (s = 0 to 9) has span ``h = 2^(9-s)`` and pairs each address a whose bit
+``9-s`` is zero with ``a + h``. Its twiddle index is
+``t = (a mod h) * 2^s``, which lies in 0 to 511, and the twiddle is
+``W = COS(t) - j SIN(t)`` from the NCO's table.
+
+Before stage s the block's headroom word is::
+
+    M[s] = OR over all 1,024 words and both parts of (v XOR (v >>> 15))[15:0]
+
+``M[0]`` is taken over the data written by the product or zoom pass, and
+``M[s+1]`` over the words written by stage s. The stage shift is
+``shift[s] = 2`` if bit 14 of ``M[s]`` is set, else 1 if bit 13 is set, else
+0. With ``rs(v, 0) = v`` and ``rs(v, c) = (v + 2^(c-1)) >>> c``, a butterfly
+on ``a`` and ``b = a + h`` computes::
+
+    a' = rs(x[a], shift[s])          b' = rs(x[b], shift[s])
+    X  = a' + b'                     D  = a' - b'
+    Y_I = (D_I * W_I - D_Q * W_Q + 2^14) >>> 15
+    Y_Q = (D_I * W_Q + D_Q * W_I + 2^14) >>> 15
+    x[a] = X                         x[b] = Y
+
+where ``W_I = COS(t)`` and ``W_Q = -SIN(t)``. After the shift every part is
+within [-8192, 8192], so X stays within 16 bits and Y within 23,170, and no
+saturation is needed. The block exponent is ``E = shift[0] + ... + shift[9]``
+(0 to 20). After stage 9, frequency bin k is at address ``bitrev10(k)``.
+
+Bank mapping and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Address a lives in bank ``{b1, b0}``, where b1 is the XOR of the odd bits of
+a (1, 3, 5, 7, 9) and b0 the XOR of the even bits (0, 2, 4, 6, 8), at bank
+address ``a[9:2]``. The two words of a butterfly differ in one bit, so they
+always sit in different banks.
+
+With two butterfly units, two butterflies run in each cycle. Their base
+addresses differ in one more bit p of the other parity class: p = 1 when the
+span bit ``9-s`` is even, and p = 0 when it is odd. The four words then sit in
+four different banks. A stage issues its 256 pairs in the order of a counter
+c = 0 to 255, whose bits fill the address bits other than ``9-s`` and p from
+the least significant end. With one unit, the 512 butterflies of a stage are
+issued in order of the address bits other than ``9-s``.
+
+Every bank serves one read on its read port and one write on its read-write
+port in each cycle. A stage reads every word once and writes it once, and the
+next stage issues its first read only after the last write of the stage before
+has reached the bank, so a word is never read and written in the same cycle.
+The path from bank read to write-back is at most 9 cycles.
+
+Peak unit
+---------
+
+The magnitude of bin k is ``mag(k) = X_I^2 + X_Q^2`` (31 bits). Bins are
+ranked by magnitude, larger first, and equal magnitudes by bin index, lower
+first. This order is total, so the result does not depend on the order in
+which the butterflies deliver the bins.
+
+The coarse peak ``k0`` is the first bin of the coarse spectrum in this order.
+The zoom result is the first four bins ``j0`` to ``j3`` of the zoom spectrum,
+with their magnitudes and the zoom block exponent ``E``. A zoom bin j stands
+for the frequency ``F = (8 k0 + (j < 512 ? j : j - 1024)) mod 8192`` in units
+of 1/8,192 of the sample rate.
+
+Rate search
+-----------
+
+A search command carries every field that it uses: tag (8 bits), delay,
+delay rate, delay acceleration, Doppler rate, Doppler step, acceleration step
+and the step limit L (0 to 127). The score of hypothesis i is
+``S(i) = mag(j0) * 4^E``, compared exactly (a 72-bit compare covers it).
+
+The controller runs i = 0. If L is at least 1 it then runs i = +1 and i = -1.
+The best so far is the hypothesis with the highest score, an earlier one
+winning a tie. If the best is i = 0, the search ends. Otherwise it steps on in
+the direction of the best, i = best + 1 or best - 1, while ``|i| <= L``. It
+stops at the first hypothesis whose score is not higher than the best, or
+when the limit is reached.
+
+The controller keeps a copy of the best hypothesis's step index, Doppler
+rate, exponent and four peak words, since the last hypothesis of a search is
+seldom the best. The record is written from that copy.
+
+Records
+-------
+
+A search writes one record of five 64-bit words: a header, then the four zoom
+peaks in rank order. Bit 63 is set in the header and clear in every other
+word, so a consumer that lost words in a reset can find the start of the next
+record. The bit fields are in the interface description.
+
+A search whose capture is not complete ends at once with an error record:
+status 1, the command's tag, step index 0, the delay's integer part, the
+centre Doppler rate, and four peak words with only their rank set.
+
+Commands and ordering
+---------------------
+
+Searches and capture arms share one command queue of two entries and run in
+the order pushed. Searches pushed before an arm run on the old capture, and
+those pushed after it on the new one. No search runs while a capture fills,
+so the B macros' read-write ports never serve a capture write and a tap read
+in the same pass, and a search never sees its data change. A push to a full
+queue is refused (see the interface description).
+
+Cycle budget
+------------
+
+=============================================  ===============  ===============
+Pass                                           two units        one unit
+=============================================  ===============  ===============
+Coarse product (1,024 outputs + 24 latency)    1,048            1,048
+Coarse FFT, 10 stages of (512/units + 12)      2,680            5,240
+Zoom product, mix and decimate                 1,048            1,048
+Zoom FFT                                       2,680            5,240
+Peak merge, record, next hypothesis set-up     16               16
+Total per hypothesis                           7,472            12,592
+=============================================  ===============  ===============
+
+The limit is 7,600 cycles with two butterfly units and about 12,600 with one.
+The 12 turnaround cycles of a stage hold the 9-cycle butterfly path, the
+issue of the first read and the block-exponent update. With two units the
+limit leaves 18 cycles of turnaround per stage, and with one unit 12.
+
+Clocks
+------
+
+=============  ==========  ================================================
+Clock          Period      Domain
+=============  ==========  ================================================
+``clk_core``   12.0 ns     processing, memories, registers, result port
+``clk_sample`` 40 ns       sample ports, pairing, FIFO write side
+``clk_apb``    20 ns       APB bridge, ``apb_irq``
+=============  ==========  ================================================
+
+The three clocks are mutually asynchronous. Every crossing uses a two-flop
+synchronizer (``caf_synchronizer``), a Gray-coded FIFO pointer or a
+four-phase level handshake, and the data that a handshake qualifies is held
+stable while the request is visible.
+
+Resets
+------
+
+Each clock domain has its own active-low reset (``rst_core_n``,
+``rst_sample_n``, ``rst_apb_n``). A reset is asserted asynchronously and
+released through a ``caf_reset_synchronizer`` in its own domain. A reset of
+one domain reaches the other domains only as a synchronized level, which
+clears their halves of the crossings on their own clock.
+
+Every reset must stay asserted for at least 200 ns (five ``clk_sample``
+periods) with all three clocks running. That covers the two-flop
+synchronizers of the slowest clock on both sides and the return of a
+four-phase handshake.
+
+===============  ============================================================
+Reset alone      Effect
+===============  ============================================================
+``rst_sample_n`` The holding registers and the FIFO write side clear. A
+                 capture in progress is aborted: it stays incomplete and
+                 the sticky ``CAPTURE_ABORTED`` event is set. The core
+                 blocks FIFO reads and capture completion while the
+                 synchronized reset level is active, and takes the FIFO's
+                 write pointer through two more stages than that level, so
+                 a cleared pointer can never look like a new word.
+``rst_core_n``   All core state clears: queue, search, registers, result
+                 FIFO. ``result_valid`` drops, and the record in flight is
+                 lost (the consumer resynchronizes on bit 63). Both sample
+                 ready outputs drop and an open capture closes. An APB
+                 transfer that is open when the reset arrives completes
+                 once with ``apb_pslverr``, and later transfers complete
+                 with ``apb_pslverr`` and no effect until the reset ends.
+``rst_apb_n``    The APB side of the bridge clears. The core side drops any
+                 request in progress without effect on the registers, and
+                 ``apb_irq`` is low until the reset ends.
+===============  ============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The bridge
+returns to normal service after a core reset only between transfers, so a
+transfer that straddles the release completes exactly once.
+
+Scan
+----
+
+Full scan uses eight chains: six in ``clk_core``, one in ``clk_sample`` and
+one in ``clk_apb``, stitched by location after global placement. In the
+``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1) every clock runs at
+25 MHz, and ``scan_mode`` lets the reset ports drive the flops directly. The
+clock gates take ``scan_en`` as their test enable. No chain crosses a clock
+domain or ends on the first stage of a synchronizer.
