@@ -41,8 +41,9 @@ closes and both ready outputs stay low. Ready is also low while no capture is
 open, and data offered then is ignored.
 
 A capture is complete once all 1,024 pairs are written to the capture
-memories. It is incomplete from the moment an arm command starts it, and
-after a sample-domain reset that aborts it.
+memories. It is incomplete from the moment an arm command starts it, after a
+sample-domain reset that aborts it, and after a core reset (the capture
+memories keep their contents, but the block no longer vouches for them).
 
 Hypothesis processing
 ---------------------
@@ -147,12 +148,14 @@ Zoom pass and decimator
 
 The zoom pass repeats the resampling, rotation and product with the NCO
 started at ``f[0] = k0 * 2^22`` (mod 2^32), which moves coarse bin ``k0`` to
-0. Groups of eight products are summed::
+0. The frequency still advances by ``doppler(i)`` in every sample. Groups of
+eight products are summed::
 
-    Z[m] = sat16((P[8m] + ... + P[8m+7] + 4) >>> 3)      m = 0 to 127
+    Z[m] = (P[8m] + ... + P[8m+7] + 4) >>> 3      m = 0 to 127
 
-``Z[m]`` is written to FFT address m. Addresses 128 to 1023 are written with
-zero in the same pass.
+The sum of eight 16-bit words, rounded and divided by 8, always fits 16 bits,
+so no saturation is needed. ``Z[m]`` is written to FFT address m. Addresses
+128 to 1023 are written with zero in the same pass.
 
 FFT with block floating point
 -----------------------------
@@ -250,7 +253,8 @@ record. The bit fields are in the interface description.
 
 A search whose capture is not complete ends at once with an error record:
 status 1, the command's tag, step index 0, the delay's integer part, the
-centre Doppler rate, and four peak words with only their rank set.
+centre Doppler rate, and four peak words with only their rank set (exponent,
+frequency and magnitude 0).
 
 Commands and ordering
 ---------------------
