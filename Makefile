@@ -1,0 +1,144 @@
+# Hongze-CAF build
+
+TOP := hongze_caf
+BUILD := build
+CELLS_DIR := $(BUILD)/cells
+SYNTH_ROOT := $(BUILD)/synth
+PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# Synthesis reads the functional constraints from constraints/.
+SYNTH_SDC ?= $(firstword $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP).sdc))
+
+# BUTTERFLY_UNITS is the size parameter (1 or 2). The first synthesis gave
+# 39,994 cells with one unit and 50,745 with two, so the block is built with
+# one, the size nearest the 38,000-cell estimate. That netlist is the one
+# that layout reads.
+BUTTERFLY_UNITS ?= 1
+SYNTH_DIR := $(if $(filter 1,$(BUTTERFLY_UNITS)),$(SYNTH_ROOT),$(SYNTH_ROOT)/bu$(BUTTERFLY_UNITS))
+SYNTH_PARAMETERS := BUTTERFLY_UNITS=$(BUTTERFLY_UNITS)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: cells synth synth-counts check-cells test-check-cells equiv-synth clean-synth
+
+# approved cell list
+cells: $(CELLS_DIR)/cells.tcl
+
+$(CELLS_DIR)/cells.tcl $(CELLS_DIR)/cells.mk $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use.txt \
+		$(CELLS_DIR)/cell_rules.tsv &: scripts/approved_cells.py
+	python3 scripts/approved_cells.py $(CELLS_DIR)
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(CELLS_DIR)/cells.tcl tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SYNTH_SDC)
+	@test -n "$(SYNTH_SDC)" || { echo "no SDC for synthesis in constraints/"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run_record.txt
+	$(call synthesize,$(SYNTH_DIR),$(TOP),$(SYNTH_SDC),$(SYNTH_PARAMETERS),$(RTL_FILES))
+	$(call tool_versions,$(SYNTH_DIR))
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt $@
+	python3 scripts/cell_counts.py $@ --rules $(CELLS_DIR)/cell_rules.tsv | tee $(SYNTH_DIR)/cell_counts.txt
+
+synth-counts: $(SYNTH_NETLIST)
+	cat $(SYNTH_DIR)/cell_counts.txt $(SYNTH_DIR)/results.rpt
+
+# Every instance must be on the approved list; CHECK_FILES may name netlists, DEF, ODB or GDS.
+CHECK_FILES ?= $(SYNTH_NETLIST)
+check-cells: $(CELLS_DIR)/approved_cells.txt
+	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt $(CHECK_FILES)
+
+# The checker must reject a netlist that holds removed cells.
+test-check-cells: $(CELLS_DIR)/approved_cells.txt
+	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt tests/cases/good_cell_netlist.v
+	! python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt tests/cases/bad_cell_netlist.v \
+		> $(CELLS_DIR)/bad_cell_netlist.out
+	cat $(CELLS_DIR)/bad_cell_netlist.out
+	grep -q "sky130_fd_sc_hd__nand4_2" $(CELLS_DIR)/bad_cell_netlist.out
+	grep -q "sky130_fd_sc_hd__dfstp_2" $(CELLS_DIR)/bad_cell_netlist.out
+	grep -q "sky130_fd_sc_hd__dlxtp_1" $(CELLS_DIR)/bad_cell_netlist.out
+	grep -q "sky130_fd_sc_hd__o21ai_0" $(CELLS_DIR)/bad_cell_netlist.out
+
+# equivalence of the synthesized netlist with the RTL
+equiv-synth: $(SYNTH_NETLIST)
+	$(call prove_synthesis,$(SYNTH_DIR),$(TOP),$(SYNTH_PARAMETERS),$(RTL_FILES))
+
+clean-synth:
+	rm -rf $(SYNTH_ROOT)
+
+# Every asynchronous clear or preset must come from its own clock domain's reset synchronizer.
+CHECKS_DIR := $(BUILD)/checks
+RESET_CHECK_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: check-resets test-check-resets xprop test-xprop
+
+check-resets:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_reset_domains.py --lib $(SLOW_LIB) $(RESET_CHECK_NETLIST) > $(CHECKS_DIR)/reset_domains.txt; \
+		status=$$?; cat $(CHECKS_DIR)/reset_domains.txt; exit $$status
+
+# The check must pass the good case and name every fault in the bad one.
+test-check-resets:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_reset_domains.py --lib $(SLOW_LIB) tests/cases/reset_domain_good.v
+	! python3 scripts/check_reset_domains.py --lib $(SLOW_LIB) tests/cases/reset_domain_bad.v \
+		> $(CHECKS_DIR)/reset_domain_bad.out
+	cat $(CHECKS_DIR)/reset_domain_bad.out
+	grep -q "OFFENDER: sample_flop_core_reset .*core reset synchronizer" $(CHECKS_DIR)/reset_domain_bad.out
+	grep -q "OFFENDER: sample_flop_raw_reset " $(CHECKS_DIR)/reset_domain_bad.out
+	grep -q "OFFENDER: sample_flop_first_stage " $(CHECKS_DIR)/reset_domain_bad.out
+	grep -q "OFFENDER: core_flop_inverted_reset " $(CHECKS_DIR)/reset_domain_bad.out
+	grep -q "UNTRACEABLE: apb_flop_logic_clock " $(CHECKS_DIR)/reset_domain_bad.out
+	head -c 1500 tests/cases/reset_domain_good.v > $(CHECKS_DIR)/reset_domain_truncated.v
+	! python3 scripts/check_reset_domains.py --lib $(SLOW_LIB) $(CHECKS_DIR)/reset_domain_truncated.v
+
+# Four-state run of the netlist: resets for 200 ns, idle, register reads and one error record.
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_SOURCES := $(sort $(wildcard tb/models/*.v)) tests/xprop/xprop_tb.sv
+# The bad input is the netlist with the clear of one result FIFO flag cut, which leaves result_valid unknown.
+XPROP_CUT_FLOP ?= u_result_fifo\.occupied\[0\]
+
+xprop:
+	mkdir -p $(XPROP_DIR)
+	$(call simulate_netlist,$(XPROP_NETLIST) $(XPROP_SOURCES),xprop_tb,$(XPROP_DIR)/xprop.log,) \
+		|| { $(call simulation_lines,$(XPROP_DIR)/xprop.log) | tail -30; exit 1; }
+	$(call simulation_lines,$(XPROP_DIR)/xprop.log)
+	grep -q "^PASS" $(XPROP_DIR)/xprop.log
+
+test-xprop:
+	mkdir -p $(XPROP_DIR)
+	sed "/\\\\$(XPROP_CUT_FLOP)[$$ ]/,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(XPROP_NETLIST) > $(XPROP_DIR)/cut_reset.v
+	! cmp -s $(XPROP_NETLIST) $(XPROP_DIR)/cut_reset.v
+	! $(call simulate_netlist,$(XPROP_DIR)/cut_reset.v $(XPROP_SOURCES),xprop_tb,$(XPROP_DIR)/cut_reset.log,)
+	$(call simulation_lines,$(XPROP_DIR)/cut_reset.log) | head -12
+	grep -q "result_valid unknown" $(XPROP_DIR)/cut_reset.log
+	! grep -q "^PASS" $(XPROP_DIR)/cut_reset.log
+
+# Every SRAM address and mask pin must be driven by a large inverter or buffer next to it.
+SRAM_DRIVER_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
+SRAM_DRIVER_LEFS = $(CELL_LEF) $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+.PHONY: check-sram-drivers test-check-sram-drivers
+
+check-sram-drivers:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_sram_pin_drivers.py --def $(SRAM_DRIVER_DEF) $(foreach lef,$(SRAM_DRIVER_LEFS),--lef $(lef)) \
+		> $(CHECKS_DIR)/sram_pin_drivers.txt; status=$$?; cat $(CHECKS_DIR)/sram_pin_drivers.txt; exit $$status
+
+test-check-sram-drivers:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_sram_pin_drivers.py --macros 1 --def tests/cases/sram_pin_drivers_good.def \
+		--lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+	! python3 scripts/check_sram_pin_drivers.py --macros 1 --def tests/cases/sram_pin_drivers_bad.def \
+		--lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) > $(CHECKS_DIR)/sram_pin_drivers_bad.out
+	cat $(CHECKS_DIR)/sram_pin_drivers_bad.out
+	grep -q "addr0\[3\] .*FAIL drive 2 below 8" $(CHECKS_DIR)/sram_pin_drivers_bad.out
+	grep -q "addr0\[5\] .*FAIL unconnected" $(CHECKS_DIR)/sram_pin_drivers_bad.out
+	grep -q "addr1\[2\] .*FAIL farther than 10 um" $(CHECKS_DIR)/sram_pin_drivers_bad.out
+	grep -q "wmask0\[1\] .*FAIL not an inverter or buffer" $(CHECKS_DIR)/sram_pin_drivers_bad.out
+
+include flow/flow.mk
