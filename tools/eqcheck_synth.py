@@ -1,16 +1,44 @@
 #!/usr/bin/env python3
-"""Prove a gatesyn netlist equal to the RTL with eqcheck."""
+"""Prove a gatesyn netlist, or a laypnr netlist of a layout, equal to the RTL with eqcheck."""
 
 import argparse
+import json
 import os
+import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 
+# Status of every failure of this script itself, apart from eqcheck's own 0 to 5
+SCRIPT_FAILED = 6
+
+
+def fail(message):
+    print(f"eqcheck_synth: {message}", file=sys.stderr)
+    sys.exit(SCRIPT_FAILED)
+
+
 def quoted(values):
     return "[" + ", ".join(f"'{value}'" for value in values) + "]"
+
+
+def remove_output(text, top, port):
+    """The netlist without the output port, its net kept as a wire."""
+    header = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
+    if not header:
+        fail(f"no module {top} in the netlist")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    if port not in ports:
+        fail(f"the netlist has no port {port}")
+    kept = ",\n    ".join(name for name in ports if name != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    declaration = re.compile(rf"^(\s*)output(\s+\[[^\]]*\])?\s+{re.escape(port)}\s*;", re.M)
+    text, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(2) or ''} {port};", text, count=1)
+    if count != 1:
+        fail(f"{port} is not declared as an output of the netlist")
+    return text
 
 
 def main():
@@ -22,7 +50,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="Liberty files, cells first")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="input=0 or input=1")
-    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--remove-port", action="append", default=[],
+                        help="output taken off the reference and off the copy of the netlist")
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
@@ -30,10 +59,10 @@ def main():
     args = parser.parse_args()
 
     if not args.clock:
-        sys.exit("eqcheck_synth: name every clock with --clock")
+        fail("name every clock with --clock")
     for needed in [args.netlist, args.stages] + args.sources + [Path(lib) for lib in args.lib]:
         if not needed.exists():
-            sys.exit(f"eqcheck_synth: missing {needed}")
+            fail(f"missing {needed}")
 
     # eqcheck refuses paths through links and inputs in its own folder
     work = Path(os.path.realpath(args.work))
@@ -54,10 +83,14 @@ def main():
     command += [os.path.realpath(source) for source in args.sources]
     print(" ".join(command), flush=True)
     if subprocess.run(command).returncode != 0:
-        sys.exit("eqcheck_synth: the reference could not be written")
+        fail("the reference could not be written")
 
+    # Outputs such as scan_out are taken off the copy only, never off the netlist itself.
     netlist = inputs / "net.v"
-    shutil.copyfile(args.netlist, netlist)
+    text = args.netlist.read_text()
+    for port in args.remove_port:
+        text = remove_output(text, args.top, port)
+    netlist.write_text(text)
     shutil.copytree(args.stages, inputs / "stages")
 
     # An x in the reference lets the netlist take any value only where the findings name one.
@@ -94,9 +127,23 @@ def main():
     if loose:
         print(f"eqcheck_synth: findings name {', '.join(sorted(loose))}, so golden_x is dont_care")
 
+    (work / "report.json").unlink(missing_ok=True)
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
     print(f"eqcheck_synth: eqcheck exit {result.returncode} (0 equivalent, 1 not, 2 no answer)")
-    sys.exit(result.returncode)
+    if result.returncode != 0:
+        sys.exit(result.returncode)
+
+    # eqcheck drops instances that it cannot read. A pass counts only where those are exactly the
+    # netlist's cells without pins (tap cells), so that no logic was left out unseen.
+    empty = len(re.findall(r"^\s*\S+\s+\S+\s*\(\s*\)\s*;", text, re.M))
+    try:
+        dropped = json.loads((work / "report.json").read_text())["counted"]["instances_dropped"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"no count of dropped instances in report.json ({error})")
+    print(f"eqcheck_synth: instances dropped {dropped[0]} in the reference, {dropped[1]} in the netlist, "
+          f"{empty} cells without pins in the netlist")
+    if dropped != [0, empty]:
+        fail("the dropped instances are not exactly the cells without pins")
 
 
 if __name__ == "__main__":

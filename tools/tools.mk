@@ -25,15 +25,31 @@ synthesize = mkdir -p $(1) && \
 	$(GATESYN) --run-record $(abspath $(1))/run_record.txt tools/synth.tcl > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
-# equivalence of a synthesized netlist: $(1) synthesis folder, $(2) top, $(3) parameters, $(4) sources
+# equivalence of a netlist with the RTL: $(1) netlist, $(2) synthesis stages, $(3) work folder, $(4) top,
+# $(5) parameters, $(6) sources, $(7) outputs taken off both sides, $(8) budget in seconds
 EQCHECK_CLOCKS := clk_core clk_sample clk_apb
 EQCHECK_CONSTANTS := scan_en=0 scan_mode=0
-prove_synthesis = python3 tools/eqcheck_synth.py --top $(2) --netlist $(1)/$(2).v --stages $(1)/stages \
-	--work $(1)/eqcheck --lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+prove_netlist = python3 tools/eqcheck_synth.py --top $(4) --netlist $(1) --stages $(2) \
+	--work $(3) --lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 	$(foreach clock,$(EQCHECK_CLOCKS),--clock $(clock)) \
 	$(foreach constant,$(EQCHECK_CONSTANTS),--constant $(constant)) \
-	$(foreach parameter,$(3),--parameter $(parameter)) \
-	--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET_S) $(4)
+	$(foreach parameter,$(5),--parameter $(parameter)) \
+	$(foreach port,$(7),--remove-port $(port)) \
+	--threads $(EQCHECK_THREADS) --budget $(8) $(6)
+
+# equivalence of a synthesized netlist: $(1) synthesis folder, $(2) top, $(3) parameters, $(4) sources
+prove_synthesis = $(call prove_netlist,$(1)/$(2).v,$(1)/stages,$(1)/eqcheck,$(2),$(3),$(4),,$(EQCHECK_BUDGET_S))
+
+# Equivalence of a layout's netlist: $(1) netlist, $(2) synthesis stages, $(3) work folder, $(4) top,
+# $(5) parameters, $(6) sources. The scan chains drive scan_out, which the RTL ties to 0, so those
+# outputs are taken off both sides, and scan_en and scan_mode are held at 0 as above.
+EQCHECK_SCAN_OUTPUTS := scan_out
+EQCHECK_LAYOUT_BUDGET_S ?= 600
+prove_layout = $(call prove_netlist,$(1),$(2),$(3),$(4),$(5),$(6),$(EQCHECK_SCAN_OUTPUTS),$(EQCHECK_LAYOUT_BUDGET_S))
+
+# Exit status of prove_netlist when a difference is found. No answer, a refused input or a time-out
+# gives another status, so a bad case must end with exactly this one.
+EQUIV_DIFFERENT_STATUS := 1
 
 # Versions go into the build folder with each run.
 tool_versions = { $(GATESYN) --version; $(EQCHECK) --version; $(LAYPNR) -version; } 2>&1 | grep -v '^Note' > $(1)/versions.txt
@@ -43,6 +59,10 @@ LAYPNR ?= laypnr
 PNR_FLOW_VARS = OPENROAD_EXE=$(shell command -v $(LAYPNR))
 PNR_RUN = $(LAYPNR) -no_init -no_splash -exit
 export ODB_READER = $(PNR_RUN)
+
+# gate-level netlist of a saved layout: $(1) database, $(2) netlist, $(3) log
+write_layout_netlist = LAYOUT_IN=$(1) NETLIST_OUT=$(2) $(PNR_RUN) flow/write_netlist.tcl > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
 
 # four-state simulation of a netlist from an all-unknown start: $(1) sources, $(2) top, $(3) log, $(4) plusargs
 POPPY ?= poppy
