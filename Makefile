@@ -142,3 +142,81 @@ test-check-sram-drivers:
 	grep -q "wmask0\[1\] .*FAIL not an inverter or buffer" $(CHECKS_DIR)/sram_pin_drivers_bad.out
 
 include flow/flow.mk
+
+# Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
+SCAN_DIR ?= $(BUILD)/scan
+SCAN_LAYOUT ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_NETLIST := $(SCAN_DIR)/$(TOP)_scan.v
+SCAN_SOURCES = $(sort $(wildcard tb/models/*.v)) $(SCAN_DIR)/scan_chains_pkg.sv tests/scan/scan_shift_tb.sv
+SCAN_TRACE = python3 scripts/trace_scan_chains.py --lib $(SLOW_LIB)
+
+.PHONY: scan-netlist scan-trace scan-shift test-scan-shift
+
+scan-netlist: $(SCAN_NETLIST)
+$(SCAN_NETLIST): $(SCAN_LAYOUT) flow/write_netlist.tcl
+	mkdir -p $(SCAN_DIR)
+	cp $< $(SCAN_DIR)/layout.odb
+	$(call write_layout_netlist,$(SCAN_DIR)/layout.odb,$@,$(SCAN_DIR)/write_netlist.log)
+
+# Each chain traced from scan_in to scan_out: length, domain, end, and the latencies for the testbench
+scan-trace: $(SCAN_NETLIST)
+	$(SCAN_TRACE) --order $(SCAN_DIR)/scan_chains.json --package $(SCAN_DIR)/scan_chains_pkg.sv $< \
+		> $(SCAN_DIR)/scan_chains.txt; status=$$?; cat $(SCAN_DIR)/scan_chains.txt; exit $$status
+
+scan-shift: scan-trace
+	$(call simulate_netlist,$(SCAN_NETLIST) $(SCAN_SOURCES),scan_shift_tb,$(SCAN_DIR)/scan_shift.log,) \
+		|| { $(call simulation_lines,$(SCAN_DIR)/scan_shift.log) | tail -30; exit 1; }
+	$(call simulation_lines,$(SCAN_DIR)/scan_shift.log)
+	grep -q "^PASS" $(SCAN_DIR)/scan_shift.log
+
+# Bad inputs, all copies of the netlist with one scan connection moved. The shift must fail where two
+# chains swap tails. The trace must reject a cut chain, a chain across two domains and a chain that
+# ends on a synchronizer's first stage.
+SCAN_MUTATE = python3 tests/scan/mutate_scan.py --order $(SCAN_DIR)/scan_chains.json
+
+test-scan-shift: scan-trace
+	$(SCAN_MUTATE) swap 0:100 1:400 --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/swapped.v
+	! $(call simulate_netlist,$(SCAN_DIR)/swapped.v $(SCAN_SOURCES),scan_shift_tb,$(SCAN_DIR)/swapped.log,)
+	$(call simulation_lines,$(SCAN_DIR)/swapped.log)
+	grep -q "chain 0: .* bits wrong" $(SCAN_DIR)/swapped.log
+	grep -q "chain 1: .* bits wrong" $(SCAN_DIR)/swapped.log
+	grep -q "chain 2: .* as traced" $(SCAN_DIR)/swapped.log
+	! grep -q "^PASS" $(SCAN_DIR)/swapped.log
+	$(SCAN_MUTATE) cut 3:500 --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/cut.v
+	! $(SCAN_TRACE) $(SCAN_DIR)/cut.v > $(SCAN_DIR)/cut.out
+	grep -A1 "^ *3 .*FAIL" $(SCAN_DIR)/cut.out
+	grep -q "the chain stops after" $(SCAN_DIR)/cut.out
+	$(SCAN_MUTATE) swap 5:200 6:200 --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/mixed.v
+	! $(SCAN_TRACE) $(SCAN_DIR)/mixed.v > $(SCAN_DIR)/mixed.out
+	grep "mixes clock domains" $(SCAN_DIR)/mixed.out
+	$(SCAN_MUTATE) end-on-sync 7 --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/sync_end.v
+	! $(SCAN_TRACE) $(SCAN_DIR)/sync_end.v > $(SCAN_DIR)/sync_end.out
+	grep "a synchronizer's first stage" $(SCAN_DIR)/sync_end.out
+
+# Equivalence of the placed netlist with the RTL. The netlist is written here rather than taken from
+# the scan folder, whose netlist may come from another stage (SCAN_LAYOUT). The synthesis stages only
+# guide the search, so an older synthesis run does not weaken the proof.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_LAYOUT ?= $(FLOW_RESULTS)/3_place.odb
+EQUIV_PLACE_NETLIST := $(EQUIV_DIR)/$(TOP)_place.v
+EQUIV_PLACE = $(call prove_layout,$(1),$(SYNTH_DIR)/stages,$(2),$(TOP),$(SYNTH_PARAMETERS),$(RTL_FILES))
+
+.PHONY: equiv-place test-equiv-place
+
+$(EQUIV_PLACE_NETLIST): $(EQUIV_LAYOUT) flow/write_netlist.tcl
+	mkdir -p $(EQUIV_DIR)
+	cp $< $(EQUIV_DIR)/place.odb
+	$(call write_layout_netlist,$(EQUIV_DIR)/place.odb,$@,$(EQUIV_DIR)/write_netlist.log)
+
+equiv-place: $(EQUIV_PLACE_NETLIST)
+	$(call EQUIV_PLACE,$<,$(EQUIV_DIR)/place)
+
+# The same job must fail on a copy of the netlist in which one AND gate has become an OR gate.
+EQUIV_MUTANT := $(EQUIV_DIR)/place_and_to_or.v
+
+test-equiv-place: $(EQUIV_PLACE_NETLIST)
+	mkdir -p $(EQUIV_DIR)
+	python3 tests/equiv/change_gate.py --from and2 --to or2 $< $(EQUIV_MUTANT) > $(EQUIV_DIR)/change_gate.txt
+	cat $(EQUIV_DIR)/change_gate.txt
+	$(call EQUIV_PLACE,$(EQUIV_MUTANT),$(EQUIV_DIR)/place_mutant) > $(EQUIV_DIR)/place_mutant.out 2>&1; \
+		status=$$?; tail -5 $(EQUIV_DIR)/place_mutant.out; test $$status -eq $(EQUIV_DIFFERENT_STATUS)
