@@ -220,3 +220,23 @@ test-equiv-place: $(EQUIV_PLACE_NETLIST)
 	cat $(EQUIV_DIR)/change_gate.txt
 	$(call EQUIV_PLACE,$(EQUIV_MUTANT),$(EQUIV_DIR)/place_mutant) > $(EQUIV_DIR)/place_mutant.out 2>&1; \
 		status=$$?; tail -5 $(EQUIV_DIR)/place_mutant.out; test $$status -eq $(EQUIV_DIFFERENT_STATUS)
+
+# Placed-design checks that the flow must pass: supplies in one piece, legal macros and cells,
+# no unconstrained endpoint. The test appends a line that leaves result_data[0] unconstrained.
+PLACED_CHECK = CHECK_DIR=$(2) LAYOUT_IN=$(FLOW_RESULTS)/3_place.odb CAF_SDC=$(1) SIGNOFF_MODE=func \
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/check_placed.tcl
+
+.PHONY: check-placed test-check-placed
+
+check-placed: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(CHECKS_DIR)/placed
+	$(call PLACED_CHECK,constraints/hongze_caf.sdc,$(CHECKS_DIR)/placed) > $(CHECKS_DIR)/placed/check.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|placed-design)" $(CHECKS_DIR)/placed/check.log; test $$status -eq 0
+	grep -q "placed-design checks: all passed" $(CHECKS_DIR)/placed/check.log
+
+test-check-placed: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(CHECKS_DIR)/placed_bad
+	cp constraints/hongze_caf.sdc $(CHECKS_DIR)/placed_bad/bad.sdc
+	echo 'unset_output_delay -clock clk_core [get_ports {result_data[0]}]' >> $(CHECKS_DIR)/placed_bad/bad.sdc
+	! $(call PLACED_CHECK,$(CHECKS_DIR)/placed_bad/bad.sdc,$(CHECKS_DIR)/placed_bad) > $(CHECKS_DIR)/placed_bad/check.log 2>&1
+	grep "FAIL constraints: .* unconstrained" $(CHECKS_DIR)/placed_bad/check.log

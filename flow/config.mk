@@ -46,6 +46,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOORPLAN_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/capture_flops.tcl
 export PDN_TCL = $(FLOORPLAN_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
@@ -67,4 +68,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+# The SRAM LEF copies give every input an antenna gate area, so repair runs once after global
+# routing with a margin, in the hook, in place of the stock call.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl

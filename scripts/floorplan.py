@@ -30,6 +30,7 @@ SRAM_GRID = 6.9
 SRAM_GRID_OFFSET = 0.8
 LOWER_SHARE = 0.25
 MACRO_HALO = 2.0
+MOUTH_DEPTH = 40.0
 
 CAPTURE = "sky130_sram_2kbyte_1rw1r_32x512_8"
 BANK = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -175,6 +176,12 @@ def write_makefile(path, outline):
         f"export CORE_AREA = {core}\n")
 
 
+def column_mouths(outline):
+    west, east = outline["front_end"]
+    spine_bottom, spine_top = outline["spine"]
+    return [(west, spine_bottom, east, spine_bottom + MOUTH_DEPTH), (west, spine_top - MOUTH_DEPTH, east, spine_top)]
+
+
 def write_macros(path, outline, macros):
     keepout = " ".join(tcl_number(v) for v in outline["keepout"])
     lines = [
@@ -206,6 +213,20 @@ def write_macros(path, outline, macros):
         "    $inst setOrient $orientation",
         "    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]",
         "    $inst setPlacementStatus FIRM",
+        "}",
+        "",
+        "# Mouths of the front-end column",
+        "# Wires between the spine and the strips beyond the macros run up and down the column, and",
+        "# global routing overflowed where it opens into the spine and logic stood in their way. Soft",
+        "# blockages keep global placement out of the spine next to each mouth. Repair and the tree",
+        "# may still place cells there.",
+        "foreach {x0 y0 x1 y1} {",
+        *[f"    {' '.join(tcl_number(v) for v in mouth)}" for mouth in column_mouths(outline)],
+        "} {",
+        "    set mouth [odb::dbBlockage_create $block \\",
+        "        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \\",
+        "        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]",
+        "    $mouth setSoft",
         "}",
         "",
         "# Keep-out",
