@@ -90,7 +90,7 @@ foreach target $targets {
     $iterm disconnect
     [$buffer findITerm A] connect $net
     foreach from [list $buffer $drive $pin] to [list $drive $pin ""] stage {buffer drive pin} {
-        set output [odb::dbNet_create $block "sram_${stage}_$name"]
+        set output [odb::dbNet_create $block "sram_${stage}_${name}_out"]
         [$from findITerm [dict get $outputs $stage]] connect $output
         if {$to ne ""} {
             [$to findITerm A] connect $output

@@ -4,6 +4,8 @@
 // u_capture_a0 below 512 and u_capture_a1 above, at word n mod 512, and B[n]
 // to the even or odd macro at word n/2. The capture is complete once the write
 // of pair 1,023 reaches its macro, and aborted if a sample reset is seen first.
+// An arm that arrives while the sample domain is still in reset waits for the
+// reset to end before it opens the window.
 module caf_capture_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,11 +36,14 @@ module caf_capture_writer (
   localparam logic [10:0] CAPTURE_PAIRS = 11'd1024;
 
   logic [10:0] pair_count;
+  logic        arm_waiting;
+  logic        start;
   logic        last_write;
   logic        abort;
   logic        pop;
   logic        write_pair;
 
+  assign start = (arm | arm_waiting) & !sample_reset_active;
   assign pair_ready = capture_filling & (pair_count != CAPTURE_PAIRS);
   assign abort = capture_filling & sample_reset_active;
   assign pop = pair_valid & pair_ready;
@@ -48,6 +53,7 @@ module caf_capture_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_arm <= 1'b0;
+      arm_waiting <= 1'b0;
       capture_filling <= 1'b0;
       capture_complete <= 1'b0;
       capture_done <= 1'b0;
@@ -59,13 +65,22 @@ module caf_capture_writer (
       b_even_write <= 1'b0;
       b_odd_write <= 1'b0;
     end else begin
-      capture_arm <= arm;
+      capture_arm <= start;
       capture_done <= 1'b0;
       capture_aborted <= 1'b0;
 
       if (arm) begin
-        capture_filling <= 1'b1;
         capture_complete <= 1'b0;
+      end
+
+      if (start) begin
+        arm_waiting <= 1'b0;
+      end else if (arm) begin
+        arm_waiting <= 1'b1;
+      end
+
+      if (start) begin
+        capture_filling <= 1'b1;
         pair_count <= '0;
       end else if (abort) begin
         capture_filling <= 1'b0;
@@ -98,6 +113,7 @@ module caf_capture_writer (
 
   // Busy until the last pulse has cleared, so no edge is needed once it drops
   assign busy = capture_filling
+              | arm_waiting
               | capture_arm
               | capture_done
               | capture_aborted

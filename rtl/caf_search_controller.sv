@@ -493,13 +493,15 @@ module caf_search_controller (
     end
   end
 
-  // clock gate enables
+  // Clock gate enables. They reset to open, so the gated units see clock
+  // edges while the core reset is asserted and never leave reset holding
+  // state from power-up.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      front_end_clock_enable <= 1'b0;
-      fft_clock_enable <= 1'b0;
-      peak_clock_enable <= 1'b0;
-      capture_clock_enable <= 1'b0;
+      front_end_clock_enable <= 1'b1;
+      fft_clock_enable <= 1'b1;
+      peak_clock_enable <= 1'b1;
+      capture_clock_enable <= 1'b1;
     end else begin
       front_end_clock_enable <= front_end_busy || front_end_pending;
       fft_clock_enable <= fft_busy || fft_pending;
