@@ -1,0 +1,119 @@
+# Hongze-CAF sign-off configuration, following the implementation
+include = "signoff/hongze_caf.limits.toml"
+design = "design.json"
+
+# The kit's macro models print every read and would fill the bench logs with
+# millions of lines and slow every run. These quiet models keep the same pins
+# and the same timing (read data 3 ns after the falling edge, invalid 1 ns
+# after the rising edge). The layout uses run-time copies of the SRAM LEFs
+# that give every input pin an antenna gate area (flow/sram_views.py).
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# Power over the steady part of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Modes: one SDC, the mode comes from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/hongze_caf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hongze_caf.sdc"]
+
+# Scan is added by the layout flow: flops swapped after the floorplan, chains stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_sample_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset is released through caf_reset_synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_sample_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode lets the reset ports drive the flops directly, past their synchronizers, and the tester holds them inactive while shifting"
+
+# Layout outputs of make final
+[files]
+synth = "build/synth/hongze_caf.v"
+def = "build/flow/work/results/sky130hd/hongze_caf/base/6_final.def"
+gds = "build/flow/work/results/sky130hd/hongze_caf/base/6_final.gds"
+
+# No [[timing.macro_pin]]: every SRAM address and mask pin meets its own 0.04 ns limit through the
+# inverter chain that the floorplan places at it (0.037 ns worst on the routed layout).
+# A pin that routing pushes over goes on that list with its measured slew as the reason.
+
+# Port drivers, loads and the budgets that the specification leaves to the project.
+# Scan ports get a fifth of their chain's clock period: chains 0 to 5 clk_core, 6 clk_sample, 7 clk_apb.
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "sample_*"
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*[6]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*[7]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
