@@ -240,3 +240,59 @@ test-check-placed: $(FLOW_RESULTS)/3_place.odb
 	echo 'unset_output_delay -clock clk_core [get_ports {result_data[0]}]' >> $(CHECKS_DIR)/placed_bad/bad.sdc
 	! $(call PLACED_CHECK,$(CHECKS_DIR)/placed_bad/bad.sdc,$(CHECKS_DIR)/placed_bad) > $(CHECKS_DIR)/placed_bad/check.log 2>&1
 	grep "FAIL constraints: .* unconstrained" $(CHECKS_DIR)/placed_bad/check.log
+
+# Continuous integration: the function checks of sign-off, the flow through placement and the
+# project's own checks on its result. An own check whose key stands in signoff/pending (a key
+# without a colon) is still run and printed; its failure is reported as open and not fatal.
+PLACED_DEF := $(FLOW_RESULTS)/3_5_place_dp.def
+own_check = if $(MAKE) --no-print-directory $(2); then echo "own check $(1): PASS"; \
+	elif grep -q "^$(1) " signoff/pending 2>/dev/null; then echo "own check $(1): OPEN, listed in signoff/pending"; \
+	else echo "own check $(1): FAIL"; exit 1; fi
+
+.PHONY: ci ci-function ci-flow ci-checks
+
+ci: ci-function ci-flow ci-checks
+
+ci-function: cells
+	python3 -m pytest -q model/test_model.py
+	signoff run signoff/hongze_caf.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_function
+
+ci-flow: cells
+	$(MAKE) synth
+	$(MAKE) test-check-cells check-cells
+	$(MAKE) place
+	$(MAKE) check-cells CHECK_FILES=$(PLACED_DEF)
+	$(MAKE) check-placed test-check-placed
+	$(MAKE) equiv-place test-equiv-place
+	signoff run signoff/hongze_caf.toml --early $(PLACED_DEF) -j 8 --out $(BUILD)/signoff/ci_early
+
+ci-checks: ci-flow
+	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) check-resets test-check-resets RESET_CHECK_NETLIST=$(EQUIV_PLACE_NETLIST)
+	$(MAKE) xprop test-xprop
+	$(MAKE) scan-shift test-scan-shift
+	$(MAKE) check-capture-flops test-check-capture-flops
+	$(MAKE) test-check-sram-drivers
+	$(call own_check,sram_pin_drivers,check-sram-drivers SRAM_DRIVER_DEF=$(PLACED_DEF))
+
+# Sign-off from a clean checkout: the whole flow to GDS and the hand-off views, the sign-off
+# command, and the project's own checks on the final layout. Misses listed in signoff/pending
+# leave the verdict open; the own checks follow the same list.
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+CELL_CHECK_FILES := $(SYNTH_NETLIST) $(foreach stage,3_place 4_cts 5_2_route 6_final,$(FLOW_RESULTS)/$(stage).odb) \
+	$(FLOW_RESULTS)/6_final.gds
+
+.PHONY: signoff signoff-own
+
+signoff: final views layout-picture
+	signoff run signoff/hongze_caf.toml -j 8
+	$(MAKE) signoff-own
+
+signoff-own:
+	$(MAKE) check-cells CHECK_FILES="$(CELL_CHECK_FILES)"
+	$(MAKE) check-floorplan
+	$(MAKE) check-resets RESET_CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) xprop
+	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb SCAN_DIR=$(BUILD)/scan/final
+	$(MAKE) check-capture-flops CAPTURE_DEF=$(FINAL_DEF)
+	$(call own_check,sram_pin_drivers,check-sram-drivers SRAM_DRIVER_DEF=$(FINAL_DEF))

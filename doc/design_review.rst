@@ -73,8 +73,8 @@ First round
      - medium
      - Bit 63 marks the header word. A core reset drops the record in
        flight.
-     - ``+test=result_reset``: throttled ``result_ready`` and a core reset
-       after each word of a record.
+     - ``+test=core_reset``: a core reset after each word of a record, and
+       the next record decoded from its header.
    * - DR-07
      - A flop cleared asynchronously by another domain's reset can change in
        the middle of a live cycle there.
@@ -82,30 +82,35 @@ First round
      - Foreign resets enter a domain only as synchronized levels. The APB
        request is a four-phase level, and ``apb_pready`` and
        ``apb_pslverr`` come from ``clk_apb`` flops.
-     - ``+test=resets``: each reset alone mid-push and mid-transfer. The
-       netlist check that every flop's reset comes from its own domain's
-       synchronizer is not written yet.
+     - ``+test=core_reset``, ``+test=apb_reset`` and ``+test=min_resets``:
+       each reset alone mid-push and mid-transfer. ``make check-resets``
+       traces every flop's reset to its own domain's synchronizer in the
+       synthesized and placed netlists.
    * - DR-08
      - With one butterfly unit the cycle budget leaves 12 cycles of stage
        turnaround, not 18.
      - medium
      - The budget is stated for each size.
-     - ``scripts/run_one_unit_workload.sh``: the workload built with one
-       butterfly unit.
+     - The block is built with one unit. ``scripts/run_workload.sh 2``
+       builds the workload with two. The bench holds ``LAST_CYCLES`` to the
+       budget of the size it runs. A check of each stage's turnaround is
+       only in the FFT engine's unit testbench (512 + 10 cycles per stage),
+       not in the top-level bench, which cannot see it from the ports.
    * - DR-09
      - The tag and the delay acceleration were outside the queue entry, so
        a second push changed the running search.
      - medium
      - Every field that a search uses is copied into its queue entry.
-     - ``+test=back_to_back``: two searches with different tags and
-       accelerations.
+     - ``+test=searches``: two searches back to back with different tags
+       and accelerations.
    * - DR-10
      - The hill-climb ends on a worse hypothesis, so the peak unit holds the
        wrong bins at the end.
      - medium
      - The controller keeps a copy of the best hypothesis and writes the
        record from it.
-     - ``+test=search``: a search whose true rate is the centre.
+     - ``+test=searches``: a search whose true rate is the centre, which
+       ends on step -1.
    * - DR-11
      - The SRAM address and mask pins' 0.04 ns slew limit can be met by a
        large inverter close to the pin, so listing every pin as unmeetable
@@ -114,15 +119,17 @@ First round
      - The floorplan places a large inverter at every address and mask pin.
        A pin goes on the list of macro pins held to the SDC's limit only
        with a measured slew.
-     - Slew report at the slow corner on every macro pin after placement.
-       The check of each pin's driver cell and distance is not written yet.
+     - Slew on every macro pin after placement and routing (worst
+       0.037 ns). ``make check-sram-drivers`` checks each pin's driver cell
+       and distance, and still fails: 21 of 168 drivers lie 10 to 14.8 um
+       from their pin (see the README's open items).
    * - DR-12
      - A 6.0 ns output delay against about 3.8 ns of clock insertion would
        leave 0.6 ns at the result port.
      - not a fault
      - Port budgets count from the mean clock arrival at the registers.
        Every output is driven from a flop and every input goes to one.
-     - Port-path slack in both modes at sign-off (not run yet).
+     - Port-path slack in both modes at sign-off.
 
 Second round
 ------------
@@ -146,8 +153,10 @@ Second round
        pins and registered again in the spine. The hold window after that
        edge is covered by keeping the flops beside the pins.
      - Every bench run, with an SRAM model whose output turns unknown 1 ns
-       after the rising edge. Slow-corner setup and fast-corner hold of the
-       capture flops.
+       after the rising edge. ``make check-capture-flops``: the capture
+       flops lie 3.8 to 11.9 um from their pins. The timer has no arc for
+       the end of the data window, so the hold side rests on that distance
+       and on the flops' clock arriving within 0.17 ns of the macro's.
    * - R2-02
      - An APB transfer in its access phase when ``rst_core_n`` asserts never
        completes, because the request is cleared and the bridge may not
@@ -175,5 +184,42 @@ Second round
      - ``result_ready`` drives the result register's next state directly,
        and the sample valids drive the next-state logic of the ready flops.
        The outputs stay registered.
-     - ``+test=backpressure`` and ``+test=pairing``, with one stream valid
-       for several cycles while the other is idle.
+     - ``+test=searches`` (throttled ``result_ready``) and
+       ``+test=pairing``, with one stream valid for several cycles while
+       the other is idle.
+
+Found later
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-01
+     - An arm pushed in the first cycles after ``rst_sample_n`` is released
+       reached the capture writer while the synchronized reset level was
+       still active, and was aborted at once with no pair taken.
+     - medium
+     - The capture writer holds an arm until the sample reset has ended.
+     - ``+test=sample_reset``, 30 seeds.
+   * - L-02
+     - In a simulation from a random start, flops in the clock-gated units
+       kept their power-up state through the core reset, because the gates
+       were closed and no clock edge reached them. Silicon clears them
+       asynchronously, but gate-level simulation from random states does
+       not.
+     - low
+     - The clock-gate enables reset to open.
+     - ``+test=min_resets`` and ``+test=registers`` from random starts,
+       30 seeds each.
+   * - L-03
+     - The nets of the SRAM pin drivers had the names of their instances,
+       and the layout netlist could not be read back.
+     - low
+     - The nets get names of their own.
+     - Sign-off's netlist checks on the final layout.

@@ -137,7 +137,7 @@ layout-picture: $(FLOW_BUILD)/reports/layout.png
 $(FLOW_BUILD)/reports/layout.png: $(FLOW_RESULTS)/6_final.def flow/layout_png.py
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) flow/layout_png.py --def $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
-		--layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp --out $@
+		--layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp --width 1000 --out $@
 
 # Every SRAM read-capture flop must sit within 20 um of its dout pin.
 CAPTURE_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def

@@ -8,7 +8,6 @@ scan chains (once stitched) and routing layers. Exits 1 if any check fails.
 import argparse
 import re
 import sys
-from collections import defaultdict
 from pathlib import Path
 
 ASPECT = 1.4
@@ -337,46 +336,6 @@ def check_macros(report, design, cells, core):
     report.check("60 um between macros", not close, ", ".join(close))
 
 
-def check_sram_pins(report, design, cells, reach):
-    """Each SRAM address and mask pin is driven by a large inverter close to it."""
-    components = design["components"]
-    driver_of = {}
-    for net in design["nets"].values():
-        drivers = [(inst, pin) for inst, pin in net["connections"]
-                   if inst != "PIN" and cells.get(components[inst]["master"], {"pins": {}})["pins"].get(pin) == "OUTPUT"]
-        for inst, pin in net["connections"]:
-            if inst != "PIN" and drivers:
-                driver_of[(inst, pin)] = drivers[0][0]
-    far = []
-    weak = []
-    count = 0
-    for name, component in components.items():
-        cell = cells.get(component["master"])
-        if cell is None or not cell["class"].startswith("BLOCK"):
-            continue
-        width, height = cell["size"]
-        for pin, shape in cell["shapes"].items():
-            if not re.match(r"^(addr[01]|wmask0)\[\d+\]$", pin):
-                continue
-            count += 1
-            x = component["x"] + (shape[0] + shape[2]) / 2
-            y_local = (shape[1] + shape[3]) / 2
-            y = component["y"] + (height - y_local if component["orient"] == "FS" else y_local)
-            source = driver_of.get((name, pin))
-            if source is None or not re.search(r"__clkinv_16$", components[source]["master"]):
-                weak.append(f"{name}/{pin}")
-                continue
-            driver = components[source]
-            driver_width, driver_height = cells[driver["master"]]["size"]
-            distance = ((driver["x"] + driver_width / 2 - x) ** 2 + (driver["y"] + driver_height / 2 - y) ** 2) ** 0.5
-            if distance > reach:
-                far.append(f"{name}/{pin} {distance:.1f}")
-    report.check("SRAM address and mask pins driven by clkinv_16", count == 168 and not weak,
-                 f"{count} pins" + (f", not so: {weak[:3]}" if weak else ""))
-    report.check(f"SRAM pin inverters within {reach:.0f} um", not far,
-                 f"{len(far)} farther: {', '.join(far[:4])}" if far else "")
-
-
 def check_chains(report, design, cells):
     nets = design["nets"]
     components = design["components"]
@@ -555,8 +514,6 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
-    parser.add_argument("--sram-reach", type=float, default=13.0,
-                        help="largest distance in um from an SRAM pin to its inverter's centre")
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
@@ -566,7 +523,6 @@ def main():
     keepout = check_keepout(report, design, cells)
     check_pins(report, design, keepout)
     check_macros(report, design, cells, core)
-    check_sram_pins(report, design, cells, args.sram_reach)
     check_chains(report, design, cells)
     check_layers(report, design, args.config)
     print(f"{report.failed} checks failed" if report.failed else "floorplan checks passed")

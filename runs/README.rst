@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that decided something. Stage is the last stage the
+run reached. Timing is at the slow corner (ss, 1.60 V, 100 C) in the
+``func`` mode, hold at the fast corner; flow figures are the flow's own
+estimates, sign-off figures come from the ``signoff`` command. Area is the
+standard-cell area without taps and fill, in um2. The records below the
+table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area / cells
+     - Record
+   * - R01
+     - first synthesis, 1 and 2 units
+     - synthesis
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 39,994 cells (1 unit), 50,745 (2 units)
+     - ``r01_size.rst``
+   * - R02
+     - 1 unit, 01:56
+     - placement
+     - +0.708
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 435,948 um2 synthesized
+     - ``r02_first_place.rst``
+   * - R03
+     - 1 unit, 02:36
+     - global route (trials 1 to 5)
+     - +0.26 to +0.78
+     - 0
+     - n/a
+     - 26 to 783
+     - n/a
+     - 47.5% utilization
+     - ``r03_overflow.rst``
+   * - R04
+     - 1 unit, 02:36
+     - GDS and sign-off timing
+     - +0.906 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (router)
+     - 86,289 cells with taps, 44,628 without
+     - ``r04_first_gds.rst``
+   * - R05
+     - 1 unit, 02:36
+     - whole sign-off run
+     - +0.906
+     - 0
+     - +0.086
+     - 0
+     - see record
+     - as R04
+     - ``r05_first_signoff.rst``
