@@ -31,8 +31,9 @@ $(VIEWS_DIR)/views.done: flow/sram_views.py
 	python3 flow/sram_views.py --kit $(SRAM_KIT) --out $(VIEWS_DIR)
 	touch $@
 
-# Empty until RTL freeze, when the outline derived then is written here as WIDTH HEIGHT in um.
-FLOORPLAN_DIE ?=
+# The outline fixed at RTL freeze (WIDTH HEIGHT in um), derived then from 45% utilization of the
+# synthesized cells and macros on a 1.4 : 1 rectangle.
+FLOORPLAN_DIE ?= 2721.82 1944.80
 
 floorplan-scripts: $(FLOORPLAN_DIR)/floorplan.mk
 $(FLOORPLAN_DIR)/floorplan.mk: scripts/floorplan.py $(SYNTH_NETLIST)

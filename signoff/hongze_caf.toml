@@ -52,6 +52,36 @@ from = ["rst_core_n", "rst_sample_n", "rst_apb_n"]
 modes = ["shift"]
 reason = "in shift mode scan_mode lets the reset ports drive the flops directly, past their synchronizers, and the tester holds them inactive while shifting"
 
+# Crossings between the three clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge", "u_apb_bridge.request", "u_registers.irq", "u_sample_fifo.arm_acknowledge", "u_sample_fifo.arm_request", "u_sample_fifo.read_gray", "u_sample_fifo.write_gray"]
+reason = "four-phase request and acknowledge levels, the Gray-coded FIFO pointers and the interrupt level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_bridge.core_alive", "u_sample_fifo.core_alive", "u_sample_fifo.sample_alive"]
+modes = ["func"]
+reason = "levels that are low while their own domain is in reset; the other domain takes them through a two-flop synchronizer and clears its half of the crossing on its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.storage"]
+to = ["u_sample_fifo.pair_data"]
+reason = "FIFO words, written a cycle before the Gray write pointer moves and read only at entries that the synchronized pointer shows as full"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
+to = ["u_apb_bridge.reg_address", "u_apb_bridge.reg_write", "u_apb_bridge.reg_write_data"]
+reason = "APB request fields, held from before the request level rises until the acknowledge returns, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "register reply, held by the core from before the acknowledge rises until the request falls, taken when the synchronized acknowledge rises"
+
 # Layout outputs of make final
 [files]
 synth = "build/synth/hongze_caf.v"

@@ -1,0 +1,565 @@
+Hongze-CAF implementation
+=========================
+
+``hongze_caf`` is built as one flat sky130hd block with a 12.0 ns core clock,
+eight SRAM macros and one butterfly unit (``BUTTERFLY_UNITS = 1``). The first
+synthesis gave 39,994 cells with one unit and 50,745 with two, and we took the
+size nearest the 38,000-cell estimate (R01). A hypothesis then takes at most
+about 12,600 core cycles (the specification, section Cycle budget), and the
+top-level workload measured 12,557 with one unit. The same workload built
+with two units by ``scripts/run_workload.sh 2`` measures 7,445 (R01).
+
+The layout is derived from the synthesized netlist. ``scripts/floorplan.py``
+sizes the die, places the macros and pins and writes the power grid, and the
+stock OpenROAD flow (``flow/config.mk``) runs with the hooks in ``flow/``
+from the floorplan to the GDS. ``make place`` stops after detailed
+placement, ``make route`` adds the clock trees and routing, ``make final``
+adds fill and writes the GDS, and ``make views`` writes the hand-off views
+(Hongze-CAF integration, section Hand-off views). Every figure below names
+the run that made it.
+
+=====  ======================================================================
+Run    Content
+=====  ======================================================================
+R01    first synthesis, with one and with two units
+R02    first placement of the one-unit netlist, with ideal clocks and wires
+       estimated from placement
+R03    trials that removed the global-route overflow at the front-end column
+R04    trial 7 of R03 carried on through the trees, routing and fill to the
+       GDS, with the sign-off command's slack, electrical and clock checks
+=====  ======================================================================
+
+=======================================  ========  ============  ========  ======
+R04 by stage                             WNS (ns)  Hold (ns)     Overflow  Cells
+=======================================  ========  ============  ========  ======
+Placement (ideal clocks)                 +0.684    +0.108        n/a       85,011
+Clock trees and repair                   +0.876    +0.100        n/a       85,681
+Global route and repair                  +0.901    +0.102        0         86,213
+Final (flow extraction, two corners)     +0.912    +0.090        n/a       86,289
+Sign-off                                 +0.906    +0.086        n/a       n/a
+=======================================  ========  ============  ========  ======
+
+Setup is at the slow corner and hold at the fast corner, both in the
+functional mode, and TNS is 0 at every stage. The flow's figures are its own
+estimates, and only the last row comes from the sign-off command. The cell
+counts include 41,661 taps (44,628 cells without them). The worst setup path
+runs inside the Farrow, from ``u_farrow.mu_terms[9]`` to
+``g_part[0].h2_high[18]``, and the worst hold path from the port
+``sample_b_data[9]`` to ``u_sample_fifo.b_hold[9]``. The SRAM figures rest on
+the macros' typical-only Liberty view, so they are estimates in any case.
+
+Memories and their timing
+-------------------------
+
+Every macro is a ``1rw1r`` memory of the kit with 32-bit words. Sizes are from
+the kit's LEF files.
+
+=========================================  ======================================  =====  ===============  ==========
+Instances                                  Macro                                   Words  Size (um)        Area (mm2)
+=========================================  ======================================  =====  ===============  ==========
+``u_capture_a0``, ``u_capture_a1``         ``sky130_sram_2kbyte_1rw1r_32x512_8``   512    683.10 x 416.54  0.2845
+``u_capture_b_even``, ``u_capture_b_odd``  ``sky130_sram_2kbyte_1rw1r_32x512_8``   512    683.10 x 416.54  0.2845
+``u_bank0`` to ``u_bank3`` (FFT engine)    ``sky130_sram_1kbyte_1rw1r_32x256_8``   256    479.78 x 397.50  0.1907
+=========================================  ======================================  =====  ===============  ==========
+
+The eight macros cover 1.901 mm2. Capture A holds samples 0 to 511 in
+``u_capture_a0`` and 512 to 1023 in ``u_capture_a1``. Its port 0 only writes
+and its port 1 serves the front end. Capture B is split into even and odd
+samples, and both of its ports read during a pass, so the four taps of one
+output are read in one cycle. Its port 0 also takes the capture writes,
+which never fall in a pass. Each spectrum bank writes on port 0 and reads on
+port 1.
+
+Read timing
+~~~~~~~~~~~
+
+The macro registers the address on the rising edge, drives ``dout`` after the
+falling edge and holds it only until just after the next rising edge. The
+wrappers (``caf_sram_512x32``, ``caf_sram_256x32``) capture ``dout`` on that
+rising edge, and the spine registers it once more, so a read takes two cycles.
+The read path therefore has half a cycle, from the falling-edge launch at
+6.0 ns to the capture at 12.0 ns.
+
+The kit gives the macros a typical view only (TT, 1.8 V, 25 C). The SDC
+derates it by 10% early and late, against 5% for the cells, and the flow uses
+the same view at both corners. The figures below are estimates for that
+reason.
+
+==========================================  ==============  ==============
+Item (ns)                                   512 x 32        256 x 32
+==========================================  ==============  ==============
+Clock to ``dout``, typical view, by load    0.383 to 0.529  0.339 to 0.484
+Same, derated by 10%                        0.421 to 0.582  0.373 to 0.532
+Setup of address, ``csb`` and mask          0.103           0.103
+Minimum period                              1.956           1.791
+==========================================  ==============  ==============
+
+The half cycle is budgeted as follows for the larger macro.
+
+===============================================  ========
+Half-cycle read budget                           ns
+===============================================  ========
+Falling edge to capture edge                     6.00
+``dout`` after the falling edge, derated         -0.58
+Capture flop setup (``sdfxtp_2``), R02           -0.63
+Setup uncertainty                                -0.36
+Left for the wire from ``dout`` to the flop      4.43
+===============================================  ========
+
+In R02 the worst read path had 3.33 ns of slack with ideal clocks. In R04
+the worst setup slack of the whole block at sign-off is the +0.906 ns of the
+Farrow path, so every read path has at least that. All of this rests on the typical view. The kit's other ``1rw1r`` macro has a 100 C
+view in which the read takes 5.9 to 7.8 ns, so if our macros slow down the
+same way, the half cycle is too short at the slow corner. No better view is
+installed, and the risk stays open until the macros are characterized at the
+corners.
+
+The Liberty view has no arc for ``dout`` turning invalid after the rising
+edge, so the timer cannot check the hold window of the capture flops. It
+times ``dout`` as stable from one falling edge to the next, and the
+testbench's macro model turns ``dout`` unknown 1 ns after the rising edge
+instead. We therefore keep the capture flops beside the pins, where the tree
+reaches them together with the macro's clock pin and their clock does not
+lag the macro's.
+``flow/capture_flops.tcl`` finds every flop whose D is driven by a ``dout``
+pin, right after the taps are in, and fixes it on a free site within 12 um
+of the pin before global placement. ``make check-capture-flops`` fails if
+any of them lies more than 20 um from its pin.
+
+==============================================  ==================  ==================
+Capture flops (320)                             R02                 R04
+==============================================  ==================  ==================
+Pin to D, Manhattan                             median 246 um,      3.8 to 11.9 um,
+                                                709 um at most      median 7.7 um
+Clock at the flop against the macro's clock     ideal clocks        0.164 ns ahead to
+pin, slow corner                                                    0.084 ns behind
+==============================================  ==================  ==================
+
+The largest lag is at port 1 of ``u_capture_b_odd`` (0.037 to 0.084 ns).
+The hold side of the read still rests on that distance and that lag, and not
+on a timed check.
+
+B address loop
+~~~~~~~~~~~~~~
+
+The delay accumulator adds the rate to the position, forms the four tap
+words of the even and odd B macros from the sum and drives the address pins
+in the same cycle (the specification, section Delay accumulator). The
+carry out of the 32-bit fraction comes from a prefix tree and only selects
+between two word sets that are formed from registers, so the tap logic runs
+beside the adder and not behind it.
+
+================================================  ========
+B address loop, worst path in R02                 ns
+================================================  ========
+Period                                            12.00
+Setup uncertainty                                 -0.36
+Address setup at the macro                        -0.10
+Available from the clock edge                     11.54
+Clock to Q of ``fraction[19]`` (``sdfxtp_2``)     1.10
+Adder, tap words, multiplexers and wires          8.50
+Buffer and two inverters at the pin               0.55
+Arrival at ``u_capture_b_odd`` ``addr1[8]``       10.15
+Slack with ideal clocks                           1.39
+================================================  ========
+
+The accumulator is clocked through the front end's clock gate, while the B
+macros take ``clk_core`` directly, so whatever time the macros' clock arrives
+ahead of the gated branch comes off the 1.39 ns. With the trees built (R04)
+the loop still has at least the block's worst setup slack of +0.906 ns.
+
+Address and mask pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The macro's address and mask pins carry a slew limit of 0.04 ns, measured
+between 10% and 90%. The cells report slew between 20% and 80%, so the same
+ramp reads about 0.03 ns in their terms. No cell meets that through a
+routed net, so every such pin gets a fixed chain of a ``buf_16``, which hides
+the slew of the logic before it, and two ``clkinv_16``, which keep the
+polarity. ``flow/sram_pin_inverters.tcl`` places the chain after the taps
+are in, the last inverter first and as close to the pin as a free site
+allows, and keeps repair off it. The flow's copy of the macro view
+(``flow/sram_views.py``) drops the 0.04 ns limit, which would otherwise stop
+repair at the slow corner.
+
+We aim at 10 um, and in R04 21 of the 168 last inverters lie beyond it
+(14.8 um at most, measured between pin centres). A ``clkinv_16`` cannot do
+better at every pin. Its output pin lies 5.5 um inside the 11.04 um cell,
+so with the 2 um halo a pin on the macro's side edge is already 8 um away.
+Pins 5 to 7 um apart share rows, and the banks' ``addr1[4]`` to ``addr1[7]`` lie within
+2.1 um of each other, where only two such cells fit within 10 um.
+``make check-sram-drivers`` therefore still fails, and the miss is listed as
+open in the sign-off's pending list.
+
+The 136 driven pins (the masks are tied) reach 0.037 ns at most at the slow
+corner on the routed layout (R04, ``make route-report``), under the
+0.04 ns of the macro's view, and sign-off's electrical check passed with
+them. No pin is therefore listed as a macro pin held to the SDC. Note that
+every one of the 136 is above 0.03 ns, which is the limit in the cells'
+terms. On a linear ramp 0.037 ns between 20% and 80% is about 0.049 ns
+between 10% and 90%. Whether these pins meet the macro's limit as the macro
+measures it has not been settled, and it stays an open item.
+
+Floorplan
+---------
+
+``scripts/floorplan.py`` reads the netlist and the LEF sizes and derives the
+outline at 45% starting utilization: the standard-cell area of synthesis plus
+the macro area, over the core. The die is 1.4 wide by 1 high, and the core is
+the die less 22 sites at each side and 4 rows at top and bottom, rounded up
+to whole sites and rows. The outline derived this way is now fixed in
+``flow/flow.mk`` (``FLOORPLAN_DIE``), so a change of the RTL no longer moves
+it.
+
+=======================================  ====================================
+Item                                     Value
+=======================================  ====================================
+Standard-cell area (synthesis)           435,948 um2
+Macro area                               1,901,004 um2
+Core area needed at 45%                  5,193,227 um2
+Die                                      2,721.82 x 1,944.80 um (5.293 mm2)
+Core                                     (10.12, 10.88) to (2,711.70, 1,933.92)
+Core size                                2,701.58 x 1,923.04 um, 5,195,246 um2
+Starting utilization                     45.0%
+Utilization (R04), placed and final      47.5%, 47.8%
+Placement density target                 0.50
+=======================================  ====================================
+
+The chip's process monitor sits above the north-east corner. The keep-out
+spans 15% of the die width by 20% of its height, from the corner to
+(2,312.42, 1,553.12), which is 409.40 by 391.68 um. It is pushed out by 1 um
+and snapped to the site and row grid so that rail ends and pin shapes stay
+clear. It is a placement blockage with obstructions on met1 to met4. Rows
+that reach into it are cut back to its west edge, and so is the row just
+below, whose upper rail lies on its edge. The met5 supply straps cross it.
+
+Macros
+~~~~~~
+
+The macros sit in two rows around a horizontal spine, which carries the data
+flow from the sample pins on the west edge to the result pins on the east
+edge. The capture macros form the western half, B above A, and the spectrum
+banks the eastern half. The upper row is mirrored (``MX``, ``FS`` in DEF) and
+the lower row upright (``R0``), so the read port 1 of every macro faces the
+spine. Port 0 lies on the outer edge, which for A and the banks is the write
+port. The script places the macros through the database, because
+``place_macro`` would move their top edges off the 6.9 um grid (offset
+0.8 um) that routing needs at their pins.
+
+=====================  ======  =========================  =========================
+Instance               Orient  Lower left (um)            Upper right (um)
+=====================  ======  =========================  =========================
+``u_capture_b_even``   MX      (49.68, 1,074.66)          (732.78, 1,491.20)
+``u_capture_b_odd``    MX      (793.04, 1,074.66)         (1,476.14, 1,491.20)
+``u_bank0``            MX      (1,651.86, 1,073.00)       (2,131.64, 1,470.50)
+``u_bank1``            MX      (2,191.90, 1,073.00)       (2,671.68, 1,470.50)
+``u_capture_a0``       R0      (49.68, 170.76)            (732.78, 587.30)
+``u_capture_a1``       R0      (793.04, 170.76)           (1,476.14, 587.30)
+``u_bank2``            R0      (1,651.86, 189.80)         (2,131.64, 587.30)
+``u_bank3``            R0      (2,191.90, 189.80)         (2,671.68, 587.30)
+=====================  ======  =========================  =========================
+
+The banks' tops are the highest line of the macro grid at least 80 um below
+the keep-out, and the upper capture macros share the banks' spine edge. Of
+the height left below the spine, a quarter goes to the strip under the lower
+row and the rest to the spine. The columns keep 40 um channels at the side
+edges, where the macros' control pins sit, and 60 um between macros.
+
+==============================================  ==========
+Channel                                         Width (um)
+==============================================  ==========
+West core edge to the capture macros            39.56
+Between the two capture columns                 60.26
+Front-end column, capture macros to banks       175.72
+Between the two bank columns                    60.26
+Banks to the east core edge                     40.02
+Strip under the lower row (capture, banks)      159.88, 178.92
+Spine, from 587.30 to 1,073.00                  485.70
+Bank tops to the keep-out                       82.62
+Upper capture macros to the core top            442.72
+==============================================  ==========
+
+Two soft blockages keep global placement out of the spine at the column's
+two mouths (see Routing below). The taps (``tapvpwrvgnd_1``, every 14 um) go into rows cut 2 um
+clear of each macro, 41,661 of them in R04.
+
+Pins
+~~~~
+
+Pins are constrained to three edges, and none is placed on the north edge.
+
+===============================================================================  =====  =====  ======================
+Pins                                                                             Edge   Layer  Range (um)
+===============================================================================  =====  =====  ======================
+``clk_sample``, ``rst_sample_n``, ``sample_*``                                   west   met3   y 587.30 to 1,073.00
+``result_*``                                                                     east   met3   y 587.30 to 1,073.00
+``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, ``apb_*``, ``scan_*``  south  met2   x 1,314.00 to 1,814.00
+===============================================================================  =====  =====  ======================
+
+The west and east ranges are level with the spine. The east range ends 20 um
+below the keep-out at the latest, here at the spine's top, so the result
+path never squeezes past the corner. The south range is 500 um wide and
+centred under the front-end column. The placer picks each position inside
+its range, so the exact positions change with every layout and are taken
+from the LEF abstract.
+
+Clocks
+------
+
+Each of the three clocks has its own tree, built from its own port with
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` and routed on met3 and met4. The
+core tree also drives the sixteen SRAM clock pins and four clock gates. The
+gates (``caf_clock_gate``, an ``sdlclkp_4``) switch off the units that are idle
+between passes. Their enables come from registers in the search controller
+and are high while the unit is busy or has work pending.
+
+=======================================  ==============================================
+Tree branch                              Sinks (synthesis)
+=======================================  ==============================================
+``clk_core``, ungated                    2,334 flops, including the 192 capture flops of
+                                         the capture macros, 8 SRAM clock pins
+                                         (capture macros), 4 clock gates
+Front-end gate                           2,114 flops
+FFT gate                                 1,219 flops, including the 128 capture flops
+                                         of the banks, 8 SRAM clock pins (banks)
+Peak-unit gate                           739 flops
+Capture-writer gate                      103 flops
+``clk_sample``                           616 flops
+``clk_apb``                              90 flops
+=======================================  ==============================================
+
+The capture flops take the rising edge after a read, as described under
+Read timing, and sit beside their macro's clock pins, so the tree reaches
+both from the same branch.
+
+The SDC sets the setup uncertainty to 3% of each period and the hold
+uncertainty to 0.05 ns. On-chip variation is a derate of 5% early and late on
+cells and nets, and 10% on the macros. The tree is built without repair, the
+SDC is read again with propagated clocks (``flow/post_cts.tcl``), and repair
+then runs with a hold margin of 0.1 ns. Hold repair added 104 buffers after
+the tree and 548 after global routing (R04).
+
+==============  =====  ==============
+Tree (R04)      Sinks  Latency (ns)
+==============  =====  ==============
+``clk_core``    6,525  3.76 to 4.10
+``clk_sample``  616    0.955 to 0.963
+``clk_apb``     90     0.584 to 0.589
+==============  =====  ==============
+
+The core tree's sinks are the 6,509 flops of the table above and the sixteen
+SRAM clock pins. It is 9 to 10 levels deep and has 334 ps of skew. These
+are the flow's figures after the tree. Sign-off read 0.478 ns of clock skew
+and 0.196 ns of port skew, and its clock checks passed (R04).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers. Before the
+tree they refer to the clock itself, and after it (``flow/post_cts.tcl``
+reads the SDC again) to the register nearest the mean. The block's own share
+of a port path is the period less the external delay and the setup
+uncertainty.
+
+===========================================  ======  ========  ===========  ========
+Ports                                        Period  External  Uncertainty  Block
+===========================================  ======  ========  ===========  ========
+``sample_*`` inputs, ``sample_*_ready``      40.0    18.0      1.20         20.80
+``result_valid``, ``result_data``            12.0    6.0       0.36         5.64
+``result_ready``                             12.0    5.4       0.36         6.24
+``apb_*`` inputs and outputs                 20.0    10.0      0.60         9.40
+``scan_in``, ``scan_out`` (shift, 40 ns)     40.0    8.0       1.20         30.80
+``scan_en``, ``scan_mode`` (functional)      12.0    2.4       0.36         9.24
+===========================================  ======  ========  ===========  ========
+
+All times are in ns. Every output is driven from a flop and every input goes
+to one, so each budget holds one flop, the port buffer and the wire. In R02
+the worst result output arrived at 3.00 ns against 5.64 ns, and in R04
+sign-off's slack checks passed in both modes (worst setup in the shift mode
++6.333 ns). The scan ports get a fifth of their chain's clock period outside the block, and ``scan_en`` and
+``scan_mode`` a fifth of the core period. The resets and the crossings
+between the clocks are bounded to one core period with
+``-ignore_clock_latency`` and have no hold check, as the SDC explains at each
+line.
+
+Routing
+-------
+
+Signals are routed on met1 to met4 and the clock trees on met3 and met4.
+Met5 carries only the supply straps. The front-end column opens into the
+spine between two macro corners, and there only met2 and met4 run
+vertically. Every placement put a cluster of bus-heavy logic (the register
+file and search-controller command buses, or the product and APB logic) at
+one of the two mouths, and global routing overflowed there by one to three
+tracks on a capacity of 12 (met2) and 17 (met4), while every such edge still
+had free tracks (R03). Two measures removed it. ``flow/global_route.tcl``
+derates met2 and met4 by 0.1 instead of 0.2, and ``scripts/floorplan.py``
+puts a soft blockage in the spine at each mouth, 40 um deep and as wide as
+the column, which keeps global placement out and still lets repair and the
+tree use it.
+
+=====================================================  ==========  ==========
+R03 trial                                              Place WNS   Overflow
+=====================================================  ==========  ==========
+0, as in R02                                           +0.708      26
+4, no blockages, capture flops fixed                   +0.750      109
+6, trial 4 with derating 0.1 on met2 and met4          +0.750      4
+7, trial 6 with the two 40 um blockages (kept)         +0.684      0
+=====================================================  ==========  ==========
+
+Overflow is in tracks over capacity, and the slack is that of placement with
+ideal clocks. Blockages over the gaps between the macros, over the column
+itself and a lower placement density (trials 1, 2, 3 and 5) only moved the
+congestion or cost the B address loop 0.45 ns. The fix is proved on this
+netlist only, because each placement moves the clusters around.
+
+The flow's copies of the SRAM LEFs (``flow/sram_views.py``) give every macro
+input an antenna gate area, which the kit's LEF lacks. Antenna repair runs
+once after global routing with a 30% margin (``flow/antennas.tcl``). In R04
+the detailed router started with 1,355 violations and had none from its
+fifth iteration on, and its own check on the final layout found none. Its
+count leaves out 141 markers that lie inside cells, which only the sign-off
+DRC judges, and that run has no record yet.
+
+Power grid
+----------
+
+The grid is written by ``scripts/floorplan.py`` into ``pdn.tcl``. The met5
+straps cross the whole core, keep-out and macros included, and are the
+block's supply pins. The met4 straps stay in the logic areas, because the
+macros and the keep-out obstruct met4.
+
+======  =============================  ==========  ==========  ===========  ==========
+Layer   Use                            Width (um)  Pitch (um)  Offset (um)  Direction
+======  =============================  ==========  ==========  ===========  ==========
+met1    rails on every row             0.48        2.72        on rows      horizontal
+met4    straps, cut at macros          1.6         27.14       13.57        vertical
+met5    straps and block pins          1.6         27.2        13.6         horizontal
+======  =============================  ==========  ==========  ===========  ==========
+
+The pitch is that of one net, so VDD and VSS alternate every 13.6 um on met5.
+The macros' ``vccd1`` and ``vssd1`` rings run up met4 at both side edges, and a
+macro grid with a 2 um halo joins them to the met5 straps. The grid has
+71 VSS and 70 VDD straps on met5. The grid step reported 67 places where a
+met4 strap meets met5 at a macro's edge without a via (``PDN-0110``, R02).
+They have not been judged yet.
+
+IR-drop estimate
+~~~~~~~~~~~~~~~~
+
+The budget is 3% of 1.8 V, or 54 mV, on each rail, with 5 mW for each active
+macro. All figures below are estimates made on the placement of R02.
+
+================================================  ============
+Item                                              Estimate
+================================================  ============
+Logic, report_power on placement (activity 0.1)   58 mW
+Clock trees, about 23 pF at 83.3 MHz              7 mW
+Macros, all eight active at 5 mW                  40 mW
+Total                                             105 mW
+Current on each rail                              58 mA
+Current on one met5 strap across four macros      1.24 mA
+Resistance of one met5 strap (0.0285 ohm/sq)      48.1 ohm
+Drop, strap fed at both ends                      7.5 mV
+Drop, strap fed at one end                        30 mV
+Largest pitch within 54 mV, fed at both ends      197 um
+Largest pitch within 54 mV, fed at one end        49 um
+================================================  ============
+
+The logic figure takes the typical corner, placement wires, no clock tree and
+an input activity of 0.1 that the timer propagates. A strap carries the
+current of its 27.2 um share of the core height, and one in the macro rows
+also takes 27.2/416.5 of four macros' 2.8 mA each. The drop along a uniformly
+loaded strap is IR/8 when both ends are held and IR/2 when one end is. The
+met1 rails and met4 straps carry a few microamperes between vias and add less
+than 0.1 mV. The 27.2 um pitch therefore leaves the budget a margin of about
+seven times when the chip grid holds both ends of each strap, and about two
+times when it holds one. At twice the logic estimate the drop with both ends
+held is about 11 mV. Sign-off computes the drop from the testbench's workload
+instead of an assumed activity, and no run record holds its figure yet.
+
+Scan
+----
+
+Scan is inserted in the layout flow, not in synthesis. After the floorplan,
+``flow/scan_replace.tcl`` swaps every flop for the scan flop of the same kind
+and drive and joins its ``SCE`` to ``scan_en``. After the first global
+placement, ``flow/scan_stitch.tcl`` traces each flop's clock through buffers,
+inverters and clock gates back to its port and stitches eight chains by
+location.
+
+======  ==============  ==========  =========================================
+Chain   Clock           Flops       Order
+======  ==============  ==========  =========================================
+0 to 4  ``clk_core``    1,085 each  vertical stripes of equal count, each
+                                    snaked through bands 50 um high
+5       ``clk_core``    1,084       the same
+6       ``clk_sample``  616         one stripe, snaked the same way
+7       ``clk_apb``     90          one stripe, snaked the same way
+======  ==============  ==========  =========================================
+
+The counts are from R02, in which all 7,215 flops were swapped. They change
+with every layout, because the chains are stitched by location. A flop
+whose output feeds only the data input of another flop of its domain keeps
+that flop as its successor. Synchronizer stages and shift registers stay
+together, and no chain ends on the first stage of a synchronizer. Flops on
+the falling edge would go first in each chain, and the block has none. No
+chain crosses a clock domain.
+
+In shift mode every clock runs at 25 MHz (40 ns), so the longest chain loads
+in 43.4 us. ``scan_en`` is the test enable of every clock gate, so all gates
+are open while shifting. ``scan_mode`` lets each reset port drive its flops
+directly, past its ``caf_reset_synchronizer``.
+
+``make scan-trace`` follows each chain through the netlist of a layout from
+``scan_in`` to ``scan_out`` and fails on a cut chain, a chain across two
+domains or one that ends on a synchronizer's first stage. ``make scan-shift``
+then shifts a pattern through all eight chains in the simulator and expects
+each to deliver it after exactly its traced length. ``make ci`` runs both on
+the placed netlist, together with copies that each break one connection, and
+``make signoff`` runs them on the final netlist. No run record holds their
+result on the final netlist yet.
+
+Cell list
+---------
+
+The approved cells are derived from the installed kit at build time by
+``scripts/approved_cells.py`` (``make cells``), from the slow Liberty view and
+the transistor netlists. It removes four classes:
+
+* the drive-0 and drive-1 variants of every cell except inverters, buffers,
+  two-input NAND and NOR, the clock gate, and tie, tap and fill cells
+* every cell with four or more transistors in series
+* every latch except the clock gate (``sdlclkp``)
+* every flop with an asynchronous set
+
+From 445 kit cells this approves 251. The don't-use list of the flow holds
+the 194 removed cells and 30 approved ones that need what the block lacks
+(the ``lpflow`` cells, the probe cells and the spare-cell cluster). The
+list governs synthesis, repair, the tree, hold fixing and the tie, tap and
+fill cells. ``scripts/check_cells.py`` looks up every instance on the list.
+``make ci`` runs it on the synthesized netlist and the placed layout, and
+``make signoff`` on the synthesized netlist, the databases after placement,
+the tree, routing and fill, and the GDS. No run record holds its result on
+the routed layout yet.
+
+Open items
+----------
+
+* The block is not signed off. R04 ran only the sign-off command's slack,
+  electrical and clock checks. The whole sign-off run (``make signoff``),
+  with power, IR drop and the project's own checks on the final layout, has
+  no run record yet.
+* The cycle goal of the sign-off limits is the two-unit figure of 7,600,
+  which the one-unit build misses at 12,557 (R01). The row stands in the
+  sign-off's pending list.
+* 21 of the 168 SRAM pin inverters lie beyond 10 um, so
+  ``make check-sram-drivers`` fails. The row stands in the pending list.
+* Every driven SRAM address pin is above 0.03 ns in the cells' terms. Whether
+  0.037 ns meets the macro's 0.04 ns, measured between 10% and 90%, is not
+  settled.
+* The read half cycle and the B address loop rest on the macros' typical
+  view, and the hold side of every read rests on the capture flops' distance
+  and clock lag, not on a timed check.
+* The 67 ``PDN-0110`` places are not yet judged.
+* The global-route fix is proved on this netlist only.
