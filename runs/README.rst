@@ -62,12 +62,12 @@ table give the cause and the fix.
      - 86,289 cells with taps, 44,628 without
      - ``r04_first_gds.rst``
    * - R05
-     - 1 unit, 02:36
+     - RTL freeze ``fdb5859``
      - whole sign-off run
-     - +0.906
+     - +0.385
      - 0
-     - +0.086
+     - +0.087
      - 0
-     - see record
-     - as R04
+     - 0 (router and DRC)
+     - 44,962 cells without taps
      - ``r05_first_signoff.rst``
