@@ -255,7 +255,7 @@ ci: ci-function ci-flow ci-checks
 
 ci-function: cells
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/hongze_caf.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_function
+	signoff run signoff/hongze_caf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 ci-flow: cells
 	$(MAKE) synth

@@ -179,8 +179,33 @@ def arm_in_pass():
                     [ArmCase(0), first, ArmCase(1), second], [0, 0])
 
 
+def product_low_bits():
+    # Each search lines one B word (or four taps) up with one A word and finds
+    # zeros at the other two, so its product has a single non-zero sample.
+    capture_a = [0] * CAPTURE_LENGTH
+    capture_b = [0] * CAPTURE_LENGTH
+    capture_a[296] = 0x56A6CDBE
+    capture_a[608] = 0x96DB495B
+    capture_a[1000] = 0x85BC6983
+    capture_b[150] = 0x37A9C685
+    capture_b[449:453] = [0xDE0CC76D, 0xFE6C114E, 0x3DD5F5B7, 0xD530CBA9]
+    capture_b[898:902] = [0x40871542, 0xCB701B77, 0xE0D006AC, 0x37E6446C]
+    rotation = Search(0xE1, fixed(-146), 0, 0, 0, 0, 0, 0)
+    horner = Search(0xE2, (-158 << 32) + 0xC2590000, 0, 0, 0, 0, 0, 0)
+    carry = Search(0xE3, (-101 << 32) + 0x0563F4B8, 0x00100003, 0, 0, 0, 0, 0)
+    return Scenario("product_low_bits",
+                    "Single words in A and B, placed so that each search has one non-zero "
+                    "product sample and a zoom FFT with no stage shift. A one-LSB change in "
+                    "that sample reaches the record: in the first search through the Q part "
+                    "of the zoom pass rotation, in the second through the first Horner step "
+                    "of the Q part with mu near 1, and in the third through a mu step that "
+                    "the delay fraction reaches after 1,000 additions of a rate whose low "
+                    "bits carry into bit 4 in three steps of every sixteen.",
+                    [(capture_a, capture_b)], [ArmCase(0), rotation, horner, carry], [0, 0, 0])
+
+
 SCENARIOS = [emitter_rate_step, rate_at_centre, taps_out_of_range, back_to_back, arm_between,
-             workload, incomplete_capture, index_pairing, arm_in_pass]
+             workload, incomplete_capture, index_pairing, arm_in_pass, product_low_bits]
 
 
 # Model run
