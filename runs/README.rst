@@ -71,3 +71,13 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,962 cells without taps
      - ``r05_first_signoff.rst``
+   * - R06
+     - RTL freeze ``fdb5859``, checks of ``d36d211``
+     - whole sign-off run, ``SIGNOFF OPEN``
+     - +0.385
+     - 0
+     - +0.087
+     - 0
+     - 0 (router and DRC)
+     - 44,962 cells without taps
+     - ``r06_signoff_open.rst``

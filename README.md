@@ -19,49 +19,52 @@ process monitor's keep-out in the north-east corner.
 
 ## Targets and results
 
-Figures come from commit `FIGCOMMIT` unless a row says otherwise. Runs are
-described in [runs/README.rst](runs/README.rst).
+Figures come from the whole sign-off run R06 at commit `d36d211` (RTL of
+commit `fdb5859`) unless a row says otherwise. Runs are described in
+[runs/README.rst](runs/README.rst).
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +SETUP ns | sign-off, R05 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +HOLD ns | sign-off, R05 |
-| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes | sign-off, R05 |
-| Port budgets (samples 18 ns in, result 6.0 ns out and 5.4 ns in, APB 10 ns) | from the mean clock arrival | met | sign-off, R05 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +0.385 ns | sign-off, R06 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.087 ns | sign-off, R06 |
+| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes (shift setup +6.38 ns) | sign-off, R06 |
+| Port budgets (samples 18 ns in, result 6.0 ns out and 5.4 ns in, APB 10 ns) | from the mean clock arrival | met, port skew 0.19 ns | sign-off, R06 |
 | Cycles per hypothesis, one butterfly unit | 12,600 | 12,557 | bench `+test=workload` |
 | Cycles per hypothesis, two butterfly units (not the built size) | 7,600 | 7,445 | `scripts/run_workload.sh 2` |
-| Cells, estimate | about 38,000 | 40,018 synthesized, 44,628 placed and routed without taps | R01, R05 |
+| Cells, estimate | about 38,000 | 40,010 synthesized, 44,962 placed and routed without taps | R01, R06 |
 | Starting utilization on a 1.4 : 1 rectangle | 45% | 44.98%, die 2,721.82 x 1,944.80 um (5,293,396 um2) | `make check-floorplan` |
-| Static IR drop per rail, 5 mW per macro | 3% of 1.8 V | IRDROP | sign-off, R05 |
+| Static IR drop per rail, 5 mW per macro | 3% of 1.8 V | 0.05% (0.86 mV) at 112 mW, fed along every met5 strap | sign-off, R06 |
 | Cells outside the approved list (synthesized, placed, tree, routed, final, GDS) | 0 | 0 | `make check-cells` |
 | Keep-out 15% x 20% in the north-east, no cells or met1 to met4 | empty | empty | `make check-floorplan` |
-| DRC, LVS, antennas | clean | DRCRESULT, LVS clean, antennas clean | sign-off, R05 |
+| DRC, LVS, antennas | clean | DRC clean, LVS clean, antennas clean | sign-off, R06 |
 
 ## Status
 
-The block is not signed off: the last whole sign-off run ended
-`SIGNOFF FAIL` on the items below, each listed in `signoff/pending` or
-named here.
+The block is not signed off. The last whole sign-off run (R06) ended
+`SIGNOFF OPEN`: 28 checks passed and the cycle goal is open, as
+`signoff/pending` lists it. The other open items below are the project's own
+or weaknesses that no check fails on.
 
 Closed:
 - Specification, interface and design review (`doc/`), the bit-exact
   reference model (`model/`) and the top-level testbench (`tb/`).
-- Full RTL at the chosen size. RTL freeze is declared at commit `FREEZE`:
+- Full RTL at the chosen size. RTL freeze is declared at commit `fdb5859`:
   later RTL changes need a reason from a report, a review or a failing test.
   The outline is fixed at 2,721.82 x 1,944.80 um (core 10.12 to 2,711.70 by
   10.88 to 1,933.92 um).
 - Flow from synthesis to GDS with scan, three clock trees, zero router
   violations, and the hand-off views (`make views`).
-- Sign-off checks that pass on the final layout: design, bench, coverage,
-  gate simulation, size, equivalence, RTL match, structure, crossings,
-  placement, macros, grid, routing, antenna, power, IR drop, LVS, corners,
-  parasitics, slack, clocks, electrical, SDC, constraints and exceptions.
+- Sign-off checks that pass on the final layout: lock, design, bench,
+  coverage, mutants (28 of 30 and 17 of 20), gate simulation, size,
+  equivalence, RTL match, structure, crossings, placement, macros, grid,
+  routing, antenna, power, IR drop, DRC, LVS, corners, parasitics, slack,
+  clocks, electrical, SDC, constraints and exceptions. The record check
+  did not apply in the run that wrote `runs/signoff.csv`.
 
 Open:
 - The locked cycle goal of 7,600 is the two-unit figure. The block is built
   with one unit, the size nearest the cell estimate, whose figure is about
   12,600 (measured 12,557). Listed in `signoff/pending`.
-- MUTANTSLINE
 - 21 of the 168 SRAM address and mask pin inverters lie 10.1 to 14.8 um
   from their pin, against an aim of 10 um (`make check-sram-drivers`,
   listed in `signoff/pending`). Their slew is at most 0.037 ns as the timer
@@ -78,8 +81,9 @@ Open:
   specification's estimate of about 38,000; the size check therefore allows
   up to 114,000 synthesized cells. The design's 40,018 would also pass at
   1.5 times 38,000.
-- The record check needs `runs/signoff.csv` from a run with `--record`.
-  RECORDLINE
+- The IR drop is fed along every met5 strap, where the chip grid joins the
+  block. No bump or strap feed positions were given, so the 0.05% says
+  little about the drop in the chip.
 
 ## Building and testing
 
@@ -88,7 +92,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the sign-off command's function checks
-(`lock,design,bench,mutants`), synthesis, the flow through placement with
+(`lock,design,bench,coverage,mutants`), synthesis, the flow through placement with
 its placed-design checks, equivalence of the placed netlist with the RTL,
 the early sign-off on the placed DEF, and the project's own checks (floorplan
 and scan targets, reset domains, four-state run, scan shift, capture-flop
