@@ -419,7 +419,7 @@ once after global routing with a 30% margin (``flow/antennas.tcl``). In R04
 the detailed router started with 1,355 violations and had none from its
 fifth iteration on, and its own check on the final layout found none. Its
 count leaves out 141 markers that lie inside cells, which only the sign-off
-DRC judges, and that run has no record yet.
+DRC judges. The sign-off DRC of R05 and R06 found no marker.
 
 Power grid
 ----------
@@ -561,5 +561,7 @@ Open items
 * The read half cycle and the B address loop rest on the macros' typical
   view, and the hold side of every read rests on the capture flops' distance
   and clock lag, not on a timed check.
-* The 67 ``PDN-0110`` places are not yet judged.
+* The 67 ``PDN-0110`` warnings (met4 meeting met5 with no via at macro
+  edges) were not looked at one by one. The sign-off grid, IR-drop, DRC and
+  LVS checks pass with them (R06).
 * The global-route fix is proved on this netlist only.

@@ -80,11 +80,9 @@ datatype (``flow/gds_pins.py``), so that a top's wires meet metal at every
 pin.
 
 The LEF abstract is a ``CLASS BLOCK`` of the full outline. Its signal pins
-are on met2 and met3 and its supply pins are the met5 straps below. It
-obstructs every layer from the wells to met5 over the whole outline, the
-keep-out included. A chip tool that reads it will therefore route nothing
-over the block and will not place the process monitor in the keep-out. This
-is an open item (see the last section).
+are on met2 and met3 and its supply pins are the met5 straps. Its
+obstructions follow the drawn shapes, bloated and merged
+(``flow/abstract.tcl``), so the keep-out carries none on met1 to met4.
 
 Supply
 ------
@@ -137,8 +135,7 @@ block's width by 20% of its height, widened by about 1 um to the site and row
 grid. The block places no cells there and has obstructions on met1 to met4
 over the whole area. Its met5 supply straps cross it (14 of each net), which
 met5 may do, so the monitor and its wiring must stay off met5 where the
-straps run. Note that the LEF abstract does not yet show the keep-out as
-free (see Hand-off views).
+straps run. The LEF abstract shows the keep-out free below met5.
 
 Clocks and resets
 -----------------
@@ -193,18 +190,14 @@ In functional use the chip holds ``scan_en`` and ``scan_mode`` at 0.
 Open items
 ----------
 
-* The block is not signed off. The sign-off command has run only its slack,
-  electrical and clock checks on the final layout of R04 (setup +0.906 ns at
-  the slow corner, hold +0.086 ns at the fast corner, all passed). The whole
-  sign-off run, with power, IR drop and the project's own checks, has no run
-  record yet.
+* The block is not signed off. The whole sign-off run R06 ended
+  ``SIGNOFF OPEN``: 28 checks passed, DRC and LVS among them, and the cycle
+  goal is open.
 * The sign-off's pending list holds two rows. The cycle goal of 7,600 per
   hypothesis is the two-unit figure, and the one-unit build measures 12,557
   (7,445 with two units). 21 of the 168 inverters at the SRAM address and
   mask pins lie 10.1 to 14.8 um from their pin against the 10 um aim, while
-  every pin's slew stays within 0.037 ns.
-* The LEF abstract obstructs the keep-out and all of met5 outside the
-  straps, so the process monitor cannot yet be placed against it.
+  every pin's slew stays within 0.037 ns as the timer reports it.
 * The SRAMs' timing rests on their typical view at every corner.
-* No test patterns exist, and the scan shift of the final netlist has no
-  run record yet.
+* No test patterns exist. The scan shift simulation passes on the final
+  netlist (``make signoff-own``).

@@ -59,32 +59,33 @@ reads 0. An access to an address not in the table, or with ``apb_paddr[1:0]``
 not zero, completes with ``apb_pslverr`` and no effect, and a read returns 0.
 A write to a read-only register does the same.
 
-=======  ===============  ======  ==================================================
-Offset   Name             Access  Fields
-=======  ===============  ======  ==================================================
-0x000    ``ID``           RO      0x48434146
-0x004    ``CONFIG``       RO      [1:0] butterfly units, [11:8] queue depth (2),
-                                  [19:16] result FIFO depth in words (8)
-0x008    ``STATUS``       RO      [0] capture complete, [1] capture filling,
-                                  [2] search busy, [5:4] queue level,
-                                  [8] result FIFO not empty
-0x00C    ``EVENTS``       RW1C    [0] record written, [1] capture complete,
-                                  [2] capture aborted by a sample reset,
-                                  [3] queue overflow (push refused)
-0x010    ``IRQ_ENABLE``   RW      [3:0] one enable per event
-0x014    ``COMMAND``      WO      write 1: push a search, write 2: push an arm
-0x020    ``TAG``          RW      [7:0]
-0x024    ``DELAY_FRAC``   RW      [31:0] fraction bits of the delay
-0x028    ``DELAY_INT``    RW      [11:0] signed integer part of the delay
-0x02C    ``DELAY_RATE``   RW      [31:0] signed
-0x030    ``DELAY_ACCEL``  RW      [31:0] signed
-0x034    ``DOPPLER_RATE`` RW      [31:0] signed, centre of the search
-0x038    ``DOPPLER_STEP`` RW      [31:0] signed
-0x03C    ``ACCEL_STEP``   RW      [31:0] signed
-0x040    ``MAX_STEPS``    RW      [6:0] step limit L
-0x044    ``HYPOTHESES``   RO      hypotheses completed since reset, modulo 2^32
-0x048    ``LAST_CYCLES``  RO      core cycles of the last hypothesis
-=======  ===============  ======  ==================================================
+=======  ==================  ======  ==================================================
+Offset   Name                Access  Fields
+=======  ==================  ======  ==================================================
+0x000    ``ID``              RO      0x48434146
+0x004    ``CONFIG``          RO      [1:0] butterfly units, [11:8] queue depth (2),
+                                     [19:16] result FIFO depth in words (8)
+0x008    ``STATUS``          RO      [0] capture complete, [1] capture filling,
+                                     [2] search busy, [5:4] queue level,
+                                     [8] result FIFO not empty
+0x00C    ``EVENTS``          RW1C    [0] record written, [1] capture complete,
+                                     [2] capture aborted by a sample reset,
+                                     [3] queue overflow (push refused)
+0x010    ``IRQ_ENABLE``      RW      [3:0] one enable per event
+0x014    ``COMMAND``         WO      write 1: push a search, write 2: push an arm
+0x020    ``TAG``             RW      [7:0]
+0x024    ``DELAY_FRAC``      RW      [31:0] fraction bits of the delay
+0x028    ``DELAY_INT``       RW      [11:0] signed integer part of the delay
+0x02C    ``DELAY_RATE``      RW      [31:0] signed
+0x030    ``DELAY_ACCEL``     RW      [31:0] signed
+0x034    ``DOPPLER_RATE``    RW      [31:0] signed, centre of the search
+0x038    ``DOPPLER_STEP``    RW      [31:0] signed
+0x03C    ``ACCEL_STEP``      RW      [31:0] signed
+0x040    ``MAX_STEPS``       RW      [6:0] step limit L
+0x044    ``HYPOTHESES``      RO      hypotheses completed since reset, modulo 2^32
+0x048    ``LAST_CYCLES``     RO      [15:0] core cycles of the last hypothesis, held
+                                     at 65,535 if longer
+=======  ==================  ======  ==================================================
 
 A push copies ``TAG`` to ``MAX_STEPS`` into the new queue entry, so the host
 can load the next search while one runs. A ``COMMAND`` write of any other

@@ -288,13 +288,13 @@ limit leaves 18 cycles of turnaround per stage, and with one unit 12.
 Clocks
 ------
 
-=============  ==========  ================================================
-Clock          Period      Domain
-=============  ==========  ================================================
-``clk_core``   12.0 ns     processing, memories, registers, result port
-``clk_sample`` 40 ns       sample ports, pairing, FIFO write side
-``clk_apb``    20 ns       APB bridge, ``apb_irq``
-=============  ==========  ================================================
+================  ==========  ================================================
+Clock             Period      Domain
+================  ==========  ================================================
+``clk_core``      12.0 ns     processing, memories, registers, result port
+``clk_sample``    40 ns       sample ports, pairing, FIFO write side
+``clk_apb``       20 ns       APB bridge, ``apb_irq``
+================  ==========  ================================================
 
 The three clocks are mutually asynchronous. Every crossing uses a two-flop
 synchronizer (``caf_synchronizer``), a Gray-coded FIFO pointer or a
@@ -315,27 +315,29 @@ periods) with all three clocks running. That covers the two-flop
 synchronizers of the slowest clock on both sides and the return of a
 four-phase handshake.
 
-===============  ============================================================
-Reset alone      Effect
-===============  ============================================================
-``rst_sample_n`` The holding registers and the FIFO write side clear. A
-                 capture in progress is aborted: it stays incomplete and
-                 the sticky ``CAPTURE_ABORTED`` event is set. The core
-                 blocks FIFO reads and capture completion while the
-                 synchronized reset level is active, and takes the FIFO's
-                 write pointer through two more stages than that level, so
-                 a cleared pointer can never look like a new word.
-``rst_core_n``   All core state clears: queue, search, registers, result
-                 FIFO. ``result_valid`` drops, and the record in flight is
-                 lost (the consumer resynchronizes on bit 63). Both sample
-                 ready outputs drop and an open capture closes. An APB
-                 transfer that is open when the reset arrives completes
-                 once with ``apb_pslverr``, and later transfers complete
-                 with ``apb_pslverr`` and no effect until the reset ends.
-``rst_apb_n``    The APB side of the bridge clears. The core side drops any
-                 request in progress without effect on the registers, and
-                 ``apb_irq`` is low until the reset ends.
-===============  ============================================================
+==================  ============================================================
+Reset alone         Effect
+==================  ============================================================
+``rst_sample_n``    The holding registers and the FIFO write side clear. A
+                    capture in progress is aborted: it stays incomplete and
+                    the sticky ``CAPTURE_ABORTED`` event is set. The core
+                    blocks FIFO reads and capture completion while the
+                    synchronized reset level is active, and takes the FIFO's
+                    write pointer through two more stages than that level, so
+                    a cleared pointer can never look like a new word. An
+                    arm that reaches the capture writer during the reset
+                    waits until the reset has ended.
+``rst_core_n``      All core state clears: queue, search, registers, result
+                    FIFO. ``result_valid`` drops, and the record in flight is
+                    lost (the consumer resynchronizes on bit 63). Both sample
+                    ready outputs drop and an open capture closes. An APB
+                    transfer that is open when the reset arrives completes
+                    once with ``apb_pslverr``, and later transfers complete
+                    with ``apb_pslverr`` and no effect until the reset ends.
+``rst_apb_n``       The APB side of the bridge clears. The core side drops any
+                    request in progress without effect on the registers, and
+                    ``apb_irq`` is low until the reset ends.
+==================  ============================================================
 
 No port accepts a transfer while the logic behind it is in reset. The bridge
 returns to normal service after a core reset only between transfers, so a

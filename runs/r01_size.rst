@@ -1,5 +1,5 @@
 R01: first synthesis and the size parameter
-==========================================
+===========================================
 
 The first synthesis of the whole RTL (slow corner, 12.0 ns, approved cell
 list, registers kept by name) gave:

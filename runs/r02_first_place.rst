@@ -1,5 +1,5 @@
 R02: first placement on the designed floorplan
-=============================================
+==============================================
 
 The floorplan script derived a die of 2,721.82 x 1,944.80 um (1.400 : 1)
 from 435,948 um2 of synthesized cells and 1,901,004 um2 of macros at 45%
