@@ -284,9 +284,10 @@ CELL_CHECK_FILES := $(SYNTH_NETLIST) $(foreach stage,3_place 4_cts 5_2_route 6_f
 
 .PHONY: signoff signoff-own
 
+# The own checks run whatever the command's verdict, and the target fails if either failed.
 signoff: final views layout-picture
-	signoff run signoff/hongze_caf.toml -j 8
-	$(MAKE) signoff-own
+	signoff run signoff/hongze_caf.toml -j 8; status=$$?; \
+		$(MAKE) signoff-own || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) check-cells CHECK_FILES="$(CELL_CHECK_FILES)"
