@@ -81,3 +81,13 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,962 cells without taps
      - ``r06_signoff_open.rst``
+   * - R07
+     - clean checkout of ``d36d211``
+     - ``make signoff``, as R06
+     - +0.385
+     - 0
+     - +0.087
+     - 0
+     - 0 (router and DRC)
+     - 44,962 cells without taps
+     - ``r07_clean_rebuild.rst``
