@@ -58,7 +58,13 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# sustained workload, two butterfly units
+# sustained workload, one butterfly unit (the size set at the first synthesis)
 [[goal]]
 figure = "bench_cycles_per_hypothesis"
-max = 7600
+max = 12600
+
+# outline fixed at RTL freeze: 2,721.82 x 1,944.80 um, 45% starting utilization on 1.4 : 1
+[[goal]]
+figure = "die_area_um2"
+min = 5293300
+max = 5293500
