@@ -118,30 +118,8 @@ test-xprop:
 	grep -q "result_valid unknown" $(XPROP_DIR)/cut_reset.log
 	! grep -q "^PASS" $(XPROP_DIR)/cut_reset.log
 
-# Every SRAM address and mask pin must be driven by a large inverter or buffer next to it.
-SRAM_DRIVER_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
-SRAM_DRIVER_LEFS = $(CELL_LEF) $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-
-.PHONY: check-sram-drivers test-check-sram-drivers
-
-check-sram-drivers:
-	mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_sram_pin_drivers.py --def $(SRAM_DRIVER_DEF) $(foreach lef,$(SRAM_DRIVER_LEFS),--lef $(lef)) \
-		> $(CHECKS_DIR)/sram_pin_drivers.txt; status=$$?; cat $(CHECKS_DIR)/sram_pin_drivers.txt; exit $$status
-
-test-check-sram-drivers:
-	mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_sram_pin_drivers.py --macros 1 --def tests/cases/sram_pin_drivers_good.def \
-		--lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
-	! python3 scripts/check_sram_pin_drivers.py --macros 1 --def tests/cases/sram_pin_drivers_bad.def \
-		--lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) > $(CHECKS_DIR)/sram_pin_drivers_bad.out
-	cat $(CHECKS_DIR)/sram_pin_drivers_bad.out
-	grep -q "addr0\[3\] .*FAIL drive 2 below 8" $(CHECKS_DIR)/sram_pin_drivers_bad.out
-	grep -q "addr0\[5\] .*FAIL unconnected" $(CHECKS_DIR)/sram_pin_drivers_bad.out
-	grep -q "addr1\[2\] .*FAIL farther than 10 um" $(CHECKS_DIR)/sram_pin_drivers_bad.out
-	grep -q "wmask0\[1\] .*FAIL not an inverter or buffer" $(CHECKS_DIR)/sram_pin_drivers_bad.out
-
 include flow/flow.mk
+include flow/sram_pins.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan
@@ -245,6 +223,7 @@ test-check-placed: $(FLOW_RESULTS)/3_place.odb
 # project's own checks on its result. An own check whose key stands in signoff/pending (a key
 # without a colon) is still run and printed; its failure is reported as open and not fatal.
 PLACED_DEF := $(FLOW_RESULTS)/3_5_place_dp.def
+PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SRAM_PIN_CORNERS=slow
 own_check = if $(MAKE) --no-print-directory $(2); then echo "own check $(1): PASS"; \
 	elif grep -q "^$(1) " signoff/pending 2>/dev/null; then echo "own check $(1): OPEN, listed in signoff/pending"; \
 	else echo "own check $(1): FAIL"; exit 1; fi
@@ -272,8 +251,7 @@ ci-checks: ci-flow
 	$(MAKE) xprop test-xprop
 	$(MAKE) scan-shift test-scan-shift
 	$(MAKE) check-capture-flops test-check-capture-flops
-	$(MAKE) test-check-sram-drivers
-	$(call own_check,sram_pin_drivers,check-sram-drivers SRAM_DRIVER_DEF=$(PLACED_DEF))
+	$(MAKE) check-sram-drivers test-check-sram-drivers $(PLACED_SRAM_PINS)
 
 # Sign-off from a clean checkout: the whole flow to GDS and the hand-off views, the sign-off
 # command, and the project's own checks on the final layout. Misses listed in signoff/pending
@@ -296,4 +274,4 @@ signoff-own:
 	$(MAKE) xprop
 	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb SCAN_DIR=$(BUILD)/scan/final
 	$(MAKE) check-capture-flops CAPTURE_DEF=$(FINAL_DEF)
-	$(call own_check,sram_pin_drivers,check-sram-drivers SRAM_DRIVER_DEF=$(FINAL_DEF))
+	$(MAKE) check-sram-drivers

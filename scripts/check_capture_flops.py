@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from check_sram_pin_drivers import CheckError, pin_centre, read_def, read_lef
+from layout_reader import CheckError, pin_centre, read_def, read_lef
 
 
 def main():
