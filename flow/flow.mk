@@ -47,8 +47,10 @@ $(FLOORPLAN_DIR)/floorplan.mk: scripts/floorplan.py $(SYNTH_NETLIST)
 # afresh, and a change of a later hook removes the results from its stage on.
 CTS_HOOKS = flow/post_cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
+PLACE_HOOKS = $(addprefix flow/,dont_use.tcl scan_replace.tcl capture_flops.tcl site_search.tcl \
+	sram_pin_inverters.tcl scan_stitch.tcl tie_padding.tcl)
 FLOW_INPUTS = $(FLOORPLAN_DIR)/floorplan.mk $(VIEWS_DIR)/views.done $(CELL_LIST_DIR)/dont_use.txt \
-	$(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/*.tcl)) flow/config.mk constraints/hongze_caf.sdc
+	$(PLACE_HOOKS) flow/config.mk constraints/hongze_caf.sdc
 $(FLOW_WORK)/inputs.stamp: $(FLOW_INPUTS)
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(FLOW_WORK)
