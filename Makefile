@@ -119,7 +119,9 @@ test-xprop:
 	! grep -q "^PASS" $(XPROP_DIR)/cut_reset.log
 
 include flow/flow.mk
+include flow/views.mk
 include flow/sram_pins.mk
+include flow/clock_trees.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan
@@ -275,3 +277,5 @@ signoff-own:
 	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb SCAN_DIR=$(BUILD)/scan/final
 	$(MAKE) check-capture-flops CAPTURE_DEF=$(FINAL_DEF)
 	$(MAKE) check-sram-drivers
+	$(MAKE) clock-trees test-clock-trees
+	$(MAKE) test-views-checks

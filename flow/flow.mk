@@ -99,7 +99,7 @@ test-check-floorplan: $(FLOW_RESULTS)/3_5_place_dp.def
 
 # Clock tree, global and detailed routing
 ROUTE_STAGES = 4_1_cts 5_1_grt 5_2_route
-.PHONY: route route-defs route-report final views layout-picture check-capture-flops test-check-capture-flops
+.PHONY: route route-defs route-report final layout-picture check-capture-flops test-check-capture-flops
 
 route: $(FLOW_STAMPS)
 	$(STOCK_FLOW) $(abspath $(FLOW_RESULTS))/5_2_route.odb
@@ -114,33 +114,13 @@ final: route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_3_fillcell.def
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds --top hongze_caf
 
-# Hand-off views: LEF abstract, a timing view and parasitics for each corner (each in its own
-# session), the final netlist and the constraints of each mode
-HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(HANDOFF)/work/hongze_caf_views.sdc
-VIEW_CORNERS = slow fast typical
-VIEW_MODES = func shift
-
-views: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(HANDOFF)/work
-	grep -v "^set_driving_cell" constraints/hongze_caf.sdc > $(HANDOFF_SDC)
-	LAYOUT_IN=$< VIEW_OUT=$(HANDOFF) $(PNR_RUN) flow/abstract.tcl > $(HANDOFF)/work/abstract.log
-	$(foreach corner,$(VIEW_CORNERS),LAYOUT_IN=$< VIEW_OUT=$(HANDOFF) VIEW_CORNER=$(corner) VIEW_SDC=$(HANDOFF_SDC) \
-		VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl > $(HANDOFF)/work/views_$(corner).log &&) true
-	$(foreach mode,$(VIEW_MODES),LAYOUT_IN=$< VIEW_OUT=$(HANDOFF) VIEW_MODE=$(mode) CAF_SDC=constraints/hongze_caf.sdc \
-		VIEW_LIBS="$(SLOW_LIB) $(wildcard $(VIEWS_DIR)/*.lib)" $(PNR_RUN) flow/mode_sdc.tcl > $(HANDOFF)/work/sdc_$(mode).log &&) true
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/hongze_caf.v
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/hongze_caf.gds
-	ls -l $(HANDOFF)
-
 # Picture of the final layout
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(wildcard $(VIEWS_DIR)/*.lef))
 layout-picture: $(FLOW_BUILD)/reports/layout.png
 $(FLOW_BUILD)/reports/layout.png: $(FLOW_RESULTS)/6_final.def flow/layout_png.py
 	mkdir -p $(dir $@)
-	$(PYTHON_EXE) flow/layout_png.py --def $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
-		--layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp --width 1000 --out $@
+	$(PYTHON_EXE) flow/layout_png.py --def $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --width 1000 --out $@
 
 # Every SRAM read-capture flop must sit within 20 um of its dout pin.
 CAPTURE_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
