@@ -1,0 +1,32 @@
+# Clock trees of the final layout: insertion delay, skew, sinks and depth at each corner
+# The including Makefile gives PNR_RUN, BUILD, FLOW_RESULTS and VIEWS_DIR.
+
+CLOCK_TREE_LAYOUT ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_TREE_DIR ?= $(BUILD)/checks/clock_trees
+CLOCK_TREE_CORNERS := slow typical fast
+
+# one corner in its own session: $(1) corner, $(2) constraints, $(3) output folder
+clock_tree_report = CLOCK_TREE_CORNER=$(1) CLOCK_TREE_OUT=$(3) LAYOUT_IN=$(CLOCK_TREE_LAYOUT) CAF_SDC=$(2) \
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/report_clock_trees.tcl > $(3)/clock_trees_$(1).log 2>&1
+
+.PHONY: clock-trees test-clock-trees
+
+clock-trees: $(CLOCK_TREE_LAYOUT)
+	mkdir -p $(CLOCK_TREE_DIR)
+	for corner in $(CLOCK_TREE_CORNERS); do \
+		$(call clock_tree_report,$$corner,constraints/hongze_caf.sdc,$(CLOCK_TREE_DIR)) \
+			|| { tail -3 $(CLOCK_TREE_DIR)/clock_trees_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_tree_summary.py $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_DIR)/clock_trees_$(corner).log) \
+		> $(CLOCK_TREE_DIR)/clock_trees.txt; status=$$?; cat $(CLOCK_TREE_DIR)/clock_trees.txt; exit $$status
+
+# The report must fail when a clock is held at its port, and the summary must refuse that log.
+test-clock-trees: $(CLOCK_TREE_LAYOUT)
+	mkdir -p $(CLOCK_TREE_DIR)/held
+	cp constraints/hongze_caf.sdc $(CLOCK_TREE_DIR)/held/held.sdc
+	echo 'set_case_analysis 0 [get_ports clk_apb]' >> $(CLOCK_TREE_DIR)/held/held.sdc
+	! $(call clock_tree_report,slow,$(CLOCK_TREE_DIR)/held/held.sdc,$(CLOCK_TREE_DIR)/held)
+	grep "FAIL clock trees: .*clk_apb" $(CLOCK_TREE_DIR)/held/clock_trees_slow.log
+	! python3 scripts/clock_tree_summary.py $(CLOCK_TREE_DIR)/held/clock_trees_slow.log \
+		> $(CLOCK_TREE_DIR)/held/summary.txt
+	grep "FAIL clock-tree summary: .*clk_apb" $(CLOCK_TREE_DIR)/held/summary.txt
