@@ -122,6 +122,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/sram_pins.mk
 include flow/clock_trees.mk
+include flow/power_sources.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan
@@ -279,3 +280,4 @@ signoff-own:
 	$(MAKE) check-sram-drivers
 	$(MAKE) clock-trees test-clock-trees
 	$(MAKE) test-views-checks
+	$(MAKE) power-sources test-power-sources

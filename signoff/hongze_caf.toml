@@ -1,5 +1,5 @@
 # Hongze-CAF sign-off configuration, following the implementation
-include = "signoff/hongze_caf.limits.toml"
+include = ["signoff/hongze_caf.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The kit's macro models print every read and would fill the bench logs with
