@@ -942,6 +942,32 @@ module hongze_caf_tb;
       check(a_taken == 1024 && b_taken == 1024,
             $sformatf("capture took %0d A and %0d B words", a_taken, b_taken));
     end
+
+    // Core clock at half speed, unbroken streams. With the core period above
+    // half the sample period, two pairs can reach the core side in
+    // consecutive core cycles, so the capture writer takes them back to back.
+    begin
+      real nominal;
+      longint unsigned first_cycle;
+      nominal = core_period;
+      core_period = 2.0 * nominal;
+      set_streams(0, 0, 0, 0);
+      new_epoch();
+      fork
+        run_commands(arm, search, " with the core clock at half speed");
+        begin
+          while (pairs_taken() == 0)
+            @(posedge clk_sample);
+          first_cycle = sample_cycle;
+        end
+      join
+      wait_pairs(1024, 500.0);
+      check(pair_sample_cycle - first_cycle <= 1024,
+            $sformatf("half-speed capture took %0d sample cycles, the streams were not unbroken",
+                      pair_sample_cycle - first_cycle + 1));
+      wait_records(1000.0);
+      core_period = nominal;
+    end
     set_streams(0, 0, 0, 0);
   endtask
 
