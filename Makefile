@@ -121,6 +121,7 @@ test-xprop:
 include flow/flow.mk
 include flow/views.mk
 include flow/sram_pins.mk
+include flow/capture_hold.mk
 include flow/clock_trees.mk
 include flow/power_sources.mk
 
@@ -278,6 +279,7 @@ signoff-own:
 	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb SCAN_DIR=$(BUILD)/scan/final
 	$(MAKE) check-capture-flops CAPTURE_DEF=$(FINAL_DEF)
 	$(MAKE) check-sram-drivers
+	$(MAKE) check-capture-hold test-check-capture-hold
 	$(MAKE) clock-trees test-clock-trees
 	$(MAKE) test-views-checks
 	$(MAKE) power-sources test-power-sources

@@ -301,6 +301,30 @@ synchronizer (``caf_synchronizer``), a Gray-coded FIFO pointer or a
 four-phase level handshake, and the data that a handshake qualifies is held
 stable while the request is visible.
 
+Memory read timing
+~~~~~~~~~~~~~~~~~~
+
+Every SRAM registers its address on the rising edge of its clock and drives
+``dout`` 0.339 to 0.529 ns after the falling edge (the macros' Liberty view,
+typical only). The design captures ``dout`` on the next rising edge, so the
+macro must hold ``dout`` for a while after that edge. The Liberty view has no
+arc for the end of that window, and the kit's Verilog model holds ``dout`` for
+1 ns with a comment that calls the value arbitrary.
+
+We assume that ``dout`` stays valid for at least 0.20 ns after the rising
+edge at the macro's clock pin, at every corner. The assumption rests on the
+Liberty view's shortest clock-to-``dout`` delay, 0.339 ns at typical. A new
+edge can change ``dout`` only through the macro's own clock buffering and
+output drivers, which that delay includes, and we scale it by 0.64, the ratio
+of the cells' fast-corner to typical clock-to-output delay (``dfxtp_2``), for
+the fast corner. At the typical and slow corners the same 0.20 ns is
+conservative.
+
+Each capture flop must meet that window with its own clock arrival: the lag
+of its clock behind the macro's clock pin, plus its hold requirement, plus the
+0.05 ns hold uncertainty, must not exceed 0.20 ns at the slow, typical and
+fast corners.
+
 Resets
 ------
 

@@ -45,7 +45,7 @@ $(FLOORPLAN_DIR)/floorplan.mk: scripts/floorplan.py $(SYNTH_NETLIST)
 
 # The stock flow tracks few of its hook scripts. A change of the inputs up to placement starts it
 # afresh, and a change of a later hook removes the results from its stage on.
-CTS_HOOKS = flow/post_cts.tcl
+CTS_HOOKS = flow/pre_cts.tcl flow/post_cts.tcl flow/capture_clock.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
 PLACE_HOOKS = $(addprefix flow/,dont_use.tcl scan_replace.tcl capture_flops.tcl site_search.tcl \
 	sram_pin_inverters.tcl scan_stitch.tcl tie_padding.tcl)
