@@ -88,7 +88,9 @@ foreach clock {clk_core clk_sample clk_apb} {
                 foreach edge [get_timing_edges -from $pin] {
                     set sense [get_property $edge sense]
                     set to [get_property $edge to_pin]
-                    if {[get_property $to direction] ne "output"} {
+                    # An output without a net, as on an antenna load cell, leads nowhere.
+                    set out_net [get_nets -quiet -of_objects $to]
+                    if {[get_property $to direction] ne "output" || $out_net eq "" || $out_net eq "NULL"} {
                         continue
                     }
                     if {$sense eq "positive_unate"} {
@@ -114,10 +116,7 @@ foreach clock {clk_core clk_sample clk_apb} {
                 }
                 foreach output $outputs {
                     lassign $output to sense
-                    set out_net [get_nets -quiet -of_objects $to]
-                    if {$out_net ne ""} {
-                        lappend next [list $out_net [expr {$depth + 1}] $sense]
-                    }
+                    lappend next [list [get_nets -of_objects $to] [expr {$depth + 1}] $sense]
                 }
             }
         }
