@@ -91,3 +91,43 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,962 cells without taps
      - ``r07_clean_rebuild.rst``
+   * - R08a
+     - RTL freeze, clock branches after the tree
+     - GDS, sign-off timing only
+     - +0.297
+     - 0
+     - +0.080
+     - 0
+     - 0 (router)
+     - skew 0.638 ns, 507 hold buffers
+     - ``r08_clock_branches.rst``
+   * - R08b
+     - RTL freeze, clock branches before the tree (kept)
+     - GDS, sign-off timing only
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router)
+     - skew 0.298 ns, 741 hold buffers
+     - ``r08_clock_branches.rst``
+   * - R08c
+     - as R08b, clock gates copied
+     - GDS, sign-off timing only
+     - +0.419
+     - 0
+     - +0.083
+     - 0
+     - 0 (router)
+     - skew 0.311 ns, 735 hold buffers
+     - ``r08_clock_branches.rst``
+   * - R08
+     - layout R08b, checks of ``bf659b6``
+     - whole sign-off run, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,867 cells without taps
+     - ``r08_clock_branches.rst``

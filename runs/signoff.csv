@@ -3,16 +3,16 @@ hongze_caf,bench_cycles_per_hypothesis,12557
 hongze_caf,bench_last_cycles,12550
 hongze_caf,bench_workload_end_ns,3.05631e+06
 hongze_caf,bench_workload_start_ns,495303
-hongze_caf,cell_area_um2,527719
+hongze_caf,cell_area_um2,527726
 hongze_caf,core_area_um2,5.19525e+06
 hongze_caf,die_area_um2,5.2934e+06
 hongze_caf,excepted_endpoints,2020
 hongze_caf,exceptions,14
-hongze_caf,hold_slack_ns,0.086668
+hongze_caf,hold_slack_ns,0.070113
 hongze_caf,max_delays_ns,12
 hongze_caf,period_ns,12
-hongze_caf,power_mw,112.027
-hongze_caf,setup_slack_ns,0.384865
+hongze_caf,power_mw,112.28
+hongze_caf,setup_slack_ns,0.486745
 hongze_caf,synth_cells,40010
 hongze_caf,timed_endpoints,31235
-hongze_caf,wire_length_um,2.61186e+06
+hongze_caf,wire_length_um,2.59115e+06
