@@ -13,77 +13,83 @@ macros, built with one butterfly unit (`BUTTERFLY_UNITS = 1`).
 
 ![Routed layout](doc/layout.png)
 
-The routed layout: capture memories B (top) and A (bottom) on the west,
-spectrum banks on the east, the logic spine between the rows, and the
-process monitor's keep-out in the north-east corner.
+The final layout of run R08: capture memories B (top) and A (bottom) on the
+west, spectrum banks on the east, the logic spine between the rows, and the
+process monitor's keep-out in the north-east corner. Cells are shaded by
+density.
 
 ## Targets and results
 
-Figures come from the whole sign-off run R06 at commit `d36d211` (RTL of
-commit `fdb5859`) unless a row says otherwise. Runs are described in
-[runs/README.rst](runs/README.rst).
+The block is signed off: the whole sign-off run R08 at commit `bf659b6`
+ended `SIGNOFF PASS`, and every own check passed on the same layout. Figures
+come from R08 unless a row says otherwise; the RTL is that of the freeze at
+commit `fdb5859`. SRAM figures rest on the macros' typical view and are
+estimates. Runs are described in [runs/README.rst](runs/README.rst).
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +0.385 ns | sign-off, R06 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.087 ns | sign-off, R06 |
-| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes (shift setup +6.38 ns) | sign-off, R06 |
-| Port budgets (samples 18 ns in, result 6.0 ns out and 5.4 ns in, APB 10 ns) | from the mean clock arrival | met, port skew 0.19 ns | sign-off, R06 |
-| Cycles per hypothesis, one butterfly unit | 12,600 | 12,557 | bench `+test=workload` |
-| Cycles per hypothesis, two butterfly units (not the built size) | 7,600 | 7,445 | `scripts/run_workload.sh 2` |
-| Cells, estimate | about 38,000 | 40,010 synthesized, 44,962 placed and routed without taps | R01, R06 |
-| Starting utilization on a 1.4 : 1 rectangle | 45% | 44.98%, die 2,721.82 x 1,944.80 um (5,293,396 um2) | `make check-floorplan` |
-| Static IR drop per rail, 5 mW per macro | 3% of 1.8 V | 0.05% (0.86 mV) at 112 mW, fed along every met5 strap | sign-off, R06 |
-| Cells outside the approved list (synthesized, placed, tree, routed, final, GDS) | 0 | 0 | `make check-cells` |
-| Keep-out 15% x 20% in the north-east, no cells or met1 to met4 | empty | empty | `make check-floorplan` |
-| DRC, LVS, antennas | clean | DRC clean, LVS clean, antennas clean | sign-off, R06 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +0.487 ns | sign-off, R08 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.070 ns | sign-off, R08 |
+| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes (shift setup +5.30 ns) | sign-off, R08 |
+| Port budgets (samples 18 ns in, result 6.0 ns out and 5.4 ns in, APB 10 ns) | from the mean clock arrival | met, port skew 0.11 ns | sign-off, R08 |
+| Cycles per hypothesis, one butterfly unit | 12,600 | 12,557 | sign-off bench, R08 |
+| Cycles per hypothesis, two butterfly units (not the built size) | 7,600 | 7,445 | `scripts/run_workload.sh 2`, R06 |
+| Cells, estimate | about 38,000 | 40,010 synthesized, 44,867 placed and routed without taps | R01, R08 |
+| Die fixed at RTL freeze, 45% starting utilization on 1.4 : 1 | 5,293,300 to 5,293,500 um2 | 2,721.82 x 1,944.80 um (5,293,396 um2), 44.98% | sign-off goal and `make check-floorplan`, R08 |
+| Static IR drop per rail, 5 mW per macro, fed at the met5 stripe ends | 3% of 1.8 V | VDD 0.29% (5.22 mV), VSS 0.27% (4.95 mV) at 112.3 mW | sign-off, R08 |
+| SRAM address and mask pin slew, slow corner | 0.040 ns (10-90%), 0.030 ns (20-80%) | 0.0371 ns at the pin, 0.0278 ns at its driver | `make check-sram-drivers`, R08 |
+| Read data held 0.20 ns after the macro's clock edge, all corners | margin >= 0 | +0.158 ns (fast corner) | `make check-capture-hold`, R08 |
+| Cells outside the approved list (synthesized, placed, tree, routed, final, GDS) | 0 | 0 | `make check-cells`, R08 |
+| Keep-out 15% x 20% in the north-east, no cells or met1 to met4 | empty | empty | `make check-floorplan`, R08 |
+| DRC, LVS, antennas | clean | clean | sign-off, R08 |
+
+The clock trees at the slow corner (`make clock-trees`, R08):
+
+| Clock | Sinks | Insertion delay (ns) | Skew (ns) | Levels |
+|---|---|---|---|---|
+| `clk_core` | 6,510 flops, 16 SRAM clock pins | 3.97 to 4.27 (mean 4.16) | 0.298 | 10 to 12 |
+| `clk_sample` | 616 flops | 1.00 to 1.02 | 0.024 | 2 |
+| `clk_apb` | 90 flops | 0.535 to 0.542 | 0.007 | 1 |
 
 ## Status
 
-The block is not signed off. The last whole sign-off run (R06) ended
-`SIGNOFF OPEN`: 28 checks passed and the cycle goal is open, as
-`signoff/pending` lists it. The other open items below are the project's own
-or weaknesses that no check fails on.
-
 Closed:
 - Specification, interface and design review (`doc/`), the bit-exact
-  reference model (`model/`) and the top-level testbench (`tb/`).
-- Full RTL at the chosen size. RTL freeze is declared at commit `fdb5859`:
-  later RTL changes need a reason from a report, a review or a failing test.
-  The outline is fixed at 2,721.82 x 1,944.80 um (core 10.12 to 2,711.70 by
-  10.88 to 1,933.92 um).
-- Flow from synthesis to GDS with scan, three clock trees, zero router
-  violations, and the hand-off views (`make views`).
-- Sign-off checks that pass on the final layout: lock, design, bench,
-  coverage, mutants (28 of 30 and 17 of 20), gate simulation, size,
-  equivalence, RTL match, structure, crossings, placement, macros, grid,
-  routing, antenna, power, IR drop, DRC, LVS, corners, parasitics, slack,
-  clocks, electrical, SDC, constraints and exceptions. The record check
-  did not apply in the run that wrote `runs/signoff.csv`.
+  reference model (`model/`) and the top-level testbench (`tb/`, described
+  in [tb/README.rst](tb/README.rst)).
+- Full RTL at the chosen size, frozen at commit `fdb5859`. The outline is
+  fixed at 2,721.82 x 1,944.80 um (core 10.12 to 2,711.70 by 10.88 to
+  1,933.92 um).
+- Flow from synthesis to GDS with scan, three clock trees with one branch
+  for each SRAM read port and its capture flops, zero router and DRC
+  violations, and the hand-off views with their manifest (`make views`).
+- The whole sign-off run R08: `SIGNOFF PASS`, 29 checks passed, among them
+  mutants (28 of 30 and 18 of 20), coverage (99.8% of lines, 99.3% of
+  branches), gate simulation, equivalence, crossings, power, IR drop, DRC
+  and LVS. `signoff/pending` is empty.
+- The own checks on the final layout (`make signoff-own`): approved cells,
+  floorplan and scan targets, reset domains, four-state run, scan shift of
+  the eight chains, capture-flop distance and hold window, SRAM pin slews,
+  clock trees, hand-off views, and the IR feed points. Each is seen to fail
+  once on a bad input.
 
-Open:
-- The locked cycle goal of 7,600 is the two-unit figure. The block is built
-  with one unit, the size nearest the cell estimate, whose figure is about
-  12,600 (measured 12,557). Listed in `signoff/pending`.
-- 21 of the 168 SRAM address and mask pin inverters lie 10.1 to 14.8 um
-  from their pin, against an aim of 10 um (`make check-sram-drivers`,
-  listed in `signoff/pending`). Their slew is at most 0.037 ns as the timer
-  reports it. The cells' Liberty measures slew from 20% to 80% and the
-  macros' from 10% to 90%, so on a linear edge that is about 0.049 ns in the
-  macros' terms, over their 0.04 ns limit. The sign-off electrical check
-  passes the pins, and no pin is listed as a macro pin held to the SDC.
+Open and weaknesses:
 - The SRAMs have a typical timing view only, so every SRAM path figure is an
-  estimate (derated by 10%). The timer has no arc for the end of the macros'
-  read-data window, so the hold side of the read capture rests on the
-  capture flops lying 3.8 to 11.9 um from the pins and on their clock
-  arriving within 0.17 ns of the macro's.
+  estimate (derated by 10%). The macros' read-data window after the rising
+  edge is an assumption of 0.20 ns that no view characterizes
+  (specification, section Memory read timing).
+- The SRAM pin slews are read on one extraction of the final layout (the
+  flow's parasitics) at all three corners.
+- Four mutants survive. The testbench's README gives, for each, why it
+  cannot change a port in any use that the specification allows; these are
+  reasoned, not proved.
+- The IR drop takes 5 mW for each macro at its centre and feeds every met5
+  stripe end at the chip's supply. The chip's own drop to the stripe ends
+  comes on top, and current density was not checked.
 - The sign-off limits give a planned size of 76,000 cells, twice the
-  specification's estimate of about 38,000; the size check therefore allows
-  up to 114,000 synthesized cells. The design's 40,018 would also pass at
-  1.5 times 38,000.
-- The IR drop is fed along every met5 strap, where the chip grid joins the
-  block. No bump or strap feed positions were given, so the 0.05% says
-  little about the drop in the chip.
+  specification's estimate of about 38,000, so the size check allows up to
+  114,000 synthesized cells. The design's 40,010 would also pass at 1.5
+  times 38,000.
 
 ## Building and testing
 
@@ -92,14 +98,17 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the sign-off command's function checks
-(`lock,design,bench,coverage,mutants`), synthesis, the flow through placement with
-its placed-design checks, equivalence of the placed netlist with the RTL,
-the early sign-off on the placed DEF, and the project's own checks (floorplan
-and scan targets, reset domains, four-state run, scan shift, capture-flop
-and SRAM pin-driver distances). `make signoff` rebuilds everything to GDS and
-the hand-off views, then runs the whole sign-off and the own checks on the
-final layout. Other targets: `make synth`, `make place`, `make route`,
-`make final`, `make views`, `make layout-picture`.
+(`lock,design,bench,coverage,mutants`), synthesis, the flow through placement
+with its placed-design checks, equivalence of the placed netlist with the
+RTL, the early sign-off on the placed DEF, and the project's own checks
+(floorplan and scan targets, reset domains, four-state run, scan shift,
+capture-flop distance, and SRAM pin slews on the placed layout).
+`make signoff` rebuilds everything to GDS and the hand-off views
+(`build/handoff/`, listed in its `manifest.tsv`), then runs the whole
+sign-off and the own checks on the final layout (`make signoff-own`). Other
+targets: `make synth`, `make place`, `make route`, `make final`,
+`make views`, `make layout-picture`, `make clock-trees`,
+`make check-capture-hold`, `make check-sram-drivers`.
 
 The project needs the `signoff` command, the sky130A PDK in `$PDK_ROOT`,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout with its Python
