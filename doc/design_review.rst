@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, in
-two rounds. The reviewers had no part in the plan and worked concrete cases
-through it. Every finding below is now part of the specification. The last
-column names the testbench run (``+test=NAME``), script or flow run that
-covers it. A row whose check has not run yet says so.
+two rounds that worked concrete cases through it. Every finding of those
+rounds is now part of the specification. The section Found later lists
+faults that the project's own tests, checks and runs found afterwards. The
+last column names the testbench run (``+test=NAME``), script or flow run that
+covers each finding. A row whose check has not run yet says so.
 
 First round
 -----------
@@ -31,7 +32,8 @@ First round
        typical view is derated by 10%.
      - Slow-corner setup of every SRAM read path and fast-corner hold of the
        capture flops, in the placement runs and at sign-off. Figures on the
-       macros' typical view are marked as estimates.
+       macros' typical view are marked as estimates. The window after the
+       capture edge is checked by ``make check-capture-hold`` (L-05).
    * - DR-02
      - A capture armed during a search needs the B macros' read-write port
        while the tap reads use it, and rewrites data before the zoom pass
@@ -119,10 +121,10 @@ First round
      - The floorplan places a large inverter at every address and mask pin.
        A pin goes on the list of macro pins held to the SDC's limit only
        with a measured slew.
-     - Slew on every macro pin after placement and routing (worst
-       0.037 ns). ``make check-sram-drivers`` checks each pin's driver cell
-       and distance, and still fails: 21 of 168 drivers lie 10 to 14.8 um
-       from their pin (see the README's open items).
+     - ``make check-sram-drivers``: the timer's slew at every pin and at its
+       driver, at slow, typical and fast on the final layout (L-04). Worst
+       pin 0.0371 ns at slow in the macros' 10% to 90% terms (R08).
+       Distance is reported only.
    * - DR-12
      - A 6.0 ns output delay against about 3.8 ns of clock insertion would
        leave 0.6 ns at the result port.
@@ -150,13 +152,13 @@ Second round
        setup and hold on the launch arc still pass.
      - high
      - Read data is captured on the next rising edge by flops beside the
-       pins and registered again in the spine. The hold window after that
-       edge is covered by keeping the flops beside the pins.
+       pins and registered again in the spine. The flops of each read port
+       share one clock buffer with the macro's clock pin (L-05).
      - Every bench run, with an SRAM model whose output turns unknown 1 ns
        after the rising edge. ``make check-capture-flops``: the capture
-       flops lie 3.8 to 11.9 um from their pins. The timer has no arc for
-       the end of the data window, so the hold side rests on that distance
-       and on the flops' clock arriving within 0.17 ns of the macro's.
+       flops lie 3.8 to 11.9 um from their pins (R08). The timer has no
+       arc for the end of the data window, so ``make check-capture-hold``
+       times it (L-05).
    * - R2-02
      - An APB transfer in its access phase when ``rst_core_n`` asserts never
        completes, because the request is cleared and the bridge may not
@@ -223,3 +225,61 @@ Found later
      - low
      - The nets get names of their own.
      - Sign-off's netlist checks on the final layout.
+   * - L-04
+     - The timer's 0.037 ns at an SRAM address pin was read as a 20% to 80%
+       figure and scaled to about 0.049 ns in the macros' 10% to 90% terms,
+       so every pin seemed over its 0.040 ns limit. The pins were held to
+       the inverters' distance instead of their slew, and that check failed
+       on 21 of 168.
+     - low
+     - The timer gives a macro pin's slew in the macro view's own terms
+       (0.0370 ns at the pin and 0.0277 ns at its inverter on the R06
+       layout). Every pin is held to 0.040 ns and every driver to 0.030 ns,
+       at three corners. Distance is a figure only.
+     - ``make check-sram-drivers`` (R08: worst pin 0.0371 ns, its inverter
+       0.0278 ns, at slow) and ``make test-check-sram-drivers``, which must
+       fail with one pin's inverter swapped for a ``clkinv_1``.
+   * - L-05
+     - The read hold window rested on the capture flops' distance and clock
+       lag, with no stated time for which ``dout`` stays valid. Timed against 0.20 ns,
+       port 0 of ``u_capture_b_odd`` missed by 0.173 ns at slow on the R06
+       layout, because its clock pin and its flops parted at the tree's
+       first branch.
+     - high
+     - The specification (section Memory read timing) assumes ``dout``
+       valid for 0.20 ns after the macro's rising edge. Before the tree is
+       built, each read port gets one ``clkbuf_16`` that clocks the macro's
+       clock pin and its 32 capture flops.
+     - ``make check-capture-hold`` on all 320 flops at slow, typical and
+       fast (R08: worst margin +0.158 ns, at fast), and
+       ``make test-check-capture-hold``, which must fail with one flop's
+       clock 0.30 ns late.
+   * - L-06
+     - Sign-off's IR drop held every met5 stripe along its whole length,
+       though the chip can join the block's stripes only at its west and
+       east edges, so its 0.05% said little.
+     - low
+     - ``scripts/power_sources.py`` feeds both ends of every met5 stripe of
+       the final DEF (``signoff/power_sources.toml``). On the R06 layout the
+       drop rose to 0.29% on VDD and 0.27% on VSS.
+     - Sign-off's IR-drop check (R08: 0.29% on VDD, 0.27% on VSS),
+       ``make power-sources`` and ``make test-power-sources``.
+   * - L-07
+     - The hand-off LEF abstract bloated the block's shapes and put 37
+       obstruction rectangles into the keep-out, where the chip routes.
+     - medium
+     - The abstract obstructs li1 and met1 to met4 over the die less the
+       keep-out, with a notch at every pin.
+     - ``scripts/check_abstract.py`` in ``make views``, and
+       ``make test-views-checks``, which must fail on an obstruction added
+       in the keep-out and on one taken off met4.
+   * - L-08
+     - A mutant that keeps the capture writer's B address from loading in a
+       cycle that writes a pair survived every bench run, because at
+       12.0 ns no two pairs reach the core in consecutive cycles.
+     - low
+     - ``+test=pairing`` adds a capture with the core clock at half speed.
+       The four remaining survivors, and why none can change a port, are in
+       Hongze-CAF testbench, section Mutant survivors.
+     - ``+test=pairing`` and sign-off's mutant check (R08: 28 of 30 over
+       all modules, 18 of 20 in the control draw).

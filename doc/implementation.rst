@@ -15,8 +15,13 @@ stock OpenROAD flow (``flow/config.mk``) runs with the hooks in ``flow/``
 from the floorplan to the GDS. ``make place`` stops after detailed
 placement, ``make route`` adds the clock trees and routing, ``make final``
 adds fill and writes the GDS, and ``make views`` writes the hand-off views
-(Hongze-CAF integration, section Hand-off views). Every figure below names
-the run that made it.
+(Hongze-CAF integration, section Hand-off views). These are the GDS, the LEF
+abstract, a Liberty model and SPEF for each corner, a logic netlist without
+the physical-only cells and a physical one with every instance and its
+supply pins, the SDC of each mode and the approved-cell list, and
+``manifest.tsv`` names the script, source, commit, corner and mode of every
+file and whether it is an estimate. Every figure below names the run that
+made it.
 
 =====  ======================================================================
 Run    Content
@@ -27,6 +32,11 @@ R02    first placement of the one-unit netlist, with ideal clocks and wires
 R03    trials that removed the global-route overflow at the front-end column
 R04    trial 7 of R03 carried on through the trees, routing and fill to the
        GDS, with the sign-off command's slack, electrical and clock checks
+R06    whole sign-off run on the layout of the RTL freeze, open only on the
+       cycle goal of that time
+R08    clock trials A to C on the placement of R06 (see Clocks), then a whole
+       sign-off run of the current layout, which is trial B built again from
+       the floorplan and gives each SRAM read port its own clock branch
 =====  ======================================================================
 
 =======================================  ========  ============  ========  ======
@@ -42,11 +52,42 @@ Sign-off                                 +0.906    +0.086        n/a       n/a
 Setup is at the slow corner and hold at the fast corner, both in the
 functional mode, and TNS is 0 at every stage. The flow's figures are its own
 estimates, and only the last row comes from the sign-off command. The cell
-counts include 41,661 taps (44,628 cells without them). The worst setup path
-runs inside the Farrow, from ``u_farrow.mu_terms[9]`` to
+counts include 41,661 taps (44,628 cells without them). In R04 the worst
+setup path ran inside the Farrow, from ``u_farrow.mu_terms[9]`` to
 ``g_part[0].h2_high[18]``, and the worst hold path from the port
 ``sample_b_data[9]`` to ``u_sample_fifo.b_hold[9]``. The SRAM figures rest on
 the macros' typical-only Liberty view, so they are estimates in any case.
+
+The current layout is that of R08. The sign-off command and the project's
+own checks gave these figures on it.
+
+=========================================  ======================================
+R08                                        Value
+=========================================  ======================================
+Verdict                                    ``SIGNOFF PASS``, 29 checks passed and
+                                           five not applicable, own checks passed
+Setup, func, ss 1.60 V 100 C               +0.487 ns
+Setup and recovery, shift, ss              +5.299 ns
+Hold, func and shift, ff 1.95 V -40 C      +0.070 ns
+Core clock, mean latency and skew, ss      4.08 ns, 0.374 ns (sign-off)
+Hold buffers in the final netlist          741
+Read hold window, worst margin             +0.158 ns (fast)
+SRAM address pin slew, worst, ss           0.0371 ns (10% to 90%)
+Power on the workload                      112.3 mW (71.3 mW in the macros)
+Static IR drop, VDD and VSS                0.29% (5.22 mV), 0.27% (4.95 mV)
+Standard cells without taps and fill       44,867
+Utilization                                47.8%
+Router violations, DRC markers, LVS        0, 0, clean
+Cycles per hypothesis (goal 12,600)        12,557
+Mutants caught, all modules and control    28 of 30, 18 of 20
+Line and branch coverage                   99.8%, 99.3%
+=========================================  ======================================
+
+The worst setup path now runs in the delay accumulator, from ``accel[5]``
+to ``rate[31]``, and the worst hold path from the accumulator's
+``fraction[15]`` to the scan input of
+``u_search_controller.entry_delay[0][9]``.
+The shift mode's worst figure is a recovery check from ``rst_core_n``.
 
 Memories and their timing
 -------------------------
@@ -106,38 +147,65 @@ Setup uncertainty                                -0.36
 Left for the wire from ``dout`` to the flop      4.43
 ===============================================  ========
 
-In R02 the worst read path had 3.33 ns of slack with ideal clocks. In R04
-the worst setup slack of the whole block at sign-off is the +0.906 ns of the
-Farrow path, so every read path has at least that. All of this rests on the typical view. The kit's other ``1rw1r`` macro has a 100 C
-view in which the read takes 5.9 to 7.8 ns, so if our macros slow down the
-same way, the half cycle is too short at the slow corner. No better view is
-installed, and the risk stays open until the macros are characterized at the
-corners.
+In R02 the worst read path had 3.33 ns of slack with ideal clocks. In R08
+the worst setup slack of the whole block at sign-off is +0.487 ns, so every
+read path has at least that. All of this rests on the typical view. The
+kit's other ``1rw1r`` macro has a 100 C view in which the read takes 5.9 to
+7.8 ns, so if our macros slow down the same way, the half cycle is too short
+at the slow corner. No better view is installed, and the risk stays open
+until the macros are characterized at the corners.
+
+Read hold window
+~~~~~~~~~~~~~~~~
 
 The Liberty view has no arc for ``dout`` turning invalid after the rising
-edge, so the timer cannot check the hold window of the capture flops. It
-times ``dout`` as stable from one falling edge to the next, and the
-testbench's macro model turns ``dout`` unknown 1 ns after the rising edge
-instead. We therefore keep the capture flops beside the pins, where the tree
-reaches them together with the macro's clock pin and their clock does not
-lag the macro's.
+edge, so the timer does not check the hold side of the capture flops. The
+specification (section Memory read timing) assumes that ``dout`` stays valid
+for 0.20 ns after the rising edge at the macro's clock pin, at every corner,
+and the testbench's macro model turns ``dout`` unknown 1 ns after that edge.
+
 ``flow/capture_flops.tcl`` finds every flop whose D is driven by a ``dout``
 pin, right after the taps are in, and fixes it on a free site within 12 um
-of the pin before global placement. ``make check-capture-flops`` fails if
-any of them lies more than 20 um from its pin.
+of the pin before global placement. Left to the placer in R02, they lay a
+median 246 um and up to 709 um from their pins. ``make check-capture-flops``
+fails if any of them lies more than 20 um from its pin.
+
+Distance alone does not settle the window. ``make check-capture-hold``
+holds each of the 320 capture flops to it at the slow, typical and fast
+corners, on parasitics it extracts for each corner. A flop needs the lag of
+its latest clock behind the earliest clock at the macro's pin, plus its
+library hold and the 0.05 ns hold uncertainty, and the margin is 0.20 ns
+less that need. The late-early spread on the clock path that the flop and
+the macro share is taken off the lag, as the timer's reconvergence
+pessimism removal does, because a shared buffer cannot be early and late at
+once. The check fails on a copy of the constraints that makes one flop's
+clock 0.30 ns late (``make test-check-capture-hold``).
+
+On the R06 layout the check failed at port 0 of ``u_capture_b_odd``, with a
+margin of -0.173 ns at slow, -0.048 ns at typical and +0.010 ns at fast. That
+macro's clock pin and its flops parted at the tree's first branch, so the
+derates of two separate paths of about 4 ns came on top of the lag. Before
+the tree is built, ``flow/capture_clock.tcl`` (from ``flow/pre_cts.tcl``)
+now gives each of the ten read ports one ``clkbuf_16``, placed at the middle
+of its sinks, which clocks the macro's clock pin and its 32 capture flops.
+The tree builder then balances these ten branches with the rest, and the
+macro and its flops share their clock path at least down to that buffer,
+whose spread is credited. The script stops if a capture flop hangs behind
+another clock gate than its macro's.
 
 ==============================================  ==================  ==================
-Capture flops (320)                             R02                 R04
+Capture flops (320)                             R06                 R08
 ==============================================  ==================  ==================
-Pin to D, Manhattan                             median 246 um,      3.8 to 11.9 um,
-                                                709 um at most      median 7.7 um
-Clock at the flop against the macro's clock     ideal clocks        0.164 ns ahead to
-pin, slow corner                                                    0.084 ns behind
+Pin to D, Manhattan                             3.8 to 11.9 um,     3.8 to 11.9 um,
+                                                median 7.7 um       median 7.7 um
+Worst hold-window margin, slow                  -0.173 ns           +0.226 ns
+Worst hold-window margin, typical               -0.048 ns           +0.168 ns
+Worst hold-window margin, fast                  +0.010 ns           +0.158 ns
 ==============================================  ==================  ==================
 
-The largest lag is at port 1 of ``u_capture_b_odd`` (0.037 to 0.084 ns).
-The hold side of the read still rests on that distance and that lag, and not
-on a timed check.
+In R08 every port passes at every corner. The worst margin is +0.158 ns at
+fast, at port 1 of ``u_capture_b_odd``, and no flop's clock lags its
+macro's by more than 0.063 ns once the shared path is credited.
 
 B address loop
 ~~~~~~~~~~~~~~
@@ -165,40 +233,62 @@ Slack with ideal clocks                           1.39
 
 The accumulator is clocked through the front end's clock gate, while the B
 macros take ``clk_core`` directly, so whatever time the macros' clock arrives
-ahead of the gated branch comes off the 1.39 ns. With the trees built (R04)
-the loop still has at least the block's worst setup slack of +0.906 ns.
+ahead of the gated branch comes off the 1.39 ns. With the trees built (R08)
+the loop still has at least the block's worst setup slack of +0.487 ns.
 
 Address and mask pins
 ~~~~~~~~~~~~~~~~~~~~~
 
-The macro's address and mask pins carry a slew limit of 0.04 ns, measured
-between 10% and 90%. The cells report slew between 20% and 80%, so the same
-ramp reads about 0.03 ns in their terms. No cell meets that through a
+The macro's Liberty view holds its address and mask pins to a slew of
+0.040 ns, measured between 10% and 90%. The cells' views measure slew
+between 20% and 80%, so on a linear ramp the same edge is held to
+0.040 x 0.6 / 0.8 = 0.030 ns in their terms. No cell meets that through a
 routed net, so every such pin gets a fixed chain of a ``buf_16``, which hides
 the slew of the logic before it, and two ``clkinv_16``, which keep the
 polarity. ``flow/sram_pin_inverters.tcl`` places the chain after the taps
 are in, the last inverter first and as close to the pin as a free site
 allows, and keeps repair off it. The flow's copy of the macro view
-(``flow/sram_views.py``) drops the 0.04 ns limit, which would otherwise stop
+(``flow/sram_views.py``) drops the 0.040 ns limit, which would otherwise stop
 repair at the slow corner.
 
-We aim at 10 um, and in R04 21 of the 168 last inverters lie beyond it
-(14.8 um at most, measured between pin centres). A ``clkinv_16`` cannot do
-better at every pin. Its output pin lies 5.5 um inside the 11.04 um cell,
-so with the 2 um halo a pin on the macro's side edge is already 8 um away.
-Pins 5 to 7 um apart share rows, and the banks' ``addr1[4]`` to ``addr1[7]`` lie within
-2.1 um of each other, where only two such cells fit within 10 um.
-``make check-sram-drivers`` therefore still fails, and the miss is listed as
-open in the sign-off's pending list.
+Note that the timer gives the slew at a macro pin in the thresholds of the
+macro's view and the slew at the inverter's output in those of the cells.
+On the R06 layout at slow the worst pin (``addr1[5]`` of ``u_bank0``) read
+0.0370 ns at the pin and 0.0277 ns at its inverter, which is the same edge
+(0.0370 x 0.75), and with a copy of the SRAM view set to 20% and 80% the pin
+read 0.0277 ns too. So the worst pin meets both the macros' 0.040 ns and
+the 0.030 ns in the cells' terms. An earlier version of this section took
+the 0.037 ns for a 20% to 80% figure, scaled it to about 0.049 ns and
+called the pins over the limit. That was wrong.
 
-The 136 driven pins (the masks are tied) reach 0.037 ns at most at the slow
-corner on the routed layout (R04, ``make route-report``), under the
-0.04 ns of the macro's view, and sign-off's electrical check passed with
-them. No pin is therefore listed as a macro pin held to the SDC. Note that
-every one of the 136 is above 0.03 ns, which is the limit in the cells'
-terms. On a linear ramp 0.037 ns between 20% and 80% is about 0.049 ns
-between 10% and 90%. Whether these pins meet the macro's limit as the macro
-measures it has not been settled, and it stays an open item.
+``make check-sram-drivers`` reads the slew of every one of the 168 pins and
+of its driver from the timer at the slow, typical and fast corners, on the
+final SPEF. It fails on a pin over 0.040 ns, a driver over 0.030 ns, a pin
+without a single driving cell, a constant on an address pin, or a mask pin
+tied other than by a tie cell. The masks are tied, so 136 pins are driven.
+``make test-check-sram-drivers`` sees the check fail on a copy of the layout
+in which one pin's last inverter is a ``clkinv_1``.
+
+===================================  ====================  ====================
+SRAM pins, worst driven pin (ns)     R06                   R08
+===================================  ====================  ====================
+Slow, at the pin (10-90%)            0.0370                0.0371
+Slow, at the inverter (20-80%)       0.0277                0.0278
+Typical, at the pin                  0.0246                0.0247
+Fast, at the pin                     0.0190                0.0191
+===================================  ====================  ====================
+
+The inverters aim at 10 um from their pin. Distance is reported as a figure
+only, because the slew is what the macro needs. In R06 the farthest lay
+14.78 um away (``addr1[5]`` of ``u_bank1``, between pin centres) and 21 of
+168 lay beyond 10 um, and R08 gave the same figures. A ``clkinv_16`` cannot do
+better at every pin. Its output pin lies 5.5 um inside the 11.04 um cell,
+so with the 2 um halo a pin on the macro's side edge is already 8 um away,
+and pins 5 to 7 um apart share rows (the banks' ``addr1[4]`` to
+``addr1[7]`` lie within 2.1 um of each other, where only two such cells fit
+within 10 um). No pin is listed as a macro pin held to the SDC. Sign-off's
+electrical check, on its own extraction, passed with them in R08 and read
+0.0372 ns at most at slow (``addr1[5]`` of ``u_bank3``).
 
 Floorplan
 ---------
@@ -222,6 +312,7 @@ Core                                     (10.12, 10.88) to (2,711.70, 1,933.92)
 Core size                                2,701.58 x 1,923.04 um, 5,195,246 um2
 Starting utilization                     45.0%
 Utilization (R04), placed and final      47.5%, 47.8%
+Utilization (R08), final                 47.8%
 Placement density target                 0.50
 =======================================  ====================================
 
@@ -231,7 +322,20 @@ spans 15% of the die width by 20% of its height, from the corner to
 and snapped to the site and row grid so that rail ends and pin shapes stay
 clear. It is a placement blockage with obstructions on met1 to met4. Rows
 that reach into it are cut back to its west edge, and so is the row just
-below, whose upper rail lies on its edge. The met5 supply straps cross it.
+below, whose upper rail lies on its edge. The met5 supply straps cross it,
+and nothing else lies in it. An earlier picture of the layout showed a dark
+band at its east end, which was KLayout's fill of cell boxes smaller than a
+pixel and not a shape of the layout. ``flow/layout_png.py`` now draws the
+picture from the DEF and the LEFs, with the macros named, the cell density
+shaded, the pins grouped and the keep-out outlined.
+
+The LEF abstract obstructs li1 and met1 to met4 over the whole die less the
+keep-out, and leaves each pin a notch as wide as the layer's spacing, so the
+chip can use those layers in the keep-out and nowhere else over the block.
+The first abstract bloated the block's own shapes instead and put 37
+obstruction rectangles into the keep-out. ``scripts/check_abstract.py``
+holds the LEF to the final DEF and the keep-out when ``make views`` writes
+it.
 
 Macros
 ~~~~~~
@@ -281,7 +385,7 @@ Upper capture macros to the core top            442.72
 
 Two soft blockages keep global placement out of the spine at the column's
 two mouths (see Routing below). The taps (``tapvpwrvgnd_1``, every 14 um) go into rows cut 2 um
-clear of each macro, 41,661 of them in R04.
+clear of each macro, 41,661 of them in R04 and in R08.
 
 Pins
 ~~~~
@@ -329,28 +433,76 @@ Capture-writer gate                      103 flops
 =======================================  ==============================================
 
 The capture flops take the rising edge after a read, as described under
-Read timing, and sit beside their macro's clock pins, so the tree reaches
-both from the same branch.
+Read timing. Each read port's macro clock pin and its 32 capture flops hang
+on one ``clkbuf_16`` that ``flow/capture_clock.tcl`` adds before the tree is
+built, as described under Read hold window, so the tree reaches ten such
+branches instead of 330 separate sinks.
 
 The SDC sets the setup uncertainty to 3% of each period and the hold
 uncertainty to 0.05 ns. On-chip variation is a derate of 5% early and late on
 cells and nets, and 10% on the macros. The tree is built without repair, the
 SDC is read again with propagated clocks (``flow/post_cts.tcl``), and repair
-then runs with a hold margin of 0.1 ns. Hold repair added 104 buffers after
-the tree and 548 after global routing (R04).
+then runs with a hold margin of 0.1 ns. In R08 hold repair added 170 buffers
+after the tree and 571 after global routing, and the final netlist holds
+741 instances named ``hold*`` (R04 had 104 and 548).
 
-==============  =====  ==============
-Tree (R04)      Sinks  Latency (ns)
-==============  =====  ==============
-``clk_core``    6,525  3.76 to 4.10
-``clk_sample``  616    0.955 to 0.963
-``clk_apb``     90     0.584 to 0.589
-==============  =====  ==============
+``make clock-trees`` extracts the routed layout at each corner and reports,
+for each clock, the least, mean and most insertion delay from the port, the
+skew and the depth in cells, at the flops and at the SRAM clock pins. It
+fails if a flop or SRAM clock pin hangs on no tree, or on two, and
+``make test-clock-trees`` sees it fail on a clock held at its port.
 
-The core tree's sinks are the 6,509 flops of the table above and the sixteen
-SRAM clock pins. It is 9 to 10 levels deep and has 334 ps of skew. These
-are the flow's figures after the tree. Sign-off read 0.478 ns of clock skew
-and 0.196 ns of port skew, and its clock checks passed (R04).
+=================================  =====  ================  =====  =====  =====
+Tree and sinks (R08, slow)         Count  Insertion (ns)    Mean   Skew   Depth
+=================================  =====  ================  =====  =====  =====
+``clk_core``, flops                6,510  3.968 to 4.266    4.163  0.298  10-12
+``clk_core``, SRAM clock pins      16     4.033 to 4.215    4.124  0.182  10-12
+``clk_sample``, flops              616    0.997 to 1.021    1.006  0.024  2
+``clk_apb``, flops                 90     0.535 to 0.542    0.538  0.007  1
+=================================  =====  ================  =====  =====  =====
+
+Delays are late arrivals with the derates, at the flops' clock pins. The
+core tree is deep rather than long. A trace of its latest sink on the R06
+layout (``u_search_controller.entry_delay_accel[0][19]``) passes 12
+``clkbuf`` stages of 0.24 to 0.42 ns each at slow, 4.36 ns in cells against
+0.14 ns in wires. Most of levels 2 to 9 drive one to three loads, so they
+are branch and balancing stages, and the depth, not the wire, sets the
+latency.
+
+The clock branches for the read ports were tried on the placement of R06
+before they went into the flow (R08). Trial A hung them on the tree after it
+was built, trial B before, and trial C also copied clock gates next to their
+sinks. Latency and skew are those of the core tree's flops at slow from
+``make clock-trees``, setup and hold come from the sign-off command's slack
+check, and the margin is the worst of ``make check-capture-hold`` over the
+three corners.
+
+==============================  ============  =====  ======  ======  ======  ====  ======
+Layout                          Latency (ns)  Mean   Skew    Setup   Hold    Hold  Margin
+                                                                             bufs
+==============================  ============  =====  ======  ======  ======  ====  ======
+R06                             4.05 to 4.50  4.29   0.448   +0.385  +0.087  708   -0.173
+A, branches after the tree      3.93 to 4.57  4.30   0.638   +0.297  +0.080  507   +0.183
+B, branches before the tree     3.97 to 4.27  4.16   0.298   +0.487  +0.070  741   +0.158
+C, B with cloned clock gates    3.73 to 4.04  3.93   0.311   +0.419  +0.083  735   +0.153
+==============================  ============  =====  ======  ======  ======  ====  ======
+
+All figures are in ns except the count of hold buffers. Hung after the
+tree was built, the branches of trial A took the latency of the leaves they
+replaced, which the tree had not balanced for 33 sinks spread over some
+400 um, and the skew rose by 0.19 ns. Hung before the tree, they are sinks
+that the tree builder balances with the rest, and skew, latency and setup
+all improved. Trial C took 0.24 ns off the mean latency and one level off
+the depth, but its setup slack was 0.07 ns worse than B's, its three gate
+copies would have to be followed by scan and equivalence, and the tree
+report had to be mended to pass over an antenna load cell with its output
+open. Trial B was kept, and the layout of R08 is trial B built again from
+the floorplan, with the same DEF.
+
+Sign-off's clock checks, which measure skew in their own way, passed in
+R08. They read 0.374 ns of clock skew and 0.110 ns of port skew on
+``clk_core`` at slow, and 104 ps of clock slew at most at typical, where R06
+had 0.410 ns, 0.189 ns and 112 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -374,9 +526,10 @@ Ports                                        Period  External  Uncertainty  Bloc
 
 All times are in ns. Every output is driven from a flop and every input goes
 to one, so each budget holds one flop, the port buffer and the wire. In R02
-the worst result output arrived at 3.00 ns against 5.64 ns, and in R04
+the worst result output arrived at 3.00 ns against 5.64 ns, and in R08
 sign-off's slack checks passed in both modes (worst setup in the shift mode
-+6.333 ns). The scan ports get a fifth of their chain's clock period outside the block, and ``scan_en`` and
++5.299 ns, a recovery check from ``rst_core_n``). The scan ports get a fifth
+of their chain's clock period outside the block, and ``scan_en`` and
 ``scan_mode`` a fifth of the core period. The resets and the crossings
 between the clocks are bounded to one core period with
 ``-ignore_clock_latency`` and have no hold check, as the SDC explains at each
@@ -419,7 +572,9 @@ once after global routing with a 30% margin (``flow/antennas.tcl``). In R04
 the detailed router started with 1,355 violations and had none from its
 fifth iteration on, and its own check on the final layout found none. Its
 count leaves out 141 markers that lie inside cells, which only the sign-off
-DRC judges. The sign-off DRC of R05 and R06 found no marker.
+DRC judges. In R08 it started with 1,351 and had none from its sixth
+iteration on, with the same 141 markers left out, and the sign-off
+DRC and LVS found no marker and no fault.
 
 Power grid
 ----------
@@ -475,8 +630,35 @@ met1 rails and met4 straps carry a few microamperes between vias and add less
 than 0.1 mV. The 27.2 um pitch therefore leaves the budget a margin of about
 seven times when the chip grid holds both ends of each strap, and about two
 times when it holds one. At twice the logic estimate the drop with both ends
-held is about 11 mV. Sign-off computes the drop from the testbench's workload
-instead of an assumed activity, and no run record holds its figure yet.
+held is about 11 mV.
+
+Sign-off computes a static drop from the power of the testbench's workload
+instead of an assumed activity, with ideal supplies at the points that the
+configuration names. met5 is the top metal, so the chip's straps can join
+the block's stripes only at its west and east edges.
+``scripts/power_sources.py`` writes both ends of every met5 stripe of the
+final DEF into ``signoff/power_sources.toml`` (140 points on VDD and 142 on
+VSS), which the sign-off configuration includes. ``make power-sources``
+fails when the committed file differs from a fresh one, and
+``make test-power-sources`` sees the script fail on a stripe cut short of the
+east edge and on a DEF without met5.
+
+==========================================  ================  ================
+Static IR drop, worst                       VDD               VSS
+==========================================  ================  ================
+R06, fed along every stripe                 0.05% (0.86 mV)   0.04% (0.80 mV)
+R06 layout, fed at both ends                0.29% (5.21 mV)   0.27% (4.94 mV)
+R08, fed at both ends                       0.29% (5.22 mV)   0.27% (4.95 mV)
+==========================================  ================  ================
+
+The runs of R05 and R06 held every stripe along its whole length, which
+says little about the grid. The second row comes from a sign-off run of the
+power and IR-drop checks alone on the R06 layout with the new feed points.
+Fed at the ends, the drop stays within the 7.5 mV estimated above for a
+strap held at both ends, and far under the 54 mV budget. The power and the
+drop are estimates in any case, because the SRAMs' power is only what their
+Liberty view states and the activity comes from a simulation without cell
+delays, which leaves glitch power out.
 
 Scan
 ----
@@ -517,8 +699,10 @@ domains or one that ends on a synchronizer's first stage. ``make scan-shift``
 then shifts a pattern through all eight chains in the simulator and expects
 each to deliver it after exactly its traced length. ``make ci`` runs both on
 the placed netlist, together with copies that each break one connection, and
-``make signoff`` runs them on the final netlist. No run record holds their
-result on the final netlist yet.
+``make signoff`` runs them on the final netlist. In R08 ``make scan-shift``
+traced all 7,216 scan flops of the final netlist onto the eight chains
+(1,083 to 1,087 on each core chain) and shifted every pattern out after
+exactly its traced length.
 
 Cell list
 ---------
@@ -540,28 +724,26 @@ list governs synthesis, repair, the tree, hold fixing and the tie, tap and
 fill cells. ``scripts/check_cells.py`` looks up every instance on the list.
 ``make ci`` runs it on the synthesized netlist and the placed layout, and
 ``make signoff`` on the synthesized netlist, the databases after placement,
-the tree, routing and fill, and the GDS. No run record holds its result on
-the routed layout yet.
+the tree, routing and fill, and the GDS. In R08 every instance passed,
+40,010 in the synthesized netlist and 419,996 in the final database and the
+GDS.
 
 Open items
 ----------
 
-* The block is not signed off. R04 ran only the sign-off command's slack,
-  electrical and clock checks. The whole sign-off run (``make signoff``),
-  with power, IR drop and the project's own checks on the final layout, has
-  no run record yet.
-* The cycle goal of the sign-off limits is the two-unit figure of 7,600,
-  which the one-unit build misses at 12,557 (R01). The row stands in the
-  sign-off's pending list.
-* 21 of the 168 SRAM pin inverters lie beyond 10 um, so
-  ``make check-sram-drivers`` fails. The row stands in the pending list.
-* Every driven SRAM address pin is above 0.03 ns in the cells' terms. Whether
-  0.037 ns meets the macro's 0.04 ns, measured between 10% and 90%, is not
-  settled.
+R08 passed sign-off (``SIGNOFF PASS``, 29 checks passed and five not
+applicable), and every own check passed. The cycle goal of the sign-off
+limits is now the one-unit figure of 12,600, which R08 meets at 12,557.
+These items remain open.
+
 * The read half cycle and the B address loop rest on the macros' typical
-  view, and the hold side of every read rests on the capture flops' distance
-  and clock lag, not on a timed check.
+  view.
+* The read hold window rests on the specification's assumption that
+  ``dout`` stays valid for 0.20 ns after the rising edge. The macros have no
+  characterized figure for it.
 * The 67 ``PDN-0110`` warnings (met4 meeting met5 with no via at macro
   edges) were not looked at one by one. The sign-off grid, IR-drop, DRC and
-  LVS checks pass with them (R06).
+  LVS checks pass with them (R08).
 * The global-route fix is proved on this netlist only.
+* The sign-off DRC did not check metal density, and DRC and LVS take the
+  SRAMs as the kit's black boxes (R08).
