@@ -1,203 +1,391 @@
 Hongze-CAF integration
 ======================
 
-The chip places one ``hongze_caf``, a hard block of 2,721.82 by 1,944.80 um in
-sky130hd. It has one supply pair (``VDD`` and ``VSS``, 1.8 V) whose pins are
-met5 straps across the block, signal pins on met2 and met3 along the west,
-south and east edges, and three mutually asynchronous clocks. Its signals use
-met1 to met4 only. The north-east corner is kept free for the chip's process
-monitor. Ports, registers and result words are in the interface description,
-and the reasons for the sizes below are in Hongze-CAF implementation.
+The chip places one ``hongze_caf``, a flat sky130hd hard block of 2,721.82 by
+1,944.80 um that holds the logic and eight SRAM macros. It runs from one
+1.8 V supply pair (``VDD`` and ``VSS``), whose only pins are the met5 supply
+stripes across the block, and from three mutually asynchronous clocks. Its
+240 signal pins sit on the west, south and east edges on met2 and met3, and
+its wiring stays on li1 to met4. The north-east corner is kept free for
+the chip's process monitor. Ports, registers and result words are given in
+Hongze-CAF interface, and the reasons for the sizes below in Hongze-CAF
+implementation.
 
-The outline was derived from the synthesized cell area by
-``scripts/floorplan.py`` and is now fixed in the layout flow, so a change of
-the RTL no longer moves it. Coordinates below are in the block's own frame,
-with the origin at its south-west corner. Figures name the run that made
-them (Hongze-CAF implementation lists the runs).
+Coordinates are in um in the frame of the block, with the origin at its
+south-west corner. The figures below come from the whole sign-off run R08
+of the final layout unless another source is named. R08 ended
+``SIGNOFF PASS`` with 29 checks passed, and the project's checks passed as
+well. The kit gives the SRAMs a typical view only (tt, 1.8 V, 25 C), which
+serves all three corners with a derate of 10%, so any figure that rests on
+the timing or power of the macros is an estimate.
 
 Hand-off views
 --------------
 
-``make final`` takes the layout through the clock trees, routing and fill to
-the GDS, and ``make views`` writes the hand-off views from its final database
-into ``build/handoff/``. ``make signoff`` runs both, then the sign-off
-command and the project's own checks. The views are written from the final
-layout that is in the build folder at the time, so they must be written again
-after every layout run.
+``make views`` writes the hand-off views from the final layout into
+``build/handoff/``, and ``make signoff`` runs it ahead of the sign-off
+command. The views belong to the layout they were written from and must be
+used together, because the netlists, the parasitics and the mode constraints
+name the same instances and nets. They are written again after each layout
+run. ``manifest.tsv`` lists each file with its size, SHA-256, corner and
+mode, whether it is an estimate, the script and make step that wrote it, its
+source with that file's time, and the commit and state of the tree. Only
+the files it lists belong to the hand-off. The views of R08 were written at
+commit ``bf659b6`` from a clean tree.
 
-==================================  =======================================  ===========================
-View                                File in ``build/handoff/``               Written by
-==================================  =======================================  ===========================
-LEF abstract                        ``hongze_caf.lef``                       ``make views``
-Liberty timing model, per corner    ``hongze_caf_slow.lib``,                 ``make views``
-                                    ``hongze_caf_fast.lib``,
-                                    ``hongze_caf_typical.lib``
-Parasitics (SPEF), per corner       ``hongze_caf_slow.spef``,                ``make views``
-                                    ``hongze_caf_fast.spef``,
-                                    ``hongze_caf_typical.spef``
-Constraints (SDC), per mode         ``hongze_caf_func.sdc``,                 ``make views``
-                                    ``hongze_caf_shift.sdc``
-Final netlist with scan chains      ``hongze_caf.v``                         ``make final``, copied by
-                                                                             ``make views``
-GDS, SRAM macros merged             ``hongze_caf.gds``                       ``make final``, copied by
-                                                                             ``make views``
-==================================  =======================================  ===========================
+============================  ========  ==================================================
+File                          Estimate  Content
+============================  ========  ==================================================
+``hongze_caf.gds``            no        final layout, SRAM macros merged, each pin shape
+                                        on the drawing datatype as well as the pin
+                                        datatype
+``hongze_caf.lef``            no        abstract of the block (see below)
+``hongze_caf_logic.v``        no        final netlist with the scan chains, without taps,
+                                        fill and decaps and without supply pins
+``hongze_caf_physical.v``     no        final netlist of all instances, with supply pins
+``hongze_caf_slow.lib``       yes       timing model of the slow corner, functional
+                                        mode, propagated clocks
+``hongze_caf_typical.lib``    yes       the same at the typical corner
+``hongze_caf_fast.lib``       yes       the same at the fast corner
+``hongze_caf_slow.spef``      no        parasitics of the slow corner
+``hongze_caf_typical.spef``   no        parasitics of the typical corner
+``hongze_caf_fast.spef``      no        parasitics of the fast corner
+``hongze_caf_func.sdc``       no        constraints of the functional mode
+``hongze_caf_shift.sdc``      no        constraints of the scan shift mode
+``approved_cells.txt``        no        standard cells that the block may use
+``approved_cells.py``         no        the script that derives that list from the kit
+============================  ========  ==================================================
 
-=========  ==================  ================
-Corner     Cell view           Extraction rules
-=========  ==================  ================
-slow       ss, 1.60 V, 100 C   max
-fast       ff, 1.95 V, -40 C   min
-typical    tt, 1.80 V, 25 C    nom
-=========  ==================  ================
+=========  ===================  ================
+Corner     Cells                Extraction rules
+=========  ===================  ================
+slow       ss, 1.60 V, 100 C    max
+typical    tt, 1.80 V, 25 C     nom
+fast       ff, 1.95 V, -40 C    min
+=========  ===================  ================
 
-The SRAMs have a typical view only (tt, 1.8 V, 25 C), which serves every
-corner with a derate of 10%, so every figure that involves them is an
-estimate. Each timing model is written in the functional mode with
-propagated clocks, from the block's SDC without its ``set_driving_cell``
-lines, which would otherwise add the driver's delay to every arc. The model
-leaves out path exceptions given with ``-through`` or ``-to``, so it may be
-tighter than the block itself.
+The logic netlist is the one to simulate, time and generate patterns from.
+It keeps the antenna diodes, because they load their nets and the
+parasitics name them. The physical netlist is the one to compare with the
+GDS.
 
-The two mode SDCs are written from the block's SDC with the tree built. A
-port delay there counts from the clock pin of a register near the mean
-clock arrival (``-reference_pin``), and these registers are named as in the
-final netlist, so each SDC belongs with the netlist of the same layout. The
-files keep the block's assumptions at its ports: a ``buf_4`` driving every
-data input, a ``clkbuf_8`` driving every clock and 0.02 pF on every output.
+Each timing model is written from the constraints of the block less their
+``set_driving_cell`` lines, which would otherwise add the delay of the driver
+to each arc. The model leaves out path exceptions given with ``-through`` or
+``-to``, so it can be tighter than the block itself. The mode constraints are
+those of the block, read with the trees built. In them each port delay counts
+from the clock pin of one register of its domain, the one whose arrival is
+nearest the mean arrival of its clock at the slow corner
+(``-reference_pin``), and each file keeps the drivers and the load of the
+next section. ``hongze_caf_func.sdc`` holds ``scan_en`` and ``scan_mode`` at
+0, and ``hongze_caf_shift.sdc`` holds both at 1 and runs all clocks at
+40 ns.
 
-In the block's own SDC (``constraints/hongze_caf.sdc``) both modes share one
-file. ``SIGNOFF_MODE=func`` sets ``scan_mode`` and ``scan_en`` to 0 and the
-clocks to their functional periods, and ``SIGNOFF_MODE=shift`` sets both to 1
-and every clock to 40 ns. Without the variable (in the layout flow) the
-functional clocks apply and both test inputs stay free. That file sources
-the sign-off command's procedures for the mean clock arrival, so it reads
-only where that command is installed. The mode SDCs of the hand-off do not
-need them.
+The abstract is a ``CLASS BLOCK`` of the full outline. Its signal pins are the
+edge shapes of the next section, with their antenna areas, and ``VDD`` and
+``VSS`` are pins made of the met5 stripes (section Power). It obstructs li1
+and met1 to met4 over the whole die except the keep-out. On met2 and met3 it
+leaves a notch round each pin, with the largest spacing of the layer on all
+sides (0.28 um on met2, 0.40 um on met3), so that a wire of the chip can reach
+the pin from the edge. The keep-out has no obstruction and no pin below met5.
+The abstract has no obstruction on met5, where the block has nothing but the
+supply stripes (the macros have no met5). Before it is handed off, the
+abstract is compared with the final DEF in size, pins, pin shapes, supply
+stripes, keep-out and obstructions, and in R08 all items passed.
 
-The GDS carries every pin shape on the drawing datatype as well as the pin
-datatype (``flow/gds_pins.py``), so that a top's wires meet metal at every
-pin.
+Pins and port timing
+--------------------
 
-The LEF abstract is a ``CLASS BLOCK`` of the full outline. Its signal pins
-are on met2 and met3 and its supply pins are the met5 straps. Its
-obstructions follow the drawn shapes, bloated and merged
-(``flow/abstract.tcl``), so the keep-out carries none on met1 to met4.
+The floorplan confines each group of pins to a range of its edge, and the
+placer picks the positions inside it. They change with each layout, so the
+abstract of the same layout gives them. Positions below are pin centres.
 
-Supply
+=====  =====  =====  ======================  ======================  ===========================================
+Edge   Layer  Count  Allowed range           R08                     Pins
+=====  =====  =====  ======================  ======================  ===========================================
+west   met3   70     y 587.30 to 1,073.00    y 693.94 to 994.50      ``clk_sample``, ``rst_sample_n``, ``sample_*``
+east   met3   66     y 587.30 to 1,073.00    y 587.86 to 676.26      ``result_valid``, ``result_ready``,
+                                                                     ``result_data``
+south  met2   104    x 1,314.00 to 1,814.00  x 1,314.91 to 1,813.55  ``clk_core``, ``clk_apb``, ``rst_core_n``,
+                                                                     ``rst_apb_n``, ``apb_*``, ``scan_*``
+=====  =====  =====  ======================  ======================  ===========================================
+
+A met3 pin is 0.80 um deep and 0.30 um wide, and a met2 pin 0.485 um deep
+and 0.14 um wide. No pin lies on the north edge, and the east range ends
+below the keep-out.
+
+The budgets below are the chip's share of each port path. They count from the
+clock edge at the registers of the block, that is from the reference pin of
+the mode constraints, and not from the clock port. The registers of the chip
+at these ports must therefore see the clock edge at about that time (section
+Clocks). An input delay of 0 to 18.0 ns lets the chip's data arrive up to 18.0
+ns after that edge, and its minimum of 0 means that the input must not change
+before the edge. An output delay of 0 to 6.0 ns leaves the chip 6.0 ns before
+the next edge for its wire and setup, and asks for no hold beyond the edge.
+
+==============  ============  ============  ==================================================
+Clock           Input delay   Output delay  Ports
+==============  ============  ============  ==================================================
+``clk_sample``  0 to 18.0                   ``sample_a_valid``, ``sample_a_data``,
+                                            ``sample_b_valid``, ``sample_b_data``
+``clk_sample``                0 to 18.0     ``sample_a_ready``, ``sample_b_ready``
+``clk_core``    0 to 5.4                    ``result_ready``
+``clk_core``                  0 to 6.0      ``result_valid``, ``result_data``
+``clk_apb``     0 to 10.0                   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+                                            ``apb_paddr``, ``apb_pwdata``
+``clk_apb``                   0 to 10.0     ``apb_prdata``, ``apb_pready``, ``apb_pslverr``,
+                                            ``apb_irq``
+``clk_core``    0 to 8.0      0 to 8.0      ``scan_in[5:0]``, ``scan_out[5:0]``
+``clk_sample``  0 to 8.0      0 to 8.0      ``scan_in[6]``, ``scan_out[6]``
+``clk_apb``     0 to 8.0      0 to 8.0      ``scan_in[7]``, ``scan_out[7]``
+``clk_core``    0 to 8.0                    ``scan_en``, ``scan_mode``
+none            asynchronous                ``rst_core_n``, ``rst_sample_n``, ``rst_apb_n``
+==============  ============  ============  ==================================================
+
+All delays are in ns. The scan figures are those of the shift mode, a fifth
+of its 40 ns period. In the functional mode the scan ports get a fifth of
+their chain's clock period (2.4, 8.0 and 4.0 ns), and ``scan_en`` and
+``scan_mode`` are held at 0. The share of the block itself, the period
+less the external delay and the setup uncertainty, is derived in Hongze-CAF
+implementation, section Port budgets.
+
+The budgets assume a ``sky130_fd_sc_hd__buf_4`` driving each data input
+(resets and scan ports included), a ``sky130_fd_sc_hd__clkbuf_8`` driving
+each clock and 0.02 pF (20 fF) on each output. A weaker driver or a larger
+load takes its time from the chip's share. The constraints set a setup
+uncertainty of 3% of each period, a hold uncertainty of 0.05 ns and derates
+of 5% on cells and wires and 10% on the macros. With these, sign-off's worst
+setup slack in R08 was +0.487 ns (functional mode, slow corner, inside the
+delay accumulator) and its worst hold slack +0.070 ns (fast corner). The
+worst port paths had +3.725 ns at an output (``result_data[49]``, slow) and
++0.281 ns of output hold (``result_data[6]``, fast).
+
+Clocks
 ------
 
-The block has no ring and no supply pin below met5. Its supply pins are the
-met5 straps of its grid, 1.6 um wide and horizontal, which run from x 10.12
-to 2,711.70, the core's width, and so stop 10.12 um inside the block's west
-and east edges.
+==============  ======  =========  ==================================================
+Port            Period  Frequency  Domain
+==============  ======  =========  ==================================================
+``clk_core``    12 ns   83.3 MHz   processing, memories, registers, result port
+``clk_sample``  40 ns   25 MHz     sample ports, pairing, FIFO write side
+``clk_apb``     20 ns   50 MHz     APB bridge, ``apb_irq``
+==============  ======  =========  ==================================================
 
-=======  ======  ====================================  ==========
-Net      Straps  Centre lines (um)                     Width (um)
-=======  ======  ====================================  ==========
-``VSS``  71      y = 24.48 + 27.2 k, k = 0 to 70       1.6
-``VDD``  70      y = 38.08 + 27.2 k, k = 0 to 69       1.6
-=======  ======  ====================================  ==========
+The three clocks are mutually asynchronous (Hongze-CAF specification,
+section Clocks). All crossings between them lie inside the block, so the
+chip can feed them from independent sources at any phase. The block neither
+generates nor forwards a clock. In the shift mode all three run at 25 MHz.
 
-The chip grid joins these straps on met5. The block's IR-drop estimate holds
-both ends of each strap at the chip's supply, and gives about 7.5 mV of drop
-inside the block against a budget of 54 mV (3% of 1.8 V) on each rail. Held
-at one end only, the estimate is 30 mV. The chip's own drop to the straps adds
-to the block's, so the chip must keep its share within what is left. The
-estimated power is 105 mW with all eight macros active. Both figures are
-estimates made on the placement of R02 (Hongze-CAF implementation, section
-IR-drop estimate), and sign-off's own figures have no run record yet.
+The clock tree of the chip must allow for the insertion delay of the block,
+from the clock port to the clock pins inside. The table gives the earliest and
+the latest sink of each group, with the skew between them in parentheses.
+These are late arrivals in ns, derates included, from the clock-tree report of
+R08. The core tree is 10 to 12 levels deep, the sample tree 2 and the APB tree
+1.
 
-Pins
+==============================  =====  ======================  ======================  ======================
+Sinks                           Count  slow                    typical                 fast
+==============================  =====  ======================  ======================  ======================
+``clk_core``, flops             6,510  3.968 to 4.266 (0.298)  2.181 to 2.351 (0.170)  1.453 to 1.567 (0.113)
+``clk_core``, SRAM clock pins   16     4.033 to 4.215 (0.182)  2.214 to 2.299 (0.085)  1.470 to 1.523 (0.053)
+``clk_sample``, flops           616    0.997 to 1.021 (0.024)  0.558 to 0.573 (0.014)  0.377 to 0.387 (0.010)
+``clk_apb``, flops              90     0.535 to 0.542 (0.007)  0.300 to 0.304 (0.004)  0.202 to 0.206 (0.003)
+==============================  =====  ======================  ======================  ======================
+
+The registers that serve the ports lie closer together. Sign-off measured
+their mean arrival and their largest distance from it as follows.
+
+==============  ===============  ==============  ==============  ==============
+Clock           Port registers   slow            typical         fast
+==============  ===============  ==============  ==============  ==============
+``clk_core``    530              4.079 (0.110)   2.267 (0.058)   1.511 (0.046)
+``clk_sample``  70               0.987 (0.007)   0.560 (0.005)   0.379 (0.004)
+``clk_apb``     82               0.540 (0.005)   0.306 (0.004)   0.208 (0.003)
+==============  ===============  ==============  ==============  ==============
+
+A chip register that exchanges data with the block should see its clock
+edge when these registers do. Any difference comes off the budgets of the
+previous section, in one direction from setup and in the other from hold.
+
+Resets
+------
+
+``rst_core_n``, ``rst_sample_n`` and ``rst_apb_n`` are active low. Each is
+asserted asynchronously and released through a synchronizer on its clock. A
+reset must stay asserted for at least 200 ns with all three clocks running,
+which is five ``clk_sample`` periods. The specification gives no order of
+release. Each domain is released by a synchronizer of its own, and a reset
+reaches the other domains only as a synchronized level that clears their
+halves of the crossings on their clocks, so the chip may assert and release
+the three in any order, together or alone (Hongze-CAF specification, section
+Resets). The testbench releases them in a random order 200 to 400 ns after
+start-up and applies resets of exactly 200 ns, alone and together (Hongze-CAF
+testbench, section Stimulus).
+
+No port accepts a transfer while the logic behind it is in reset. A reset
+of one domain alone does the following at the ports.
+
+==================  ==========================================================
+Reset alone         Effect at the ports
+==================  ==========================================================
+``rst_sample_n``    Both sample ready outputs stay low. A capture in progress
+                    is aborted, stays incomplete and sets ``EVENTS[2]``
+                    (capture aborted), so a search on it gives an error
+                    record. An arm that arrives during the reset waits until
+                    the reset has ended.
+``rst_core_n``      ``result_valid`` drops and the record in flight is lost,
+                    so the consumer finds the next record by bit 63 of its
+                    header. Both sample ready outputs drop and an open
+                    capture closes. Queue, search, registers and result FIFO
+                    clear. An APB transfer open when the reset arrives
+                    completes once with ``apb_pslverr``, and later transfers
+                    complete with ``apb_pslverr``, read data 0 and no effect
+                    until the reset ends. A transfer that straddles the
+                    release completes exactly once.
+``rst_apb_n``       The APB side of the bridge clears. A request in progress
+                    on the core side is dropped without effect on the
+                    registers, and ``apb_irq`` stays low until the reset
+                    ends.
+==================  ==========================================================
+
+In the shift mode ``scan_mode`` lets each reset port drive its flops
+directly, past the synchronizer, so the tester must hold the resets
+inactive while shifting.
+
+Scan
 ----
 
-The pins sit inside the ranges below, which the floorplan script constrains.
-The placer picks the exact positions, which change with every layout and
-are given by the LEF abstract of the same layout.
+=================  ===  ==============================================================
+Port               Dir  Use
+=================  ===  ==============================================================
+``scan_en``        in   shift enable, and test enable of every clock gate
+``scan_mode``      in   lets each reset port drive its flops past the synchronizer
+``scan_in[7:0]``   in   chain inputs
+``scan_out[7:0]``  out  chain outputs
+=================  ===  ==============================================================
 
-===============================================================================  =====  =====  ======================
-Pins                                                                             Edge   Layer  Allowed range (um)
-===============================================================================  =====  =====  ======================
-``clk_sample``, ``rst_sample_n``, ``sample_*``                                   west   met3   y 587.30 to 1,073.00
-``result_valid``, ``result_ready``, ``result_data``                              east   met3   y 587.30 to 1,073.00
-``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, ``apb_*``, ``scan_*``  south  met2   x 1,314.00 to 1,814.00
-===============================================================================  =====  =====  ======================
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. To shift, the tester
+sets ``scan_mode`` and ``scan_en`` to 1 and runs all clocks at 25 MHz
+(40 ns). In functional use the chip holds both at 0. The chains are stitched
+by location in the layout, so their order and lengths change with each
+layout and must be read from the logic netlist of the same hand-off.
+``make signoff`` traces them there and shifts a pattern through each in the
+simulator. In R08 each chain delivered its pattern after as many clocks as the
+trace gives, and the chains were these.
 
-No pin is placed on the north edge. The east range ends below the keep-out,
-so the result port stays clear of the monitor.
+=====  ==============  ======
+Chain  Clock           Flops
+=====  ==============  ======
+0      ``clk_core``    1,087
+1      ``clk_core``    1,083
+2      ``clk_core``    1,085
+3      ``clk_core``    1,085
+4      ``clk_core``    1,085
+5      ``clk_core``    1,085
+6      ``clk_sample``  616
+7      ``clk_apb``     90
+=====  ==============  ======
+
+All 7,216 flops of the block are on a chain, and none of them takes the
+falling edge or is inverted. The longest chain loads in 43.5 us.
+
+Power
+-----
+
+The block has no ring and no supply pin below met5. Its pins are the
+horizontal met5 stripes of its grid, 1.6 um wide, which run from x 10.12 to
+2,711.70 (the core's width) and so end 10.12 um inside the west and east
+edges. ``VDD`` and ``VSS`` alternate every 13.6 um.
+
+=======  =======  ======================  ==========  ==========  ====================
+Net      Stripes  Centre lines, y (um)    Pitch (um)  Width (um)  Ends, x (um)
+=======  =======  ======================  ==========  ==========  ====================
+``VSS``  71       24.48 to 1,928.48       27.2        1.6         10.12 and 2,711.70
+``VDD``  70       38.08 to 1,914.88       27.2        1.6         10.12 and 2,711.70
+=======  =======  ======================  ==========  ==========  ====================
+
+The chip's grid must join both ends, west and east, of every stripe on met5,
+which makes 142 joins for ``VSS`` and 140 for ``VDD``. Sign-off feeds the
+block at these 282 points, the centre of each stripe's end square
+(x 10.92 and 2,710.90). A stripe held at one end only drops about four times
+as much along its length (Hongze-CAF implementation, section IR-drop
+estimate).
+
+The share of the block in the IR-drop budget is 3% of 1.8 V, 54 mV, on each
+rail, measured from those feed points with ideal supplies there. The drop in
+the chip up to the feed points is not part of it and must be carried in the
+budget of the chip. In R08 the static drop was 5.22 mV (0.29%) on ``VDD``, at
+``u_capture_a1`` (1,134.59, 379.03), and 4.95 mV (0.27%) on ``VSS``, at
+``u_capture_b_odd`` (1,134.59, 1,282.93).
+
+The power is taken over the steady part of the testbench's sustained
+workload (the four searches of ``workload`` run twice with the queue kept
+full, 2.56 ms), in the functional mode at the typical corner. The activity
+comes from a simulation without cell delays, so glitch power is left out.
+The macros' Liberty view gives them 31.3 mW on this workload, and the
+analysis adds the 5 mW for each active macro that the sign-off limits set.
+All eight are active in the workload.
+
+=========================================  ======
+Part                                       mW
+=========================================  ======
+Clock network                              11.6
+Registers                                  20.2
+Other logic                                9.2
+Macros, from their Liberty view            31.3
+Macros, 5 mW added for each of eight       40.0
+Total                                      112.3
+=========================================  ======
+
+The power and the drop are estimates, because the macros' share rests on
+their typical view and the added 5 mW.
 
 Keep-out for the process monitor
 --------------------------------
 
 The keep-out covers the block from (2,312.42, 1,553.12) to its north-east
-corner (2,721.82, 1,944.80), which is 409.40 by 391.68 um. That is 15% of the
-block's width by 20% of its height, widened by about 1 um to the site and row
-grid. The block places no cells there and has obstructions on met1 to met4
-over the whole area. Its met5 supply straps cross it (14 of each net), which
-met5 may do, so the monitor and its wiring must stay off met5 where the
-straps run. The LEF abstract shows the keep-out free below met5.
+corner (2,721.82, 1,944.80), 409.40 by 391.68 um. That is 15% of the block's
+width by 20% of its height, widened to the site and row grid by 1.13 um to
+the west and 2.72 um to the south. It is a placement blockage, so it holds
+no cell, and the final DEF of R08 has no pin, wire or via of the block in it
+below met5. Only the met5 supply stripes cross it, 14 of each net (``VDD``
+from y 1,561.28 and ``VSS`` from y 1,574.88 upward). The monitor and its
+wiring may use li1 to met4 anywhere in the keep-out, and must stay off met5
+where the stripes run.
 
-Clocks and resets
------------------
+Known risks
+-----------
 
-==============  ==========  ======  ==============  =========================================
-Port            Period      Edge    Latency (ns)    Notes
-==============  ==========  ======  ==============  =========================================
-``clk_core``    12.0 ns     south   3.76 to 4.10    drives the core registers, the 16 SRAM
-                                                    clock pins and 4 clock gates
-``clk_sample``  40.0 ns     west    0.955 to 0.963  sample ports and the FIFO's write side
-``clk_apb``     20.0 ns     south   0.584 to 0.589  APB bridge and ``apb_irq``
-==============  ==========  ======  ==============  =========================================
+The chip must carry the following risks.
 
-The latencies are the flow's figures after the trees were built in R04.
-The three clocks are asynchronous to each other, and the block neither
-generates nor forwards a clock. Port timing counts from the mean clock
-arrival at the block's registers, and the external budgets are listed in
-Hongze-CAF implementation, section Port budgets. Every budget has a
-minimum external delay of 0 ns. The block's tightest hold path starts at the
-port ``sample_b_data[9]`` and has +0.086 ns at the fast corner (R04), so the
-chip must not change a sample input before the clock edge reaches the
-block's registers.
+* The SRAM read has half a core cycle, from the falling edge that launches
+  ``dout`` to the next rising edge, and that time is checked against the
+  macros' typical view only. The kit's other ``1rw1r`` macro reads in 5.9 to
+  7.8 ns in its 100 C view, so if these macros slow down the same way, the
+  half cycle is too short at the slow corner (Hongze-CAF implementation,
+  section Read timing). Any timing figure that passes through a macro is
+  an estimate for that reason.
+* The capture of ``dout`` on the rising edge assumes that the macro holds
+  ``dout`` valid for at least 0.20 ns after the rising edge at its clock pin,
+  at all corners (Hongze-CAF specification, section Memory read timing).
+  The Liberty view has no arc for this, so it is an assumption and not a
+  figure of the kit. The project's check of that window passed in R08
+  for all 320 capture flops. The worst margin was +0.158 ns at the fast
+  corner, at port 1 of ``u_capture_b_odd`` (+0.168 ns typical, +0.226 ns
+  slow), so at that port the read still works if ``dout`` stays valid for
+  only 0.042 ns after the edge.
+* The 136 driven SRAM address and mask pins meet the macros' slew limit of
+  0.040 ns (10% to 90%) at all corners, with little margin at the slow
+  corner. The worst pin in R08 was ``u_fft_engine.u_bank2.u_macro/addr1[6]``
+  with 0.0371 ns at the pin and 0.0278 ns at its driver in the cells' terms
+  (20% to 80%, limit 0.030 ns), against 0.0247 ns at typical and 0.0191 ns at
+  fast. The limit comes from the typical view, and the relation between the
+  two measures assumes a linear edge. 21 of the 168 pin inverters lie
+  beyond the floorplan's aim of 10 um from their pin, 14.78 um at most,
+  which the slew figures already include.
+* The power and the IR drop are estimates, for the reasons given under
+  Power.
+* No test patterns have been generated. The scan chains were traced and
+  shifted in simulation only.
 
-``rst_core_n``, ``rst_sample_n`` and ``rst_apb_n`` are active low. Each is
-asserted asynchronously and released through a synchronizer of its own
-clock. A reset must stay asserted for at least 200 ns with all three clocks
-running. The effect of each reset alone is given in the specification,
-section Resets.
-
-Scan
-----
-
-=================  ===  ==========================================================
-Port               Dir  Use
-=================  ===  ==========================================================
-``scan_en``        in   shift enable, and test enable of every clock gate
-``scan_mode``      in   lets each reset port drive its flops past the synchronizer
-``scan_in[7:0]``   in   chain inputs
-``scan_out[7:0]``  out  chain outputs
-=================  ===  ==========================================================
-
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 shift
-on ``clk_core``, chain 6 on ``clk_sample`` and chain 7 on ``clk_apb``, and
-every clock runs at 25 MHz while shifting. The chains are stitched by
-location in the layout, so their order and lengths change with every
-layout (in R02 they held 1,085 flops each in chains 0 to 4, then 1,084, 616
-and 90). A pattern generator must read them from the final netlist.
-``make signoff`` traces them there into ``build/scan/final/``. In the
-synthesized netlist ``scan_out`` is tied to 0 and ``scan_in`` has no load.
-In functional use the chip holds ``scan_en`` and ``scan_mode`` at 0.
-
-Open items
-----------
-
-* The block is not signed off. The whole sign-off run R06 ended
-  ``SIGNOFF OPEN``: 28 checks passed, DRC and LVS among them, and the cycle
-  goal is open.
-* The sign-off's pending list holds two rows. The cycle goal of 7,600 per
-  hypothesis is the two-unit figure, and the one-unit build measures 12,557
-  (7,445 with two units). 21 of the 168 inverters at the SRAM address and
-  mask pins lie 10.1 to 14.8 um from their pin against the 10 um aim, while
-  every pin's slew stays within 0.037 ns as the timer reports it.
-* The SRAMs' timing rests on their typical view at every corner.
-* No test patterns exist. The scan shift simulation passes on the final
-  netlist (``make signoff-own``).
+Sign-off's pending list was empty at the end of R08.
