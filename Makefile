@@ -224,13 +224,9 @@ test-check-placed: $(FLOW_RESULTS)/3_place.odb
 	grep "FAIL constraints: .* unconstrained" $(CHECKS_DIR)/placed_bad/check.log
 
 # Continuous integration: the function checks of sign-off, the flow through placement and the
-# project's own checks on its result. An own check whose key stands in signoff/pending (a key
-# without a colon) is still run and printed; its failure is reported as open and not fatal.
+# project's own checks on its result. The SRAM pin slews are estimated from the placement.
 PLACED_DEF := $(FLOW_RESULTS)/3_5_place_dp.def
 PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SRAM_PIN_CORNERS=slow
-own_check = if $(MAKE) --no-print-directory $(2); then echo "own check $(1): PASS"; \
-	elif grep -q "^$(1) " signoff/pending 2>/dev/null; then echo "own check $(1): OPEN, listed in signoff/pending"; \
-	else echo "own check $(1): FAIL"; exit 1; fi
 
 .PHONY: ci ci-function ci-flow ci-checks
 
@@ -259,7 +255,7 @@ ci-checks: ci-flow
 
 # Sign-off from a clean checkout: the whole flow to GDS and the hand-off views, the sign-off
 # command, and the project's own checks on the final layout. Misses listed in signoff/pending
-# leave the verdict open; the own checks follow the same list.
+# leave the command's verdict open.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 CELL_CHECK_FILES := $(SYNTH_NETLIST) $(foreach stage,3_place 4_cts 5_2_route 6_final,$(FLOW_RESULTS)/$(stage).odb) \
 	$(FLOW_RESULTS)/6_final.gds
