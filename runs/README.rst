@@ -131,3 +131,23 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,867 cells without taps
      - ``r08_clock_branches.rst``
+   * - R09
+     - fresh clone of ``d3e0f60``
+     - ``make signoff``, ``SIGNOFF PASS``, exit criteria
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,867 cells without taps
+     - ``r09_clean_rebuild.rst``
+   * - R10
+     - build of R09
+     - ``signoff run --release``, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,867 cells without taps
+     - ``r10_release.rst``

@@ -20,11 +20,15 @@ density.
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run R08 at commit `bf659b6`
-ended `SIGNOFF PASS`, and every own check passed on the same layout. Figures
-come from R08 unless a row says otherwise; the RTL is that of the freeze at
-commit `fdb5859`. SRAM figures rest on the macros' typical view and are
-estimates. Runs are described in [runs/README.rst](runs/README.rst).
+The block is signed off. The whole sign-off run R08 at commit `bf659b6`
+ended `SIGNOFF PASS` with every own check passing. A fresh clone of commit
+`d3e0f60` rebuilt the same layout byte for byte with `make signoff` (R09,
+`SIGNOFF PASS`, every own check passing), and the release run on that build
+(R10, `signoff run --release`) ended `SIGNOFF PASS` with nothing open.
+Release 1.0 is the commit tagged `v1.0`. Figures come from R08 and equal
+R09's unless a row says otherwise; the RTL is that of the freeze at commit
+`fdb5859`. SRAM figures rest on the macros' typical view and are estimates.
+Runs are described in [runs/README.rst](runs/README.rst).
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
@@ -66,7 +70,12 @@ Closed:
 - The whole sign-off run R08: `SIGNOFF PASS`, 29 checks passed, among them
   mutants (28 of 30 and 18 of 20), coverage (99.8% of lines, 99.3% of
   branches), gate simulation, equivalence, crossings, power, IR drop, DRC
-  and LVS. `signoff/pending` is empty.
+  and LVS. The clean rebuild R09 and the release run R10 passed 30 checks,
+  the lock and record checks included. `signoff/pending` is empty.
+- The exit criteria on the clean rebuild R09: no instance outside the
+  approved list in the synthesized, placed, clock-tree, routed and final
+  netlists or in the GDS, 12,557 cycles per hypothesis with the one
+  butterfly unit, and every target met on the outline fixed at RTL freeze.
 - The own checks on the final layout (`make signoff-own`): approved cells,
   floorplan and scan targets, reset domains, four-state run, scan shift of
   the eight chains, capture-flop distance and hold window, SRAM pin slews,
