@@ -25,7 +25,7 @@ ended `SIGNOFF PASS` with every own check passing. A fresh clone of commit
 `d3e0f60` rebuilt the same layout byte for byte with `make signoff` (R09,
 `SIGNOFF PASS`, every own check passing), and the release run on that build
 (R10, `signoff run --release`) ended `SIGNOFF PASS` with nothing open.
-Release 1.0 is the commit tagged `v1.0`. Figures come from R08 and equal
+Release 1.0 is commit `7d470d5`, tagged `v1.0`. Figures come from R08 and equal
 R09's unless a row says otherwise; the RTL is that of the freeze at commit
 `fdb5859`. SRAM figures rest on the macros' typical view and are estimates.
 Runs are described in [runs/README.rst](runs/README.rst).
