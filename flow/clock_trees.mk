@@ -9,7 +9,7 @@ CLOCK_TREE_CORNERS := slow typical fast
 clock_tree_report = CLOCK_TREE_CORNER=$(1) CLOCK_TREE_OUT=$(3) LAYOUT_IN=$(CLOCK_TREE_LAYOUT) CAF_SDC=$(2) \
 	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/report_clock_trees.tcl > $(3)/clock_trees_$(1).log 2>&1
 
-.PHONY: clock-trees test-clock-trees
+.PHONY: clock-trees test-clock-trees clock-trace
 
 clock-trees: $(CLOCK_TREE_LAYOUT)
 	mkdir -p $(CLOCK_TREE_DIR)
@@ -30,3 +30,10 @@ test-clock-trees: $(CLOCK_TREE_LAYOUT)
 	! python3 scripts/clock_tree_summary.py $(CLOCK_TREE_DIR)/held/clock_trees_slow.log \
 		> $(CLOCK_TREE_DIR)/held/summary.txt
 	grep "FAIL clock-tree summary: .*clk_apb" $(CLOCK_TREE_DIR)/held/summary.txt
+
+# Level-by-level trace of the core tree at the slow corner, on the parasitics that clock-trees extracted
+clock-trace: clock-trees
+	LAYOUT_IN=$(CLOCK_TREE_LAYOUT) SPEF_IN=$(CLOCK_TREE_DIR)/hongze_caf_slow.spef CAF_SDC=constraints/hongze_caf.sdc \
+		VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/trace_clock_path.tcl > $(CLOCK_TREE_DIR)/trace_slow.txt 2>&1 \
+		|| { tail -5 $(CLOCK_TREE_DIR)/trace_slow.txt; exit 1; }
+	grep -E "^(latest|earliest|total|The two)" $(CLOCK_TREE_DIR)/trace_slow.txt

@@ -23,7 +23,10 @@ through 12 ``clkbuf`` stages of 0.24 to 0.42 ns each at the slow corner,
 4.36 ns in cells and 0.14 ns in wires. Levels 2 to 9 have only 1 to 37
 cells, mostly with a fanout of one to three, so the depth comes from the
 branching and balancing stages of a tree that spans 2.7 mm from a port in
-the middle of the south edge, not from long wires.
+the middle of the south edge, not from long wires. The same trace
+(``make clock-trace``) on the kept layout below gives 11 stages for the
+latest sink (``u_fft_engine.g_butterfly[0].u_butterfly.imag_cosine_high[6]``),
+4.15 ns in cells and 0.12 ns in wires.
 
 The fix gives each of the ten read ports one ``clkbuf_16`` that clocks the
 macro's clock pin and its 32 capture flops (``flow/capture_clock.tcl``). Three
