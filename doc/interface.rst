@@ -64,14 +64,17 @@ Offset   Name                Access  Fields
 =======  ==================  ======  ==================================================
 0x000    ``ID``              RO      0x48434146
 0x004    ``CONFIG``          RO      [1:0] butterfly units, [11:8] queue depth (2),
-                                     [19:16] result FIFO depth in words (8)
+                                     [19:16] result FIFO depth in words (8),
+                                     [27:24] revision (1; 0 in release 1.0)
 0x008    ``STATUS``          RO      [0] capture complete, [1] capture filling,
                                      [2] search busy, [5:4] queue level,
                                      [8] result FIFO not empty
 0x00C    ``EVENTS``          RW1C    [0] record written, [1] capture complete,
                                      [2] capture aborted by a sample reset,
-                                     [3] queue overflow (push refused)
-0x010    ``IRQ_ENABLE``      RW      [3:0] one enable per event
+                                     [3] queue overflow (push refused),
+                                     [4] search idle (from release 1.1)
+0x010    ``IRQ_ENABLE``      RW      [4:0] one enable per event ([3:0] in
+                                     release 1.0)
 0x014    ``COMMAND``         WO      write 1: push a search, write 2: push an arm
 0x020    ``TAG``             RW      [7:0]
 0x024    ``DELAY_FRAC``      RW      [31:0] fraction bits of the delay
@@ -90,7 +93,10 @@ Offset   Name                Access  Fields
 A push copies ``TAG`` to ``MAX_STEPS`` into the new queue entry, so the host
 can load the next search while one runs. A ``COMMAND`` write of any other
 value completes with ``apb_pslverr`` and no effect. ``apb_irq`` is high while
-any bit of ``EVENTS`` and ``IRQ_ENABLE`` are both set. ``LAST_CYCLES`` counts
+any bit of ``EVENTS`` and ``IRQ_ENABLE`` are both set. ``EVENTS[4]`` is set
+when the block becomes idle after a batch of queued work (see the search-idle
+event in the specification). In release 1.0, ``EVENTS[4]``, ``IRQ_ENABLE[4]``
+and ``CONFIG[27:24]`` read 0 and a write to bit 4 has no effect. ``LAST_CYCLES`` counts
 from the first cycle of a hypothesis's coarse product pass to the cycle in
 which its zoom peaks are merged.
 
@@ -147,4 +153,31 @@ APB transfer across the core reset's release   Completes exactly once, either as
                                                bit 63 set.
 Two writes to one register                     The later write wins. A write and a push in one transfer
                                                cannot occur, as each transfer is one register.
+=============================================  ==========================================================
+
+From release 1.1 the search-idle event adds these outcomes:
+
+=============================================  ==========================================================
+Case                                           Outcome
+=============================================  ==========================================================
+Two or three entries pushed back to back       One ``EVENTS[4]``, after the last word of the last record
+                                               has left through the result port. None between entries.
+Last word with ``result_ready`` held high      Set once, at the end of the first cycle after the consumer
+                                               takes the word.
+``result_ready`` low after the last word       Not set while the word waits in the output register or
+                                               the FIFO. Set once after the consumer takes it.
+Batch stalled on ``result_ready`` low          Not set until the consumer has drained every word.
+Arm, or an error record, as the last entry     One event when the arm or the error record ends.
+Search pushed in the last cycle of an arm      No event after the arm, one after the search.
+Push in the cycle the block becomes idle       The event is set for the finished batch, and again when
+                                               the new batch ends.
+Push while ``EVENTS[4]`` is set                It stays set. Clear it before the next batch.
+Write of 1 to ``EVENTS[4]`` as it is set       The set wins and the bit stays 1.
+``rst_core_n`` with ``EVENTS[4]`` set          Cleared, and no event when the reset ends. An access in
+                                               the first cycle after the reset reads it as 0.
+``rst_core_n`` in mid-batch                    The batch is lost without an event.
+``rst_apb_n`` in mid-batch                     The event is set as usual, and ``apb_irq`` shows it once
+                                               the APB reset has ended.
+``rst_sample_n`` in mid-batch                  A capture in progress is aborted, and the batch ends with
+                                               one event.
 =============================================  ==========================================================

@@ -266,6 +266,65 @@ so the B macros' read-write ports never serve a capture write and a tap read
 in the same pass, and a search never sees its data change. A push to a full
 queue is refused (see the interface description).
 
+Search-idle event
+-----------------
+
+From release 1.1 the block tells the host when a whole batch of queued work
+has finished, so that one interrupt can serve many records. Release 1.0 has
+no such event, and its ``EVENTS[4]`` and ``IRQ_ENABLE[4]`` read 0. Software
+tells the two apart by ``CONFIG[27:24]``, the revision, which reads 1 from
+release 1.1 and 0 in release 1.0.
+
+The block is idle in a ``clk_core`` cycle when all of these hold:
+
+* no entry waits in the command queue (queue level 0);
+* no entry is being pushed, that is, no ``COMMAND`` write was accepted in the
+  cycle before;
+* no search or arm runs (``STATUS[2]``, which is high during an arm too,
+  is 0);
+* the search controller's output register holds no result word;
+* the result FIFO is empty.
+
+``EVENTS[4]`` is set at the end of every cycle in which the block is idle
+and was not idle in the cycle before, exactly as the other events are set by
+their causes. It is sticky until the host writes 1 to it, and, as for every
+event, a set and a clear in the same cycle leave it set. ``IRQ_ENABLE[4]``
+lets it onto ``apb_irq`` like the other four bits, through the same
+registered interrupt level and synchronizer, so ``apb_irq`` follows a few
+``clk_apb`` cycles later. After ``rst_core_n`` the
+block counts as having been idle, so the end of a core reset sets no event.
+
+The queue holds two entries while a third runs. Entries pushed while the
+block is busy run back to back with no idle cycle between them, because the
+next entry is already queued or being pushed when one ends, so a batch of two or three
+entries gives exactly one event, after the last word of the last record has
+left the block through ``result_valid`` and ``result_ready``. A record is
+never split by the event: its last word is held in the output register and
+then in the result FIFO until the consumer takes it, and the block is not
+idle while either holds it. A batch that stalls on ``result_ready`` low stays
+busy until the consumer drains it. An arm, or a search that ends in an error
+record, ends a batch in the same way as a search.
+
+A host that keeps one event for a longer batch must push each new entry
+before the block becomes idle, that is, while an earlier entry waits or
+runs or a word of its record is still in the block. The safe way is to
+refill the queue when ``EVENTS[0]`` reports a record while ``STATUS[5:4]``
+still shows a queued entry. A ``COMMAND`` write
+accepted in the last cycle of the running entry keeps the block busy, since
+the push is in progress in the next cycle. A push that is accepted in the
+cycle in which the block becomes idle, or later, starts a new batch: the
+event of the finished batch is set all the same, and the new batch sets it
+again when it ends. A push while ``EVENTS[4]`` is set leaves it set, so the
+host should clear the event before it starts the next batch.
+
+Resets alone act on the event as follows. ``rst_core_n`` clears
+``EVENTS[4]`` with the other core state, drops any batch in progress
+without an event. An APB read of ``EVENTS`` that the core serves in its
+first ``clk_core`` cycle after the reset reads bit 4 as 0. ``rst_apb_n`` leaves the core and its event
+untouched, and ``apb_irq`` follows the event again once the APB reset has
+ended. ``rst_sample_n`` aborts a capture in progress as described under
+Resets, and the batch then ends as usual with one event.
+
 Cycle budget
 ------------
 
