@@ -124,6 +124,8 @@ include flow/sram_pins.mk
 include flow/capture_hold.mk
 include flow/clock_trees.mk
 include flow/power_sources.mk
+include flow/current_density.mk
+include flow/eco.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan
@@ -228,13 +230,19 @@ test-check-placed: $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_RESULTS)/3_5_place_dp.def
 PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SRAM_PIN_CORNERS=slow
 
-.PHONY: ci ci-function ci-flow ci-checks
+.PHONY: ci ci-function ci-eco ci-flow ci-checks
 
-ci: ci-function ci-flow ci-checks
+ci: ci-function ci-eco ci-flow ci-checks
 
 ci-function: cells
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/hongze_caf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
+
+# Release 1.1: the patched copy, its model tests and the function checks of its configuration
+ci-eco: cells
+	$(MAKE) eco-source
+	cd $(ECO_SRC) && PYTHONPATH=$(abspath scripts) python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	signoff run signoff/hongze_caf_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
 
 ci-flow: cells
 	$(MAKE) synth
@@ -253,19 +261,26 @@ ci-checks: ci-flow
 	$(MAKE) check-capture-flops test-check-capture-flops
 	$(MAKE) check-sram-drivers test-check-sram-drivers $(PLACED_SRAM_PINS)
 
-# Sign-off from a clean checkout: the whole flow to GDS and the hand-off views, the sign-off
-# command, and the project's own checks on the final layout. Misses listed in signoff/pending
-# leave the command's verdict open.
+# Sign-off from a clean checkout: the whole flow to GDS and the hand-off views of release 1.0, the
+# ECO of release 1.1 on that layout and its views, the sign-off command on both configurations, and
+# the project's own checks on both final layouts. Misses listed in signoff/pending leave the
+# command's verdict open. An own check whose key stands in signoff/pending (a key without a colon)
+# is still run and printed, and its failure is reported as open rather than fatal.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 CELL_CHECK_FILES := $(SYNTH_NETLIST) $(foreach stage,3_place 4_cts 5_2_route 6_final,$(FLOW_RESULTS)/$(stage).odb) \
 	$(FLOW_RESULTS)/6_final.gds
+own_check = if $(MAKE) --no-print-directory $(2); then echo "own check $(1): PASS"; \
+	elif grep -q "^$(1) " signoff/pending 2>/dev/null; then echo "own check $(1): OPEN, listed in signoff/pending"; \
+	else echo "own check $(1): FAIL"; exit 1; fi
 
 .PHONY: signoff signoff-own
 
-# The own checks run whatever the command's verdict, and the target fails if either failed.
-signoff: final views layout-picture
+# The own checks run whatever the command's verdicts, and the target fails if any failed.
+signoff: final views layout-picture eco eco-views
 	signoff run signoff/hongze_caf.toml -j 8; status=$$?; \
-		$(MAKE) signoff-own || status=1; exit $$status
+		signoff run signoff/hongze_caf_eco1.toml -j 8 || status=1; \
+		$(MAKE) signoff-own || status=1; \
+		$(MAKE) signoff-own-eco || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) check-cells CHECK_FILES="$(CELL_CHECK_FILES)"
@@ -279,3 +294,5 @@ signoff-own:
 	$(MAKE) clock-trees test-clock-trees
 	$(MAKE) test-views-checks
 	$(MAKE) power-sources test-power-sources
+	$(call own_check,check-current-density,check-current-density)
+	$(MAKE) test-current-density
