@@ -265,13 +265,21 @@ ci-checks: ci-flow
 # ECO of release 1.1 on that layout and its views, the sign-off command on both configurations, and
 # the project's own checks on both final layouts. Misses listed in signoff/pending leave the
 # command's verdict open. An own check whose key stands in signoff/pending (a key without a colon)
-# is still run and printed, and its failure is reported as open rather than fatal.
+# is still run and printed, and a failure with the verdict that the row describes is reported as
+# open rather than fatal. Any other failure, a crash or a missing input, stays fatal.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 CELL_CHECK_FILES := $(SYNTH_NETLIST) $(foreach stage,3_place 4_cts 5_2_route 6_final,$(FLOW_RESULTS)/$(stage).odb) \
 	$(FLOW_RESULTS)/6_final.gds
-own_check = if $(MAKE) --no-print-directory $(2); then echo "own check $(1): PASS"; \
-	elif grep -q "^$(1) " signoff/pending 2>/dev/null; then echo "own check $(1): OPEN, listed in signoff/pending"; \
+OWN_LOGS = $(BUILD)/checks/own
+own_check = mkdir -p $(OWN_LOGS); $(MAKE) --no-print-directory $(2) > $(OWN_LOGS)/$(1).log 2>&1; \
+	status=$$?; cat $(OWN_LOGS)/$(1).log; \
+	if test $$status -eq 0; then echo "own check $(1): PASS"; \
+	elif grep -q "^$(1) " signoff/pending && grep -q "$(3)" $(OWN_LOGS)/$(1).log; then \
+		echo "own check $(1): OPEN, listed in signoff/pending"; \
 	else echo "own check $(1): FAIL"; exit 1; fi
+
+# Verdict of the current density check that the pending list describes
+CURRENT_OPEN = ^FAIL current density: 1 over the limit, 0 other problems, worst ratio 1.02[0-9] (VSS via4)
 
 .PHONY: signoff signoff-own
 
@@ -294,5 +302,5 @@ signoff-own:
 	$(MAKE) clock-trees test-clock-trees
 	$(MAKE) test-views-checks
 	$(MAKE) power-sources test-power-sources
-	$(call own_check,check-current-density,check-current-density)
+	$(call own_check,check-current-density,check-current-density,$(CURRENT_OPEN))
 	$(MAKE) test-current-density

@@ -95,7 +95,7 @@ signoff-own-eco:
 	$(MAKE) clock-trees CLOCK_TREE_LAYOUT=$(ECO_FINAL) CLOCK_TREE_DIR=$(ECO_CHECKS)/clock_trees
 	$(MAKE) power-sources POWER_SOURCES_DEF=$(ECO_FINAL_DEF) POWER_SOURCES_DIR=$(BUILD)/power_sources/eco
 	$(call own_check,check-current-density-eco,check-current-density CURRENT_DEF=$(ECO_FINAL_DEF) \
-		CURRENT_IR_DIR=$(BUILD)/signoff/hongze_caf_eco1/ir CURRENT_DIR=$(ECO_CHECKS)/current_density)
+		CURRENT_IR_DIR=$(BUILD)/signoff/hongze_caf_eco1/ir CURRENT_DIR=$(ECO_CHECKS)/current_density,$(CURRENT_OPEN))
 
 # Slack at the endpoints that the ECO feeds, before (release 1.0) and after, at slow and fast in both modes
 ECO_PATHS = $(ECO_DIR)/paths
