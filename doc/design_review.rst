@@ -283,3 +283,84 @@ Found later
        Hongze-CAF testbench, section Mutant survivors.
      - ``+test=pairing`` and sign-off's mutant check (R08: 28 of 30 over
        all modules, 18 of 20 in the control draw).
+
+Release 1.1: search-idle event
+------------------------------
+
+The ECO that adds ``EVENTS[4]`` and ``CONFIG[27:24]`` was worked through
+the cases below before the patch was written. The tests are in the patched
+testbench (``eco/search_idle.patch``); ``+part=NAME`` runs one part of
+``idle_batches`` or ``idle_cycles``. Sign-off's fault check puts the release
+1.0 RTL back into the patched copy and must see ``registers``,
+``idle_batches`` and ``idle_cycles`` fail, and each part was also run alone
+on the release 1.0 RTL and failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - ID
+     - Case
+     - Outcome in the specification
+     - Covered by
+   * - E-01
+     - An idle cycle between two queued entries would give one event per
+       record, not per batch.
+     - The next entry is queued or being pushed when one ends, so the block
+       never looks idle between entries.
+     - ``idle_batches`` parts ``two_entries`` and ``three_entries`` (arm and
+       up to three searches, ``EVENTS`` polled throughout)
+   * - E-02
+     - An idle cycle before the last word reaches the result FIFO: the word
+       sits in the search controller's output register for a cycle after
+       the search ends.
+     - The output register's flag is part of the idle condition, so the
+       event waits until the consumer has taken the last word.
+     - ``idle_batches`` part ``word_held``, ``idle_cycles`` part
+       ``set_cycle``, and the model's ``test_last_word_with_ready_dropped``
+   * - E-03
+     - A push in the cycle in which the block becomes idle, a push while the
+       event is set, and a clear in the cycle of the set.
+     - The finished batch's event is set, and the new batch sets it again.
+       A push leaves a set event set. The set wins over the clear.
+     - ``idle_cycles`` parts ``push_cycle`` and ``clear_cycle``,
+       ``idle_batches`` part ``push_while_set``
+   * - E-04
+     - A search pushed in the last cycle of an arm.
+     - The push is in progress in the next cycle, so there is no event
+       after the arm and one after the search.
+     - ``idle_cycles`` part ``arm_cycle``
+   * - E-05
+     - An arm, an error record and a result stall as the last entry.
+     - One event when the arm or the record ends, none while a stalled
+       batch still holds words.
+     - ``idle_batches`` parts ``arm_last``, ``error_last`` and ``stalled``
+   * - E-06
+     - Each reset alone, with the event set or in mid-batch, and an access
+       right after the core reset.
+     - A core reset clears the event and sets none at its end. An APB or
+       sample reset lets the batch end with one event.
+     - ``idle_batches`` parts ``core_reset_set``, ``core_reset_batch``,
+       ``apb_reset`` and ``sample_reset``. The core's very first cycle
+       after the reset cannot be reached from the ports, because the bridge
+       answers with an error until it sees the core out of reset.
+   * - E-07
+     - A gated clock leaf for the new flops would stop them with their
+       unit's clock gate.
+     - The new flops are on the free-running leaf of ``events[0]``.
+     - The ECO stage traces the leaf to the ``clk_core`` port through clock
+       buffers only and stops otherwise. Sign-off's clocks and frozen checks
+       (R11).
+   * - E-08
+     - A chain link inside a synchronizer or inside a pair that the stitcher
+       keeps together.
+     - The new flops enter chain 2 between ``events[3]`` and ``events[0]``.
+     - The ECO stage refuses a link whose first flop feeds only the next,
+       or a synchronizer stage. ``make scan-shift`` on the ECO layout
+       (R12) and sign-off's crossings check (R11).
+   * - E-09
+     - Filler cells counted as added cells, or not at all.
+     - Sign-off's ``[frozen]`` figures leave filler cells out, so the stage
+       counts them itself.
+     - The ECO stage's report (25 cells and 49 filler cells added, 53
+       removed), held to 60 by ``make``, and the frozen check (R11).

@@ -728,6 +728,67 @@ the tree, routing and fill, and the GDS. In R08 every instance passed,
 40,010 in the synthesized netlist and 419,996 in the final database and the
 GDS.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 adds the search-idle event (``EVENTS[4]``, ``IRQ_ENABLE[4]``)
+and the revision field ``CONFIG[27:24]`` to the routed release 1.0 without
+touching its RTL, scripts or database. The change lives in
+``eco/search_idle.patch``: ``make eco-source`` applies it to a copy of
+``rtl/``, ``tb/``, ``model/`` and ``tests/`` under ``build/eco/src``, and
+``make eco-synth`` synthesizes the patched RTL with the release's script
+(40,160 cells against 40,010, most of the difference from the mapper's
+different choices elsewhere). That netlist is the reference for sign-off's
+equivalence check of release 1.1.
+
+The patch adds three registers to ``caf_registers`` (``events[4]``,
+``irq_enable[4]`` and ``was_busy``, which is ``!idle`` delayed by a cycle)
+and one input, the search controller's output-register flag. ``was_busy``
+resets to 0 rather than ``was_idle`` to 1, because the approved cells have
+no scan flop with an asynchronous set.
+
+``flow/eco_search_idle.tcl`` is the ECO stage. It reads the release's
+``6_final.odb`` and finds every object by query: the address, write, access
+and write-data flops of the APB bridge, the queue level, push, busy and
+output-register flops, and the first result FIFO flag. It then adds 22
+gates and the three flops, named as the patched RTL's synthesis names its
+registers so that equivalence matches them, and widens the next state of
+``irq``, ``response_data[4]`` and ``response_data[24]`` with one ``a21o``
+each. The address decode is built afresh from the address flops (three
+``nor3``, an ``and3`` and three selects) rather than taken from the synthesized
+read mux, whose internal nets have no stable names.
+
+The new flops are ``sdfrtp_2`` on ``clknet_leaf_34_clk_core``, the leaf of
+``events[0]``, which the script traces to the ``clk_core`` port through
+clock buffers only. They take the reset and scan enable nets of
+``events[0]`` and enter chain 2 between ``events[3]`` and ``events[0]``.
+That link is not a pair that the stitcher keeps together, since
+``events[3]`` feeds logic too, and neither flop is a synchronizer stage. No
+clock buffer is added.
+
+Each new cell goes into the nearest run of filler cells that is wide
+enough, beside the centre of the cells it connects to, with the flops beside
+``events[0]``. Only the fill under the cell is taken out, and the rest of
+that gap is filled again. A gate whose output net spans more than 150 um at
+the targets is built in its ``_4`` size (seven of them, among them the
+buffer of the FIFO flag, which sits by its flop so that the 660 um wire
+does not load the ``result_valid`` flop). On placement parasitics every
+endpoint that the ECO feeds keeps more than 0.1 ns of hold, so no delay cell
+was needed. The nets that gained or lost a pin lose their wires and are
+routed again by incremental global routing and the detailed router, with
+antenna checks after. The result is saved as the fill stage of the flow
+variant ``eco``, whose final report, parasitics and GDS the stock flow then
+writes.
+
+The stage prints its own count, which ``make`` holds to 60: 25 cells (22
+gates and three flops, no hold cells), 53 filler cells removed and 49 added,
+74 cells added in all. Sign-off's ``[frozen]`` check does not count filler
+cells. On a scratch copy it reported no placement change although 53 fill
+cells were gone, and ``cells_added`` = 25. So the limit of 150 cells added
+in all is held by the stage's own count, and the check's figures hold the
+rest: no start cell moved, 68 nets rerouted against 500, and the three flops
+as the only clock-tree change.
+
 Open items
 ----------
 

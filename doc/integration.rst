@@ -11,6 +11,11 @@ the chip's process monitor. Ports, registers and result words are given in
 Hongze-CAF interface, and the reasons for the sizes below in Hongze-CAF
 implementation.
 
+Release 1.1 is release 1.0 with one functional ECO on its routed layout:
+the search-idle event and the revision field (section Release 1.1 below).
+Its LEF abstract, pins, outline, grid and clocks are those of release 1.0,
+so a chip built for release 1.0 takes release 1.1 in its place.
+
 Coordinates are in um in the frame of the block, with the origin at its
 south-west corner. The figures below come from the whole sign-off run R08
 of the final layout unless another source is named. R08 ended
@@ -18,6 +23,33 @@ of the final layout unless another source is named. R08 ended
 well. The kit gives the SRAMs a typical view only (tt, 1.8 V, 25 C), which
 serves all three corners with a derate of 10%, so any figure that rests on
 the timing or power of the macros is an estimate.
+
+Release 1.1
+-----------
+
+What changes for the chip:
+
+* Registers. ``EVENTS[4]`` (search idle, write 1 to clear) is set when the
+  block becomes idle after a batch of queued work, ``IRQ_ENABLE[4]`` puts it
+  on ``apb_irq``, and ``CONFIG[27:24]`` reads 1 (0 in release 1.0). Software
+  that writes ``IRQ_ENABLE`` with bit 4 clear and ignores ``EVENTS[4]`` sees
+  release 1.0. Hongze-CAF specification, section Search-idle event, gives
+  the rules.
+* Timing models. ``make views`` writes the views of release 1.1 into
+  ``build/handoff_eco/`` beside those of release 1.0 in ``build/handoff/``,
+  each folder with its manifest. The Liberty models and parasitics are
+  written anew from the ECO layout, which adds 25 cells and their wiring
+  (Hongze-CAF implementation, section Functional ECO of release 1.1). The
+  SDCs of both modes are unchanged.
+* Abstract and pins. ``make`` compares the LEF abstract of release 1.1 with
+  that of release 1.0 and stops if they differ. They are equal, byte for
+  byte, in the build that R11 judged, and sign-off's frozen check finds no change of ports, pin
+  shapes, pin order or outline.
+* Scan. Chain 2 is three flops longer (1,088), the other seven chains are
+  unchanged.
+* Power. The 25 cells add nothing that the power analysis shows at its
+  precision (112.3 mW in R11 as in R08), and the drop and current density
+  figures below hold for both releases.
 
 Hand-off views
 --------------
@@ -318,6 +350,21 @@ budget of the chip. In R08 the static drop was 5.22 mV (0.29%) on ``VDD``, at
 ``u_capture_a1`` (1,134.59, 379.03), and 4.95 mV (0.27%) on ``VSS``, at
 ``u_capture_b_odd`` (1,134.59, 1,282.93).
 
+Current density was checked on the same run's currents against the
+technology LEF's DC limits (``make check-current-density``, R11 on the
+release 1.1 layout, equal on release 1.0). Every met4 and met5 stripe and
+every feed point is within its limit: the worst met5 segment carries 0.16 of
+its limit and the worst feed point 2.36 mA on ``VSS`` (0.145 of what a
+1.6 um met5 end can take), 2.04 mA on ``VDD``. The chip's straps must
+deliver that much at each stripe end. One via4 is over its limit: the single
+cut that joins the ``VSS`` stripe at y 378.08 to the ``vssd1`` ring of
+``u_capture_a0`` (x 51.91) carries 2.55 mA against 2.49 mA (1.025 of it).
+The analysis puts each macro's 5 mW on one node of its ring, so the via
+nearest that node takes the whole macro current, and a real macro spreads
+it over the crossings of its ring. The item stands open in the pending
+list. A second cut there needs a 3.2 um met5 stripe, which is a change of the
+block's grid.
+
 The power is taken over the steady part of the testbench's sustained
 workload (the four searches of ``workload`` run twice with the queue kept
 full, 2.56 ms), in the functional mode at the typical corner. The activity
@@ -387,5 +434,8 @@ The chip must carry the following risks.
   Power.
 * No test patterns have been generated. The scan chains were traced and
   shifted in simulation only.
+* One via4 at the ``vssd1`` ring of ``u_capture_a0`` is 2.5% over its DC
+  current limit in the static analysis, for the reason given under Power.
 
-Sign-off's pending list was empty at the end of R08.
+Sign-off's pending list was empty at the end of R08. It now lists the
+current density of that via4, for both releases, as an own check.

@@ -21,6 +21,6 @@ block below it, and no ``[[fault]]`` listed. Every figure equals R08's and
 R09's (setup +0.487 ns, hold +0.070 ns, 112.28 mW, 40,010 synthesized cells,
 12,557 cycles per hypothesis). ``signoff/pending`` was empty.
 
-Release 1.0 is commit ``7d470d5``, tagged ``v1.0``. Its design, constraints, flow and
+Release 1.0 is commit ``7d470d5``. Its design, constraints, flow and
 checks equal those of ``d3e0f60``; the later commits change only documents
 and the runs folder, and one Makefile comment and an unused rule.
