@@ -16,3 +16,20 @@ hongze_caf,setup_slack_ns,0.486745
 hongze_caf,synth_cells,40010
 hongze_caf,timed_endpoints,31235
 hongze_caf,wire_length_um,2.59115e+06
+hongze_caf_eco1,bench_cycles_per_hypothesis,12557
+hongze_caf_eco1,bench_last_cycles,12550
+hongze_caf_eco1,bench_workload_end_ns,3.05631e+06
+hongze_caf_eco1,bench_workload_start_ns,495303
+hongze_caf_eco1,cell_area_um2,528055
+hongze_caf_eco1,core_area_um2,5.19525e+06
+hongze_caf_eco1,die_area_um2,5.2934e+06
+hongze_caf_eco1,excepted_endpoints,2026
+hongze_caf_eco1,exceptions,14
+hongze_caf_eco1,hold_slack_ns,0.070112
+hongze_caf_eco1,max_delays_ns,12
+hongze_caf_eco1,period_ns,12
+hongze_caf_eco1,power_mw,112.298
+hongze_caf_eco1,setup_slack_ns,0.487178
+hongze_caf_eco1,synth_cells,40160
+hongze_caf_eco1,timed_endpoints,31253
+hongze_caf_eco1,wire_length_um,2.59581e+06
