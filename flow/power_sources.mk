@@ -9,10 +9,13 @@ POWER_SOURCES = python3 scripts/power_sources.py
 .PHONY: power-sources test-power-sources
 
 # The committed file must equal a fresh one, so a layout change that moves a stripe is caught.
+# The first line names the DEF it came from, which differs between the releases' layouts.
 power-sources:
 	mkdir -p $(POWER_SOURCES_DIR)
 	$(POWER_SOURCES) $(POWER_SOURCES_DEF) $(POWER_SOURCES_DIR)/power_sources.toml
-	diff -u signoff/power_sources.toml $(POWER_SOURCES_DIR)/power_sources.toml \
+	tail -n +2 signoff/power_sources.toml > $(POWER_SOURCES_DIR)/committed_body.toml
+	tail -n +2 $(POWER_SOURCES_DIR)/power_sources.toml > $(POWER_SOURCES_DIR)/fresh_body.toml
+	diff -u $(POWER_SOURCES_DIR)/committed_body.toml $(POWER_SOURCES_DIR)/fresh_body.toml \
 		|| { echo "signoff/power_sources.toml is stale: copy $(POWER_SOURCES_DIR)/power_sources.toml over it"; exit 1; }
 
 # Bad inputs: the first met5 stripe cut 100 um short of the east edge, and no met5 at all.
