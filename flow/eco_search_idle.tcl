@@ -32,6 +32,15 @@ global_route -start_incremental
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# Every start cell is locked while the ECO runs, so that no repair or legalizing step can move it.
+set start_status [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![$inst isFixed]} {
+        dict set start_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
 set report [open $::env(ECO_REPORT) w]
 
 proc note {text} {
@@ -528,6 +537,13 @@ foreach line $removed_fill {
 }
 foreach line $added_fill {
     note "  added $line"
+}
+# Start cells back to their own status; the fill under new cells is gone.
+dict for {name status} $start_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus $status
+    }
 }
 close $report
 write_db $::env(ECO_OUT)
