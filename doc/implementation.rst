@@ -766,7 +766,9 @@ That link is not a pair that the stitcher keeps together, since
 ``events[3]`` feeds logic too, and neither flop is a synchronizer stage. No
 clock buffer is added.
 
-Each new cell goes into the nearest run of filler cells that is wide
+Every start cell is locked while the stage runs and gets its own status
+back before the database is written, so no repair or legalizing step can
+move one. Each new cell goes into the nearest run of filler cells that is wide
 enough, beside the centre of the cells it connects to, with the flops beside
 ``events[0]``. Only the fill under the cell is taken out, and the rest of
 that gap is filled again. A gate whose output net spans more than 150 um at

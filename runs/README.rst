@@ -151,3 +151,43 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,867 cells without taps
      - ``r10_release.rst``
+   * - R11
+     - release 1.1 ECO on the release 1.0 layout (R08 = R09), checks of ``dbc10f4``
+     - ECO stage, whole sign-off of ``hongze_caf_eco1`` with ``--record``, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,892 cells without taps (25 added, 74 with fill)
+     - ``r11_eco.rst``
+   * - R12
+     - fresh clone of ``50a6901``
+     - ``make signoff``, both configurations ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,867 (1.0) and 44,892 (1.1) cells without taps
+     - ``r12_clean_rebuild.rst``
+   * - R13
+     - build of R12, release 1.0
+     - ``signoff run --release``, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,867 cells without taps
+     - ``r13_r14_release.rst``
+   * - R14
+     - build of R12, release 1.1
+     - ``signoff run --release``, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,892 cells without taps
+     - ``r13_r14_release.rst``
