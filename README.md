@@ -26,15 +26,15 @@ register area of the spine and do not show at this scale.
 
 | Release | Commit | Design | Verdict | Runs |
 |---|---|---|---|---|
-| 1.0 | `7d470d5` | RTL freeze `fdb5859`, one butterfly unit, layout of R08 | signed off: `SIGNOFF PASS` in the release run R10 | R08, R09, R10 |
-| 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release run R14 (release 1.0's configuration on the same build: R13) | R11, R12, R13, R14 |
+| 1.0 | `7d470d5` | RTL freeze `fdb5859`, one butterfly unit, layout of R08 | signed off: `SIGNOFF PASS` in the release run R10, again in R13; the later own current density check is open (listed) | R08, R09, R10, R12, R13 |
+| 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release run R14; the own current density check is open (listed) | R11, R12, R14 |
 
 Both releases rebuild from this repository: `make signoff` builds release
 1.0 to GDS, applies the ECO to a copy of its sources and to its routed
 database, and signs off both. The committed `rtl/`, `tb/` and `model/` are
-those of release 1.0. The README's figures come from R12, a fresh clone of commit `50a6901`
-that rebuilt both releases, and equal those of R11 (checks of commit
-`dbc10f4`). Later commits change only documents and records.
+those of release 1.0. The README's figures come from R12, a fresh clone of
+commit `50a6901` that rebuilt both releases, and equal those of R11 (checks
+of commit `dbc10f4`). Later commits change only documents and records.
 
 ## Targets and results, release 1.1
 
