@@ -364,3 +364,74 @@ on the release 1.0 RTL and failed.
        counts them itself.
      - The ECO stage's report (25 cells and 49 filler cells added, 53
        removed), held to 60 by ``make``, and the frozen check (R11).
+
+Release 1.2: two via4 cuts at the macro supply crossings
+--------------------------------------------------------
+
+The metal-only ECO of release 1.2 was worked through the cases below, from
+the plan, the released scripts, the sign-off command's frozen check and the
+kit's LEFs, before the stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-01
+     - The frozen check reads the supply nets and records a via4 on its met4
+       enclosure, so the new cuts and patches make ``VDD`` and ``VSS`` count
+       as rerouted and differ on met4. Its ``pins`` item skips supply pins,
+       so nothing in it guards the met5 supply shapes.
+     - high
+     - ``layers`` lists li1, met1 to met4 and the cuts up to via3; ``VDD``
+       and ``VSS`` stand under ``except`` with the reason; at most two nets
+       rerouted. ``make check-supply-eco`` shows that the supply nets differ
+       from release 1.1 by exactly the vias and patches at the listed
+       crossings.
+     - Sign-off of ``hongze_caf_eco2`` (frozen and goals);
+       ``make test-check-supply-eco`` (a moved signal wire and a removed
+       supply met4 via each fail).
+   * - MR-02
+     - The abstract's supply pins are the met5 straps. Patches drawn as
+       straps fail the abstract check, and patches left out of the pins let
+       a chip met5 wire come within 0.8 um of one, under the 1.6 um spacing.
+       The byte comparison with release 1.1's abstract stops ``make``.
+     - high
+     - The patches join the block pins of ``VDD`` and ``VSS``; the abstract
+       check counts them with the straps; the comparison with release 1.1
+       allows one met5 rectangle per patch and nothing else.
+     - ``make eco2-views``; ``make test-abstract-compare`` (a dropped patch
+       and a shifted signal pin each fail).
+   * - MR-03
+     - The feed-point generator rejects a met5 supply shape that is not
+       horizontal, and on a 3.2 um patch would take the wider width and
+       move the feed points, so the feed-point check would fail as stale.
+     - medium
+     - Strap width from the full-length strap; local widenings accepted.
+     - ``make power-sources`` on the release 1.2 layout gives the committed
+       file's body; ``make test-power-sources`` still fails the short strap.
+   * - MR-04
+     - The lower-row macros' ``vccd1`` rings end at y 582.54 um under the
+       ``VDD`` strap at y 582.08 um. A centred pair there puts a cut 0.74 um
+       past the ring end, against the 0.19 um met4 enclosure. The released
+       layout has no via at these crossings.
+     - medium
+     - Every crossing is tested against the ring's extent; a pair that does
+       not fit moves onto the ring with its patch grown; the crossings
+       without a via stay as they are; the stage lists each one.
+     - The stage's report; ``make check-supply-eco`` checks every cut's
+       enclosures and fails on a centred pair at a ring end; sign-off DRC.
+   * - MR-05
+     - Does a second cut take current off the hot via in the static
+       analysis? The lumped macro current enters at the ring node nearest
+       the macro's centre, 0.95 um from the strap at y 378.08 um for
+       ``u_capture_a0``.
+     - not a fault
+     - None. The LEF states its limits at 90 C and the slow corner is at
+       100 C; the kit gives no derating, and the notes say so.
+     - ``make check-current-density`` on release 1.2, with the cut count
+       read from the via definition.

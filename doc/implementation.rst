@@ -599,6 +599,25 @@ macro grid with a 2 um halo joins them to the met5 straps. The grid has
 met4 strap meets met5 at a macro's edge without a via (``PDN-0110``, R02).
 They have not been judged yet.
 
+A met5 strap lands on a ring through one via4 cut, because a 1.6 um strap
+holds only one 0.8 um cut with its 0.4 um end enclosure. Releases 1.0 and 1.1
+have 464 such vias. Sign-off's IR-drop run puts each macro's 5 mW on one
+node of its ring, so the via nearest that node carries almost the whole
+macro current, and at ``u_capture_a0`` that is 2.55 mA against the
+technology LEF's 2.49 mA per cut. Release 1.2 gives every one of these
+crossings two cuts (next section). The table shows what fits.
+
+==============================================  ==========
+Two via4 cuts on a 1.74 um ring                 um
+==============================================  ==========
+Cut size, and cut pitch along the ring          0.8, 1.6
+met5 needed along the ring (0.31 + 2.4 + 0.31)  3.02
+met5 patch along the ring (strap + one pitch)   3.2
+met4 needed across the ring (0.19 + 0.8 + 0.19) 1.18
+Widening of the strap on each side              0.8
+Gap to the next strap, of the other net         12.0 less 0.8
+==============================================  ==========
+
 IR-drop estimate
 ~~~~~~~~~~~~~~~~
 
@@ -790,6 +809,60 @@ cells were gone, and ``cells_added`` = 25. So the limit of 150 cells added
 in all is held by the stage's own count, and the check's figures hold the
 rest: no start cell moved, 68 nets rerouted against 500, and the three flops
 as the only clock-tree change.
+
+Metal-only ECO of release 1.2
+-----------------------------
+
+Release 1.2 changes only met5 and via4 of the routed release 1.1. At every
+crossing of a met5 strap with a macro ring of its own net that carries a
+via today, the stage takes out the single-cut via and puts in a met5 patch
+3.2 um high and as wide as the ring, with a via of two cuts stacked along the
+ring. The patch is also added to the strap's block pin, so the LEF abstract
+shows it and a chip wire that is legal against the abstract keeps its
+1.6 um met5 spacing. Cells, fill, placement, li1 to met4, the cuts up to
+via3, every signal and clock wire, the signal pins, the ports and the outline
+stay as they are. Signals route on met1 to met4 only, so no signal wire
+lies on met5.
+
+``flow/eco_supply_vias.tcl`` is the stage. It reads release 1.1's final
+database and finds the crossings by query. For each macro it takes the met4
+shapes of the ``vccd1`` and ``vssd1`` pins that run up the side edges, and
+the met5 wires of the net that the pin is connected to. The strap width is
+read from the strap, the cut size, cut pitch and minimum enclosures from the
+technology's via rule for met4 to met5, and the ring width from the pin.
+The new via has two rows of one cut at the rule's pitch. Its met5 enclosure
+is the patch, and its met4 enclosure across the ring is the ring's width, so
+neither adds a shape outside the ring or the patch.
+
+Every crossing is tested against the ring's extent. Where a centred pair
+would put a cut closer than 0.19 um to a ring end, the pair moves along the
+ring until it fits and the patch grows to cover it. The lower-row macros'
+``vccd1`` rings end at y 582.54 um under the ``VDD`` strap at y 582.08 um,
+and these crossings hold no via in the released layout (among the
+``PDN-0110`` warnings above), so they stay as they are. The stage's report
+lists every crossing by macro, net and side with what was done, and it
+stops with an error if a crossing that had a via ends with fewer than two
+cuts or if a cut misses its 0.19 um met4 or 0.31 um met5 enclosure. The
+result is saved as the fill stage of the flow variant ``eco2``, whose final
+report and GDS the stock flow writes.
+
+Three released scripts read met5 and take the patches. The abstract check
+counts the patches with the straps as the supply pins. ``make eco2-views``
+compares the abstract with release 1.1's and allows exactly one met5
+rectangle on a supply pin for each patch and no other difference. The
+feed-point generator takes each strap's width from its full length and
+accepts local widenings, so the feed points of release 1.2 are those of the
+earlier releases. On releases 1.0 and 1.1 each script writes what it wrote
+before.
+
+Sign-off's ``[frozen]`` check reads the supply nets too and records a via4
+on its met4 enclosure, so ``VDD`` and ``VSS`` count as rerouted and differ
+on met4. The configuration ``signoff/hongze_caf_eco2.toml`` therefore names
+them under ``except`` and allows two rerouted nets. ``make check-supply-eco``
+holds what ``except`` opens: it compares the final DEF with release 1.1's
+and fails unless the only differences are the vias and patches at the
+listed crossings, and unless every via4 cut keeps 0.19 um of met4 inside the
+macro's pin and 0.31 um of met5.
 
 Open items
 ----------
