@@ -71,5 +71,9 @@ CELL_MODELS := $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_DIR)/sky130
 simulate_netlist = $(POPPY) sim --threads $(SIM_THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
 	$(CELL_MODELS) $(1) --top $(2) $(4) > $(3) 2>&1
 
+# RTL simulation with the kit's models for the instantiated cells: $(1) file list, $(2) top, $(3) log, $(4) seed
+simulate_rtl = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
+	--timescale 1ns/1ps $(CELL_MODELS) -f $(1) --top $(2) --seed $(4) > $(3) 2>&1
+
 # The log without the simulator's lint warnings on the kit's cell models: $(1) log
 simulation_lines = grep -v "warning" $(1)
