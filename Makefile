@@ -126,6 +126,7 @@ include flow/clock_trees.mk
 include flow/power_sources.mk
 include flow/current_density.mk
 include flow/eco.mk
+include tests/unit/io_bench.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan
@@ -236,12 +237,15 @@ ci: ci-function ci-eco ci-flow ci-checks
 
 ci-function: cells
 	python3 -m pytest -q model/test_model.py
+	$(MAKE) io-bench test-io-bench
 	signoff run signoff/hongze_caf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 # Release 1.1: the patched copy, its model tests and the function checks of its configuration
 ci-eco: cells
 	$(MAKE) eco-source
 	cd $(ECO_SRC) && PYTHONPATH=$(abspath scripts) python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	$(MAKE) io-bench IO_BENCH_ROOT=$(ECO_SRC) IO_BENCH_DIR=$(BUILD)/io_bench/eco1 \
+		IO_BENCH_MISSES=tests/unit/io_bench_known_misses_eco1.txt
 	signoff run signoff/hongze_caf_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
 
 ci-flow: cells

@@ -291,9 +291,21 @@ module io_tb;
   int errors = 0;
   bit started = 1'b0;
 
+  // Failures print the running test, and register reads and writes their number
+  // within it, so that every failing check has a name that no seed changes.
+  string test_name = "start";
+  int test_reads = 0;
+  int test_writes = 0;
+
+  task automatic begin_test(input string name);
+    test_name = name;
+    test_reads = 0;
+    test_writes = 0;
+  endtask
+
   task automatic fail(input string message);
     errors++;
-    $display("ERROR %0t: %s", $time, message);
+    $display("ERROR %0t %s: %s", $time, test_name, message);
     if (errors > 20) begin
       $display("BENCH FAIL: too many errors");
       $finish;
@@ -481,9 +493,12 @@ module io_tb;
     logic [31:0] read_data;
     bit error;
     bit aborted;
+    int number;
+    test_writes++;
+    number = test_writes;
     apb_transfer(1'b1, address, data, read_data, error, aborted);
     if (error !== expect_error) begin
-      fail($sformatf("write %h: pslverr %0d, expected %0d", address, error, expect_error));
+      fail($sformatf("write %0d to %h: pslverr %0d, expected %0d", number, address, error, expect_error));
     end
   endtask
 
@@ -495,9 +510,12 @@ module io_tb;
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input bit expect_error);
     logic [31:0] read_data;
     bit error;
+    int number;
+    test_reads++;
+    number = test_reads;
     apb_read(address, read_data, error);
     if (error !== expect_error || read_data !== expected) begin
-      fail($sformatf("read %h: %h err %0d, expected %h err %0d", address, read_data, error,
+      fail($sformatf("read %0d of %h: %h err %0d, expected %h err %0d", number, address, read_data, error,
                      expected, expect_error));
     end
   endtask
@@ -1090,14 +1108,23 @@ module io_tb;
     rst_apb_port_n = 1'b1;
     core_cycles(10);
     started = 1'b1;
+    begin_test("reset_synchronizer");
     test_reset_synchronizer();
+    begin_test("registers");
     test_registers();
+    begin_test("pairing");
     test_pairing();
+    begin_test("sample_reset");
     test_sample_reset();
+    begin_test("sample_reset_at_end");
     test_sample_reset_at_end();
+    begin_test("core_reset_capture");
     test_core_reset_capture();
+    begin_test("apb_core_reset");
     test_apb_core_reset();
+    begin_test("apb_reset");
     test_apb_reset();
+    begin_test("results");
     test_results();
     if (errors == 0) begin
       $display("BENCH PASS");
