@@ -18,10 +18,11 @@ power-sources:
 	diff -u $(POWER_SOURCES_DIR)/committed_body.toml $(POWER_SOURCES_DIR)/fresh_body.toml \
 		|| { echo "signoff/power_sources.toml is stale: copy $(POWER_SOURCES_DIR)/power_sources.toml over it"; exit 1; }
 
-# Bad inputs: the first met5 stripe cut 100 um short of the east edge, and no met5 at all.
+# Bad inputs: the first met5 stripe cut 100 um short of the east edge, the first met5 stripe turned into
+# a short upright wire that widens no stripe, and no met5 at all.
 test-power-sources:
 	mkdir -p $(POWER_SOURCES_DIR)
-	rm -f $(POWER_SOURCES_DIR)/short_stripe.toml $(POWER_SOURCES_DIR)/no_met5.toml
+	rm -f $(POWER_SOURCES_DIR)/short_stripe.toml $(POWER_SOURCES_DIR)/upright.toml $(POWER_SOURCES_DIR)/no_met5.toml
 	awk '!cut && $$2 == "met5" && $$6 == "STRIPE" { $$12 -= 100000; cut = 1 } { print }' $(POWER_SOURCES_DEF) \
 		> $(POWER_SOURCES_DIR)/short_stripe.def
 	! cmp -s $(POWER_SOURCES_DEF) $(POWER_SOURCES_DIR)/short_stripe.def
@@ -30,11 +31,18 @@ test-power-sources:
 	cat $(POWER_SOURCES_DIR)/short_stripe.out
 	grep -q "^FAIL [^ ]*: met5 stripe at y .* misses the east edge" $(POWER_SOURCES_DIR)/short_stripe.out
 	test ! -e $(POWER_SOURCES_DIR)/short_stripe.toml
-	awk '$$2 != "met5"' $(POWER_SOURCES_DEF) > $(POWER_SOURCES_DIR)/no_met5.def
+	awk '!done && $$2 == "met5" && $$6 == "STRIPE" { $$12 = $$8; $$13 = $$9 - 10000; done = 1 } { print }' \
+		$(POWER_SOURCES_DEF) > $(POWER_SOURCES_DIR)/upright.def
+	! $(POWER_SOURCES) $(POWER_SOURCES_DIR)/upright.def $(POWER_SOURCES_DIR)/upright.toml > $(POWER_SOURCES_DIR)/upright.out
+	cat $(POWER_SOURCES_DIR)/upright.out
+	grep -q "^FAIL [^ ]*: met5 shape from .* lies on no horizontal stripe" $(POWER_SOURCES_DIR)/upright.out
+	test ! -e $(POWER_SOURCES_DIR)/upright.toml
+	awk '$$2 == "met5" || $$3 == "met5" { if ($$NF == ";") print "      ;"; next } { print }' $(POWER_SOURCES_DEF) \
+		> $(POWER_SOURCES_DIR)/no_met5.def
 	! $(POWER_SOURCES) $(POWER_SOURCES_DIR)/no_met5.def $(POWER_SOURCES_DIR)/no_met5.toml \
 		> $(POWER_SOURCES_DIR)/no_met5.out
 	cat $(POWER_SOURCES_DIR)/no_met5.out
 	grep -q "VDD: no met5 stripes" $(POWER_SOURCES_DIR)/no_met5.out
 	grep -q "VSS: no met5 stripes" $(POWER_SOURCES_DIR)/no_met5.out
 	test ! -e $(POWER_SOURCES_DIR)/no_met5.toml
-	rm $(POWER_SOURCES_DIR)/short_stripe.def $(POWER_SOURCES_DIR)/no_met5.def
+	rm $(POWER_SOURCES_DIR)/short_stripe.def $(POWER_SOURCES_DIR)/upright.def $(POWER_SOURCES_DIR)/no_met5.def
