@@ -126,6 +126,7 @@ include flow/clock_trees.mk
 include flow/power_sources.mk
 include flow/current_density.mk
 include flow/eco.mk
+include flow/eco2.mk
 include tests/unit/io_bench.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
@@ -240,13 +241,15 @@ ci-function: cells
 	$(MAKE) io-bench test-io-bench
 	signoff run signoff/hongze_caf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
-# Release 1.1: the patched copy, its model tests and the function checks of its configuration
+# Release 1.1: the patched copy, its model tests and the function checks of its configuration.
+# Release 1.2 takes release 1.1's design and bench, so only its lock is read here.
 ci-eco: cells
 	$(MAKE) eco-source
 	cd $(ECO_SRC) && PYTHONPATH=$(abspath scripts) python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	$(MAKE) io-bench IO_BENCH_ROOT=$(ECO_SRC) IO_BENCH_DIR=$(BUILD)/io_bench/eco1 \
 		IO_BENCH_MISSES=tests/unit/io_bench_known_misses_eco1.txt
 	signoff run signoff/hongze_caf_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
+	signoff run signoff/hongze_caf_eco2.toml --only lock --out $(BUILD)/signoff/ci_eco2
 
 ci-flow: cells
 	$(MAKE) synth
@@ -265,12 +268,13 @@ ci-checks: ci-flow
 	$(MAKE) check-capture-flops test-check-capture-flops
 	$(MAKE) check-sram-drivers test-check-sram-drivers $(PLACED_SRAM_PINS)
 
-# Sign-off from a clean checkout: the whole flow to GDS and the hand-off views of release 1.0, the
-# ECO of release 1.1 on that layout and its views, the sign-off command on both configurations, and
-# the project's own checks on both final layouts. Misses listed in signoff/pending leave the
-# command's verdict open. An own check whose key stands in signoff/pending (a key without a colon)
-# is still run and printed, and a failure with the verdict that the row describes is reported as
-# open rather than fatal. Any other failure, a crash or a missing input, stays fatal.
+# Sign-off from a clean checkout: the whole flow to GDS of release 1.0, the functional ECO of release
+# 1.1 on that layout, the metal-only ECO of release 1.2 on release 1.1, the hand-off views of all three,
+# the sign-off command on the three configurations side by side, and the project's own checks on the
+# three final layouts. Misses listed in signoff/pending leave the command's verdict open. An own check
+# whose key stands in signoff/pending (a key without a colon) is still run and printed, and a failure
+# with the verdict that the row describes is reported as open rather than fatal. Any other failure, a
+# crash or a missing input, stays fatal.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 CELL_CHECK_FILES := $(SYNTH_NETLIST) $(foreach stage,3_place 4_cts 5_2_route 6_final,$(FLOW_RESULTS)/$(stage).odb) \
 	$(FLOW_RESULTS)/6_final.gds
@@ -285,14 +289,25 @@ own_check = mkdir -p $(OWN_LOGS); $(MAKE) --no-print-directory $(2) > $(OWN_LOGS
 # Verdict of the current density check that the pending list describes
 CURRENT_OPEN = ^FAIL current density: 1 over the limit, 0 other problems, worst ratio 1.02[0-9] (VSS via4)
 
+# The three runs share the cores; each prints its report when all have ended.
+SIGNOFF_CONFIGS := hongze_caf hongze_caf_eco1 hongze_caf_eco2
+SIGNOFF_JOBS ?= 5
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+
 .PHONY: signoff signoff-own
 
 # The own checks run whatever the command's verdicts, and the target fails if any failed.
-signoff: final views layout-picture eco eco-views
-	signoff run signoff/hongze_caf.toml -j 8; status=$$?; \
-		signoff run signoff/hongze_caf_eco1.toml -j 8 || status=1; \
-		$(MAKE) signoff-own || status=1; \
-		$(MAKE) signoff-own-eco || status=1; exit $$status
+signoff: final layout-picture eco2 views
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
+	$(MAKE) signoff-own || status=1; \
+	$(MAKE) signoff-own-eco || status=1; \
+	$(MAKE) signoff-own-eco2 || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) check-cells CHECK_FILES="$(CELL_CHECK_FILES)"
