@@ -74,8 +74,8 @@ ECO_HANDOFF = $(BUILD)/handoff_eco
 
 .PHONY: eco-views signoff-own-eco
 
-eco-views: views $(ECO_FINAL)
-	$(MAKE) --no-print-directory views HANDOFF=$(ECO_HANDOFF) FLOW_RESULTS=$(abspath $(ECO_RESULTS))
+eco-views: handoff-views $(ECO_FINAL)
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO_HANDOFF) FLOW_RESULTS=$(abspath $(ECO_RESULTS))
 	cmp $(HANDOFF)/hongze_caf.lef $(ECO_HANDOFF)/hongze_caf.lef
 	@echo "LEF abstract of the ECO equals release 1.0's"
 

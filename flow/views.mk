@@ -14,13 +14,13 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,hongze_caf.gds hongze_caf.lef hongze_caf
 	$(foreach corner,$(VIEW_CORNERS),hongze_caf_$(corner).lib hongze_caf_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),hongze_caf_$(mode).sdc) approved_cells.txt approved_cells.py)
 
-.PHONY: views test-views-checks
+.PHONY: handoff-views test-views-checks
 
 # The manifest is written again at every call, with the commit and state of the tree at that time.
 VIEWS_MANIFEST = python3 scripts/views_manifest.py --layout $(HANDOFF_LAYOUT) --gds $(HANDOFF_GDS) \
 	--cells $(CELLS_DIR)/approved_cells.txt --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 
-views: $(HANDOFF_VIEWS) scripts/views_manifest.py
+handoff-views: $(HANDOFF_VIEWS) scripts/views_manifest.py
 	$(VIEWS_MANIFEST) --handoff $(HANDOFF) --out $(HANDOFF)/manifest.tsv
 
 $(HANDOFF_WORK):

@@ -341,10 +341,18 @@ def check_supply(report, lef, design):
         def_shapes = sorted(box for layer, box in def_pin["shapes"] if layer == SUPPLY_LAYER)
         report.check(f"{net} pin shapes as in the DEF", shapes == def_shapes,
                      f"{len(shapes)} in the LEF, {len(def_shapes)} in the DEF")
+        # Patches over the macro supply vias widen a stripe locally and are part of the pin too.
         stripes = sorted(design["stripes"].get(net, []))
-        report.check(f"{net} pins are its {SUPPLY_LAYER} stripes", bool(stripes) and shapes == stripes,
-                     f"{len(stripes)} stripes in the DEF" + ("" if shapes == stripes else
-                     f"; first difference {box_text(next((a for a, b in zip(shapes, stripes) if a != b), (0, 0, 0, 0)), units)}"))
+        long_ones = [box for box in stripes if box[2] - box[0] > box[3] - box[1]]
+        patches = [box for box in stripes if box[2] - box[0] <= box[3] - box[1]]
+        loose = [box for box in patches if not any(stripe[0] <= box[0] and box[2] <= stripe[2]
+                                                   and box[1] < stripe[1] and stripe[3] < box[3]
+                                                   for stripe in long_ones)]
+        counted = f"{len(long_ones)} stripes" + (f" and {len(patches)} patches" if patches else "")
+        report.check(f"{net} pins are its {SUPPLY_LAYER} stripes", bool(stripes) and shapes == stripes and not loose,
+                     f"{counted} in the DEF" + ("" if shapes == stripes else
+                     f"; first difference {box_text(next((a for a, b in zip(shapes, stripes) if a != b), (0, 0, 0, 0)), units)}")
+                     + (f"; {len(loose)} patches across no stripe, such as {box_text(loose[0], units)}" if loose else ""))
 
 
 def main():
