@@ -19,14 +19,14 @@ check-current-density:
 	$(CURRENT_DENSITY) $(CURRENT_IR_DIR) > $(CURRENT_DIR)/current_density.txt; \
 		status=$$?; cat $(CURRENT_DIR)/current_density.txt; exit $$status
 
-# Bad inputs: the met5 segment at the first VDD feed point set to 100 mA, and the VDD current file
-# cut once inside a line and once at a line end.
+# Bad inputs: the met5 segment at the first VDD feed point set to 100 mA, the VDD current file cut
+# once inside a line and once at a line end, and the first VDD feed box of the run moved 100 um east.
 CURRENT_RUN_FILES = VDD.tcl VDD.log VSS.tcl VSS.log VSS.current.csv
 
 test-current-density:
-	rm -rf $(CURRENT_DIR)/over $(CURRENT_DIR)/cut_line $(CURRENT_DIR)/cut_rows
-	mkdir -p $(CURRENT_DIR)/over $(CURRENT_DIR)/cut_line $(CURRENT_DIR)/cut_rows
-	for folder in over cut_line cut_rows; do \
+	rm -rf $(CURRENT_DIR)/over $(CURRENT_DIR)/cut_line $(CURRENT_DIR)/cut_rows $(CURRENT_DIR)/moved_feed
+	mkdir -p $(CURRENT_DIR)/over $(CURRENT_DIR)/cut_line $(CURRENT_DIR)/cut_rows $(CURRENT_DIR)/moved_feed
+	for folder in over cut_line cut_rows moved_feed; do \
 		cp $(addprefix $(CURRENT_IR_DIR)/,$(CURRENT_RUN_FILES)) $(CURRENT_DIR)/$$folder || exit 1; done
 	feed=$$(awk -F '[][,]+' '/^sources.VDD/ { getline; printf "%.4f,%.4f", $$3, $$4; exit }' $(CURRENT_SOURCES)); \
 	awk -F, -v OFS=, -v feed="met5,$$feed," \
@@ -46,4 +46,11 @@ test-current-density:
 	! $(CURRENT_DENSITY) $(CURRENT_DIR)/cut_rows > $(CURRENT_DIR)/cut_rows.out
 	cat $(CURRENT_DIR)/cut_rows.out
 	grep -q "^FAIL VDD: 99999 currents but [0-9]* resistors in the log" $(CURRENT_DIR)/cut_rows.out
-	rm -r $(CURRENT_DIR)/over $(CURRENT_DIR)/cut_line $(CURRENT_DIR)/cut_rows
+	cp $(CURRENT_IR_DIR)/VDD.current.csv $(CURRENT_DIR)/moved_feed
+	perl -pe 's/(set ::so::sources \[list \[list "met5" \[list )"(\d+)" "(\d+)" "(\d+)"/$$1."\"".($$2 + 100000)."\" \"$$3\" \"".($$4 + 100000)."\""/e' \
+		$(CURRENT_IR_DIR)/VDD.tcl > $(CURRENT_DIR)/moved_feed/VDD.tcl
+	! cmp -s $(CURRENT_IR_DIR)/VDD.tcl $(CURRENT_DIR)/moved_feed/VDD.tcl
+	! $(CURRENT_DENSITY) $(CURRENT_DIR)/moved_feed > $(CURRENT_DIR)/moved_feed.out
+	grep "^FAIL" $(CURRENT_DIR)/moved_feed.out
+	grep -q "^FAIL VDD: the IR run's 140 feed boxes do not hold the 140 feed points of .* one each" $(CURRENT_DIR)/moved_feed.out
+	rm -r $(CURRENT_DIR)/over $(CURRENT_DIR)/cut_line $(CURRENT_DIR)/cut_rows $(CURRENT_DIR)/moved_feed

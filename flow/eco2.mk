@@ -84,7 +84,7 @@ signoff-own-eco2:
 	$(MAKE) clock-trees CLOCK_TREE_LAYOUT=$(ECO2_FINAL) CLOCK_TREE_DIR=$(ECO2_CHECKS)/clock_trees
 	$(MAKE) power-sources test-power-sources POWER_SOURCES_DEF=$(ECO2_FINAL_DEF) \
 		POWER_SOURCES_DIR=$(BUILD)/power_sources/eco2
-	$(MAKE) check-current-density CURRENT_DEF=$(ECO2_FINAL_DEF) CURRENT_IR_DIR=$(BUILD)/signoff/hongze_caf_eco2/ir \
-		CURRENT_DIR=$(ECO2_CHECKS)/current_density
+	$(MAKE) check-current-density test-current-density CURRENT_DEF=$(ECO2_FINAL_DEF) \
+		CURRENT_IR_DIR=$(BUILD)/signoff/hongze_caf_eco2/ir CURRENT_DIR=$(ECO2_CHECKS)/current_density
 	$(MAKE) check-supply-eco test-check-supply-eco
 	$(MAKE) test-abstract-compare

@@ -451,10 +451,18 @@ def main():
             rows = read_currents(stem + ".current.csv", units, layers)
             if len(rows) != log["resistors"]:
                 problems.append(f"{name}: {len(rows)} currents but {int(log['resistors'])} resistors in the log")
-            centres = {(layer, (x1 + x2) // 2, (y1 + y2) // 2) for layer, x1, y1, x2, y2 in feeds}
-            if centres != project_feeds.get(name):
-                problems.append(f"{name}: the IR run's {len(centres)} feed points differ from the "
-                                f"{len(project_feeds.get(name, ()))} in {arguments.sources}")
+            # The sign-off run stretches a source box that covers no node of its solver along the stripe
+            # to the nearest node, so each box must hold exactly one of the project's feed points.
+            points = project_feeds.get(name, set())
+            holding = [[point for point in points if point[0] == layer and x1 <= point[1] <= x2 and y1 <= point[2] <= y2]
+                       for layer, x1, y1, x2, y2 in feeds]
+            held = {point for found in holding for point in found}
+            if any(len(found) != 1 for found in holding) or held != points:
+                problems.append(f"{name}: the IR run's {len(feeds)} feed boxes do not hold the "
+                                f"{len(points)} feed points of {arguments.sources} one each")
+            stretched = sum(1 for layer, x1, y1, x2, y2 in feeds if x2 - x1 != y2 - y1)
+            if stretched:
+                print(f"{name}: {stretched} feed boxes stretched along their stripe by the sign-off run")
             results, net_problems, fed = judge_net(name, nets[name], rows, feeds, limits, vias, cut_layer, units)
             problems.extend(net_problems)
             expected = log["watts"] / volts
