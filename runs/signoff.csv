@@ -33,3 +33,20 @@ hongze_caf_eco1,setup_slack_ns,0.487178
 hongze_caf_eco1,synth_cells,40160
 hongze_caf_eco1,timed_endpoints,31253
 hongze_caf_eco1,wire_length_um,2.59581e+06
+hongze_caf_eco2,bench_cycles_per_hypothesis,12557
+hongze_caf_eco2,bench_last_cycles,12550
+hongze_caf_eco2,bench_workload_end_ns,3.05631e+06
+hongze_caf_eco2,bench_workload_start_ns,495303
+hongze_caf_eco2,cell_area_um2,528055
+hongze_caf_eco2,core_area_um2,5.19525e+06
+hongze_caf_eco2,die_area_um2,5.2934e+06
+hongze_caf_eco2,excepted_endpoints,2026
+hongze_caf_eco2,exceptions,14
+hongze_caf_eco2,hold_slack_ns,0.070112
+hongze_caf_eco2,max_delays_ns,12
+hongze_caf_eco2,period_ns,12
+hongze_caf_eco2,power_mw,112.298
+hongze_caf_eco2,setup_slack_ns,0.487178
+hongze_caf_eco2,synth_cells,40160
+hongze_caf_eco2,timed_endpoints,31253
+hongze_caf_eco2,wire_length_um,2.59581e+06
