@@ -129,6 +129,7 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/supply_eco.mk
 include tests/unit/io_bench.mk
+include tests/unit/reset_window.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan

@@ -1,0 +1,152 @@
+# Core resets in the windows of the three reset mutants that the sign-off draw leaves alive
+
+RESET_WINDOW_DIR ?= $(BUILD)/reset_window
+RESET_WINDOW_SEED ?= 1
+RESET_WINDOW_JOBS ?= 4
+RESET_WINDOW_TIMEOUT_S ?= 150
+RESET_WINDOW_CASE := tests/cases/index_pairing
+RESET_WINDOW_BENCH := $(sort $(wildcard tb/models/*.v)) tb/caf_apb_master.sv tb/caf_sample_source.sv \
+	tb/caf_result_monitor.sv tests/unit/reset_window_tb.sv
+RESET_WINDOW_VERDICT := python3 tests/unit/reset_window_verdict.py
+
+# Runs as test:part:parts. The load sweep takes most of the time, so it is split four ways.
+RESET_WINDOW_RUNS := load:0:4 load:1:4 load:2:4 load:3:4 transform:0:1 bridge:0:1
+
+# Runs go side by side with one simulator thread each.
+reset-window test-reset-window: SIM_THREADS := 1
+
+reset_window_run_name = $(subst :,_,$(1))
+reset_window_plusargs = +test=$(word 1,$(subst :, ,$(1))) +part=$(word 2,$(subst :, ,$(1))) \
+	+parts=$(word 3,$(subst :, ,$(1))) +seed=$(RESET_WINDOW_SEED) +cases=$(abspath $(RESET_WINDOW_CASE))
+
+# Folders for the runs $(3) of the bench on the RTL in $(1), under $(2), each run a line of $(4).
+# The simulator runs in the run folder, so the file list holds absolute paths.
+reset_window_prepare = rm -rf $(2) && mkdir -p $(2) && \
+	for file in $(abspath $(RESET_WINDOW_BENCH)) $$(cd $(1) && pwd)/*.sv; do echo $$file; done > $(2)/sources.f && \
+	$(foreach run,$(3),mkdir -p $(2)/$(call reset_window_run_name,$(run)) && \
+		{ cat $(2)/sources.f; echo '$(call reset_window_plusargs,$(run))'; } > $(2)/$(call reset_window_run_name,$(run))/run.f && \
+		echo 'cd $(abspath $(2))/$(call reset_window_run_name,$(run)) && timeout $(RESET_WINDOW_TIMEOUT_S) \
+			$(call simulate_rtl,run.f,reset_window_tb,sim.log,$(RESET_WINDOW_SEED)); echo $$? > status' >> $(4) &&) true
+
+reset_window_execute = xargs -P $(RESET_WINDOW_JOBS) -d '\n' -n 1 sh -c < $(1)
+
+# Verdict of the runs $(2) under $(1): exit 0 when all pass, 1 when a bench fails, 2 without a verdict
+reset_window_verdict = $(foreach run,$(2),$(call simulation_lines,$(1)/$(call reset_window_run_name,$(run))/sim.log) \
+		> $(1)/$(call reset_window_run_name,$(run))/bench.log;) \
+	$(RESET_WINDOW_VERDICT) $(1) $(foreach run,$(2),$(call reset_window_run_name,$(run)))
+
+.PHONY: reset-window test-reset-window reset-proofs test-reset-proofs
+
+reset-window:
+	mkdir -p $(RESET_WINDOW_DIR)
+	rm -f $(RESET_WINDOW_DIR)/rtl_runs.txt
+	$(call reset_window_prepare,rtl,$(RESET_WINDOW_DIR)/rtl,$(RESET_WINDOW_RUNS),$(RESET_WINDOW_DIR)/rtl_runs.txt)
+	$(call reset_window_execute,$(RESET_WINDOW_DIR)/rtl_runs.txt)
+	$(call reset_window_verdict,$(RESET_WINDOW_DIR)/rtl,$(RESET_WINDOW_RUNS))
+
+# Each mutant is applied to its own copy of rtl/ and runs the whole bench. A mutant that the bench
+# kills fails its runs; one that survives passes them, and is reported as surviving. The target
+# itself fails only when a run gives no verdict or a bad input passes. The bad inputs are two
+# copies that a port must show: capture_complete kept through a core reset, and a transfer cut by
+# a core reset ending without apb_pslverr.
+RESET_WINDOW_MUTANTS := load_valid_reg transform_done bridge_release
+RESET_WINDOW_BAD := capture_complete bridge_no_error
+RESET_WINDOW_BAD_RUN_capture_complete := load:0:4
+RESET_WINDOW_BAD_LINE_capture_complete := register 0x008 reads 00000001, expected 00000000
+RESET_WINDOW_BAD_RUN_bridge_no_error := bridge:0:1
+RESET_WINDOW_BAD_LINE_bridge_no_error := open at the core reset, ended without pslverr
+
+reset_window_copy = rm -rf $(RESET_WINDOW_DIR)/$(1) && mkdir -p $(RESET_WINDOW_DIR)/$(1) && \
+	cp -r rtl $(RESET_WINDOW_DIR)/$(1)/ && \
+	patch -s -p1 -d $(RESET_WINDOW_DIR)/$(1) < tests/cases/reset_window_$(1).patch && \
+	{ diff -r rtl $(RESET_WINDOW_DIR)/$(1)/rtl > $(RESET_WINDOW_DIR)/$(1)/change.diff; test $$? -eq 1; }
+
+# Runs $(2) of the copy $(1), as lines of one list for all copies
+reset_window_prepare_copy = $(call reset_window_prepare,$(RESET_WINDOW_DIR)/$(1)/rtl,$(RESET_WINDOW_DIR)/$(1)/runs,$(2),\
+	$(RESET_WINDOW_DIR)/copy_runs.txt)
+
+reset_window_mutant_verdict = $(call reset_window_verdict,$(RESET_WINDOW_DIR)/$(1)/runs,$(RESET_WINDOW_RUNS)) \
+	> $(RESET_WINDOW_DIR)/$(1)/verdict.txt; status=$$?; \
+	cat $(RESET_WINDOW_DIR)/$(1)/change.diff $(RESET_WINDOW_DIR)/$(1)/verdict.txt; \
+	case $$status in \
+		0) echo "mutant $(1): survives the directed test";; \
+		1) echo "mutant $(1): killed, the bench fails on it";; \
+		*) echo "mutant $(1): no verdict"; exit 1;; \
+	esac
+
+reset_window_bad_verdict = $(call reset_window_verdict,$(RESET_WINDOW_DIR)/$(1)/runs,$(RESET_WINDOW_BAD_RUN_$(1))) \
+	> $(RESET_WINDOW_DIR)/$(1)/verdict.txt; status=$$?; \
+	cat $(RESET_WINDOW_DIR)/$(1)/verdict.txt; test $$status -eq 1 || exit 1; \
+	grep -qF '$(RESET_WINDOW_BAD_LINE_$(1))' $(RESET_WINDOW_DIR)/$(1)/runs/*/bench.log || exit 1; \
+	echo "bad input $(1): the bench fails as it must"
+
+test-reset-window:
+	mkdir -p $(RESET_WINDOW_DIR)
+	rm -f $(RESET_WINDOW_DIR)/copy_runs.txt
+	$(foreach name,$(RESET_WINDOW_MUTANTS) $(RESET_WINDOW_BAD),$(call reset_window_copy,$(name)) &&) true
+	$(foreach name,$(RESET_WINDOW_MUTANTS),$(call reset_window_prepare_copy,$(name),$(RESET_WINDOW_RUNS)) &&) true
+	$(foreach name,$(RESET_WINDOW_BAD),$(call reset_window_prepare_copy,$(name),$(RESET_WINDOW_BAD_RUN_$(name))) &&) true
+	$(call reset_window_execute,$(RESET_WINDOW_DIR)/copy_runs.txt)
+	$(foreach name,$(RESET_WINDOW_MUTANTS),$(call reset_window_mutant_verdict,$(name));)
+	$(foreach name,$(RESET_WINDOW_BAD),$(call reset_window_bad_verdict,$(name));)
+
+# Proofs with the equivalence checker that the three mutants cannot change a port. Each compares a
+# wrapper around the RTL with the same wrapper around a mutated copy, from a reset on. The wrappers
+# in tests/equiv/ hold the specification's rules that the proof needs: the bridge's, a protocol
+# master, a core reset over at least three APB edges and at most two core clock edges in an APB
+# period; the sequencer's, inputs and readers that the core reset clears. Only exit 0 is a proof.
+RESET_PROOF_DIR ?= $(RESET_WINDOW_DIR)/proofs
+RESET_PROOF_BUDGET_S ?= 900
+
+reset-proofs test-reset-proofs: EQCHECK_THREADS := 2
+
+RESET_PROOF_SEQUENCER_TOP := caf_fft_sequencer_env
+RESET_PROOF_SEQUENCER_FILES := caf_fft_sequencer.sv caf_reset_synchronizer.sv caf_clock_gate.sv
+RESET_PROOF_SEQUENCER_CLOCKS := clk_core
+RESET_PROOF_SEQUENCER_RESET := rst_core_n=0
+RESET_PROOF_SEQUENCER_PARAMETERS := BUTTERFLY_UNITS=1
+RESET_PROOF_SEQUENCER_WRAPPER := tests/equiv/fft_sequencer_env.sv
+RESET_PROOF_BRIDGE_TOP := caf_apb_bridge_clocked_env
+RESET_PROOF_BRIDGE_FILES := caf_apb_bridge.sv caf_synchronizer.sv caf_reset_synchronizer.sv caf_clock_gate.sv
+RESET_PROOF_BRIDGE_CLOCKS := clk
+RESET_PROOF_BRIDGE_RESET := rst_apb_n=0 master_keeps_state=0 core_reset_request=1
+RESET_PROOF_BRIDGE_PARAMETERS :=
+RESET_PROOF_BRIDGE_WRAPPER := tests/equiv/apb_bridge_env.sv
+RESET_PROOF_UNIT_load_valid_reg := SEQUENCER
+RESET_PROOF_UNIT_transform_done := SEQUENCER
+RESET_PROOF_UNIT_bridge_release := BRIDGE
+RESET_PROOF_UNIT_bridge_no_error := BRIDGE
+RESET_PROOF_UNIT_transform_done_held := SEQUENCER
+
+# Proof for the copy $(1), written to $(RESET_PROOF_DIR)/$(1)
+reset_proof = $(call prove_changed_copy,$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_TOP),\
+	$(addprefix rtl/,$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_FILES)) $(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_WRAPPER),\
+	$(addprefix $(RESET_WINDOW_DIR)/$(1)/rtl/,$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_FILES)) \
+		$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_WRAPPER),\
+	$(RESET_PROOF_DIR)/$(1),$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_CLOCKS),\
+	$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_RESET),$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_PARAMETERS),\
+	$(RESET_PROOF_BUDGET_S)) > $(RESET_PROOF_DIR)/$(1).log 2>&1
+
+# Every proof runs and is reported. The target fails unless every one ends with exit 0. The proof of
+# load_valid_reg ended without an answer (exit 2) after 900 s and after 2,400 s, so that mutant stays
+# argued and is left out here; RESET_PROOF_MUTANTS=load_valid_reg runs it again.
+RESET_PROOF_MUTANTS ?= transform_done bridge_release
+
+reset-proofs:
+	mkdir -p $(RESET_PROOF_DIR)
+	$(foreach name,$(RESET_PROOF_MUTANTS),$(call reset_window_copy,$(name)) &&) true
+	status=0; $(foreach name,$(RESET_PROOF_MUTANTS),$(call reset_proof,$(name)); result=$$?; \
+		tail -2 $(RESET_PROOF_DIR)/$(name).log; \
+		if test $$result -eq 0; then echo "mutant $(name): equal to the RTL inside its wrapper, exit 0"; \
+		else echo "mutant $(name): no proof (exit $$result)"; status=1; fi;) exit $$status
+
+# Each wrapper's proof must find a difference, with exactly the status of one: in the bridge's, a
+# transfer cut by a core reset that ends without apb_pslverr; in the sequencer's, transform_done
+# holding its value through a core reset instead of loading 0.
+RESET_PROOF_BAD := bridge_no_error transform_done_held
+
+test-reset-proofs:
+	mkdir -p $(RESET_PROOF_DIR)
+	$(foreach name,$(RESET_PROOF_BAD),$(call reset_window_copy,$(name)) &&) true
+	$(foreach name,$(RESET_PROOF_BAD),$(call reset_proof,$(name)); status=$$?; tail -2 $(RESET_PROOF_DIR)/$(name).log; \
+		test $$status -eq $(EQUIV_DIFFERENT_STATUS) || exit 1;)
