@@ -241,6 +241,7 @@ ci: ci-function ci-eco ci-flow ci-checks
 ci-function: cells
 	python3 -m pytest -q model/test_model.py
 	$(MAKE) io-bench test-io-bench
+	$(MAKE) reset-window test-reset-window test-reset-proofs
 	signoff run signoff/hongze_caf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 # Release 1.1: the patched copy, its model tests and the function checks of its configuration.
@@ -291,9 +292,11 @@ own_check = mkdir -p $(OWN_LOGS); $(MAKE) --no-print-directory $(2) > $(OWN_LOGS
 # Verdict of the current density check that the pending list describes
 CURRENT_OPEN = ^FAIL current density: 1 over the limit, 0 other problems, worst ratio 1.02[0-9] (VSS via4)
 
-# The three runs share the cores; each prints its report when all have ended.
+# Two runs go side by side, which the cores and memory allow (three at once ran out of memory in a
+# routing check), and the third starts when one ends. Each prints its report when all have ended.
 SIGNOFF_CONFIGS := hongze_caf hongze_caf_eco1 hongze_caf_eco2
-SIGNOFF_JOBS ?= 5
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 
 .PHONY: signoff signoff-own
@@ -301,11 +304,9 @@ SIGNOFF_LOGS = $(BUILD)/signoff_logs
 # The own checks run whatever the command's verdicts, and the target fails if any failed.
 signoff: final layout-picture eco2 views
 	mkdir -p $(SIGNOFF_LOGS)
-	status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
+		sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/CONFIG.log 2>&1'; \
+		status=$$?; test $$status -eq 0 || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) signoff-own-eco || status=1; \
