@@ -241,7 +241,7 @@ ci: ci-function ci-eco ci-flow ci-checks
 ci-function: cells
 	python3 -m pytest -q model/test_model.py
 	$(MAKE) io-bench test-io-bench
-	$(MAKE) reset-window test-reset-window test-reset-proofs
+	$(MAKE) reset-window test-reset-window test-reset-proofs reset-overlap test-reset-overlap
 	signoff run signoff/hongze_caf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 # Release 1.1: the patched copy, its model tests and the function checks of its configuration.

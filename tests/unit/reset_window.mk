@@ -1,4 +1,5 @@
-# Core resets in the windows of the three reset mutants that the sign-off draw leaves alive
+# Core resets in the windows of the three reset mutants that the sign-off draw leaves alive, and core
+# resets that overlap an APB reset
 
 RESET_WINDOW_DIR ?= $(BUILD)/reset_window
 RESET_WINDOW_SEED ?= 1
@@ -89,6 +90,71 @@ test-reset-window:
 	$(call reset_window_execute,$(RESET_WINDOW_DIR)/copy_runs.txt)
 	$(foreach name,$(RESET_WINDOW_MUTANTS),$(call reset_window_mutant_verdict,$(name));)
 	$(foreach name,$(RESET_WINDOW_BAD),$(call reset_window_bad_verdict,$(name));)
+
+# Core and APB resets of the minimum length at offsets from each other, with transfers from the first
+# APB cycle after the APB reset. The target passes only while the failing checks of the overlap test are
+# exactly the listed misses, so it fails when the test passes, when another check fails, and when the
+# run crashes, times out or ends without its summary.
+RESET_OVERLAP_RTL ?= rtl
+RESET_OVERLAP_DIR ?= $(RESET_WINDOW_DIR)/overlap
+RESET_OVERLAP_MISSES ?= tests/unit/reset_overlap_known_misses.txt
+RESET_OVERLAP_CHECK = python3 tests/unit/check_reset_overlap.py --document doc/specification.rst \
+	--document doc/interface.rst
+
+# Overlap test on the RTL in $(1), run in $(2) and judged against the list $(3)
+reset_overlap_run = ( rm -f $(2)/runs.txt && mkdir -p $(2) && \
+	$(call reset_window_prepare,$(1),$(2)/runs,overlap:0:1,$(2)/runs.txt) && \
+	$(call reset_window_execute,$(2)/runs.txt) || exit 1; \
+	$(call simulation_lines,$(2)/runs/overlap_0_1/sim.log) > $(2)/bench.log; \
+	$(RESET_OVERLAP_CHECK) $(2)/bench.log --misses $(3) \
+		--status $$(cat $(2)/runs/overlap_0_1/status 2> /dev/null || echo 255) > $(2)/verdict.txt; \
+	verdict=$$?; cat $(2)/verdict.txt; exit $$verdict )
+
+.PHONY: reset-overlap test-reset-overlap
+
+reset-overlap:
+	$(call reset_overlap_run,$(RESET_OVERLAP_RTL),$(RESET_OVERLAP_DIR)/run,$(RESET_OVERLAP_MISSES))
+
+# Bad inputs: a list with one more miss, on a check that passes, and then the log of that run judged
+# with a list that lacks a miss, cut before its summary, made into a passing run, and as timed out
+RESET_OVERLAP_EXTRA_CHECK := served in the core reset
+RESET_OVERLAP_EXTRA_MISS := $(RESET_OVERLAP_EXTRA_CHECK) | added to test the target, the check passes | \
+	Hongze-CAF specification, Resets
+RESET_OVERLAP_DROPPED_CHECK := pslverr write took effect
+RESET_OVERLAP_BAD_DIR = $(RESET_OVERLAP_DIR)/bad
+RESET_OVERLAP_BAD_LINE_extra_miss := NOW PASSES  $(RESET_OVERLAP_EXTRA_CHECK)
+RESET_OVERLAP_BAD_LINE_short_list := UNLISTED    $(RESET_OVERLAP_DROPPED_CHECK)
+RESET_OVERLAP_BAD_LINE_no_summary := no SUMMARY line followed by BENCH PASS or BENCH FAIL
+RESET_OVERLAP_BAD_LINE_passing := listed miss no longer fails, update the list: $(RESET_OVERLAP_DROPPED_CHECK)
+RESET_OVERLAP_BAD_LINE_timed_out := the simulation timed out
+
+# The checker on the log $(2) with the list $(3) and the simulator status $(4) must fail with the line
+# of the bad input $(1)
+reset_overlap_bad_verdict = $(RESET_OVERLAP_CHECK) $(2) --misses $(3) --status $(4) > $(RESET_OVERLAP_BAD_DIR)/$(1).txt; \
+	status=$$?; cat $(RESET_OVERLAP_BAD_DIR)/$(1).txt; test $$status -eq 1 && \
+	grep -qF '$(RESET_OVERLAP_BAD_LINE_$(1))' $(RESET_OVERLAP_BAD_DIR)/$(1).txt && echo "bad input $(1): rejected"
+
+test-reset-overlap:
+	rm -rf $(RESET_OVERLAP_BAD_DIR)
+	mkdir -p $(RESET_OVERLAP_BAD_DIR)
+	cp $(RESET_OVERLAP_MISSES) $(RESET_OVERLAP_BAD_DIR)/extra_miss.txt
+	echo '$(RESET_OVERLAP_EXTRA_MISS)' >> $(RESET_OVERLAP_BAD_DIR)/extra_miss.txt
+	! $(call reset_overlap_run,$(RESET_OVERLAP_RTL),$(RESET_OVERLAP_BAD_DIR)/extra_miss,$(RESET_OVERLAP_BAD_DIR)/extra_miss.txt)
+	grep -qF '$(RESET_OVERLAP_BAD_LINE_extra_miss)' $(RESET_OVERLAP_BAD_DIR)/extra_miss/verdict.txt
+	@echo "bad input extra_miss: rejected"
+
+	grep -vF '$(RESET_OVERLAP_DROPPED_CHECK) |' $(RESET_OVERLAP_MISSES) > $(RESET_OVERLAP_BAD_DIR)/short_list.list
+	$(call reset_overlap_bad_verdict,short_list,$(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log,\
+		$(RESET_OVERLAP_BAD_DIR)/short_list.list,1)
+
+	grep -v '^SUMMARY\|^BENCH' $(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log > $(RESET_OVERLAP_BAD_DIR)/no_summary.log
+	$(call reset_overlap_bad_verdict,no_summary,$(RESET_OVERLAP_BAD_DIR)/no_summary.log,$(RESET_OVERLAP_MISSES),1)
+
+	grep -v '^ERROR\|^ ' $(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log \
+		| sed 's/, [0-9]* errors,/, 0 errors,/; s/^BENCH FAIL$$/BENCH PASS/' > $(RESET_OVERLAP_BAD_DIR)/passing.log
+	$(call reset_overlap_bad_verdict,passing,$(RESET_OVERLAP_BAD_DIR)/passing.log,$(RESET_OVERLAP_MISSES),0)
+
+	$(call reset_overlap_bad_verdict,timed_out,$(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log,$(RESET_OVERLAP_MISSES),124)
 
 # Proofs with the equivalence checker that the three mutants cannot change a port. Each compares a
 # wrapper around the RTL with the same wrapper around a mutated copy, from a reset on. The wrappers

@@ -1,4 +1,5 @@
-// Core resets in the cycles that a register without its reset would carry through, ports checked after each
+// Core resets in the cycles that a register without its reset would carry through, and core resets
+// overlapping an APB reset, ports checked after each
 `timescale 1ns/1ps
 module reset_window_tb;
 
@@ -145,6 +146,7 @@ module reset_window_tb;
   int unsigned parts = 1;
   longint unsigned watchdog_us = 600000;
   int unsigned error_count = 0;
+  int unsigned error_limit = 30;
   int unsigned check_count = 0;
   int unsigned trial_count = 0;
 
@@ -186,8 +188,10 @@ module reset_window_tb;
   task automatic fail(input string message);
     error_count++;
     $display("ERROR %0.1f ns [%s]: %s", $realtime, trial_name, message);
-    if (error_count >= 30)
+    if (error_count >= error_limit) begin
+      $display("BENCH STOPPED at %0d errors", error_count);
       finish_bench();
+    end
   endtask
 
   task automatic check(input bit condition, input string message);
@@ -282,11 +286,16 @@ module reset_window_tb;
       reg_write(TAG + 12'(4 * i), fields[i]);
   endtask
 
-  // Records: every one must be expected, in order
+  // Records: every one must be expected, in order, unless they are only collected
   logic [319:0] expect_records [$];
+  logic [319:0] collected_records [$];
+  bit collect_records = 0;
 
   always @(posedge clk_core) begin
-    if (monitor.records.size() != 0) begin
+    if (collect_records) begin
+      while (monitor.records.size() != 0)
+        collected_records.push_back(monitor.records.pop_front());
+    end else if (monitor.records.size() != 0) begin
       logic [319:0] got;
       got = monitor.records.pop_front();
       if (expect_records.size() == 0) begin
@@ -733,6 +742,201 @@ module reset_window_tb;
     capture_and_search();
   endtask
 
+  // Core and APB resets of the minimum length, one asserted offset ns after
+  // the other, and transfers from the first APB cycle after the APB reset.
+  // Both resets are asserted before the first transfer, so every transfer
+  // meets cleared registers: TAG starts at 0 and a push gives an error record.
+  // Each error message begins with the name of its check, up to the first
+  // colon, which the list of known misses of the test matches.
+  logic [7:0] tag_model;
+  logic [7:0] refused_tags [$];
+  int unsigned tag_writes;
+  int unsigned served_pushes;
+  int unsigned refused_pushes;
+
+  // Kinds in turn: write TAG, read CONFIG, read TAG, push, read ID, read TAG
+  function automatic int overlap_kind(input int unsigned index);
+    return index % 6 == 5 ? 2 : int'(index % 6);
+  endfunction
+
+  function automatic string overlap_kind_name(input int kind);
+    case (kind)
+      0: return "write TAG";
+      1: return "read CONFIG";
+      2: return "read TAG";
+      3: return "push";
+      default: return "read ID";
+    endcase
+  endfunction
+
+  // A TAG value that no answered write explains is either the value of a
+  // write refused with pslverr or a plain fault.
+  task automatic check_tag(input logic [31:0] data, input string what, input string fault);
+    bit refused;
+    check_count++;
+    if (data == {24'd0, tag_model})
+      return;
+    refused = 0;
+    foreach (refused_tags[i])
+      if (data == {24'd0, refused_tags[i]})
+        refused = 1;
+    if (refused)
+      fail($sformatf("pslverr write took effect: %s gave TAG %02h, written by a write answered with pslverr",
+                     what, data[7:0]));
+    else
+      fail($sformatf("%s: %s gave %08h, expected %08h", fault, what, data, {24'd0, tag_model}));
+  endtask
+
+  task automatic overlap_transfer(input int kind, output bit served_late);
+    logic [31:0] data;
+    logic [31:0] value;
+    int status;
+    realtime start;
+    realtime finish;
+    string what;
+
+    value = 0;
+    if (kind == 0) begin
+      tag_writes++;
+      value = {16'($urandom), 8'h00, 8'h80 + 8'(tag_writes)};
+    end
+    case (kind)
+      0: apb.transfer(1, TAG, value, data, status);
+      1: apb.transfer(0, CONFIG, 0, data, status);
+      2: apb.transfer(0, TAG, 0, data, status);
+      3: apb.transfer(1, COMMAND, 1, data, status);
+      default: apb.transfer(0, ID, 0, data, status);
+    endcase
+    start = apb.setup_time;
+    finish = $realtime - APB_SKEW;
+    served_late = 0;
+    what = $sformatf("%s from %0.1f to %0.1f ns", overlap_kind_name(kind), start, finish);
+
+    if (status != DONE && status != SLVERR) begin
+      fail($sformatf("transfer without a response: %s ended with status %0d", what, status));
+      return;
+    end
+
+    if (status == SLVERR) begin
+      if (kind == 1 || kind == 2 || kind == 4)
+        check(data == 0, $sformatf("pslverr read returned data: %s returned %08h", what, data));
+      if (start > core_reset_release + 3.0 * core_period + 4.0 * apb_period)
+        fail($sformatf("pslverr after the core reset ended: %s, set up %0.1f ns after the release",
+                       what, start - core_reset_release));
+      if (kind == 0)
+        refused_tags.push_back(value[7:0]);
+      if (kind == 3)
+        refused_pushes++;
+      return;
+    end
+
+    if (start > core_reset_assert + 3.0 * apb_period && finish < core_reset_release)
+      fail($sformatf("served in the core reset: %s", what));
+    if (start > core_reset_release + 3.0 * core_period + 4.0 * apb_period)
+      served_late = 1;
+    case (kind)
+      0: tag_model = value[7:0];
+      1: check(data == config_value, $sformatf("served CONFIG read returned wrong data: %s gave %08h, expected %08h",
+                                               what, data, config_value));
+      2: check_tag(data, what, "served TAG read returned wrong data");
+      3: served_pushes++;
+      default: check(data == ID_VALUE, $sformatf("served ID read returned wrong data: %s gave %08h", what, data));
+    endcase
+  endtask
+
+  task automatic overlap_trial(input bit core_first, input realtime offset, input int first_kind);
+    realtime core_delay;
+    realtime apb_delay;
+    int unsigned transfers;
+    int unsigned served;
+    bit late;
+    logic [31:0] data;
+
+    trial_count++;
+    trial_name = $sformatf("overlap, %s, first transfer %s",
+                           offset == 0.0 ? "resets together" :
+                           $sformatf("%s reset first by %0.1f ns", core_first ? "core" : "APB", offset),
+                           overlap_kind_name(first_kind));
+    reg_write(TAG, 32'h3C);
+    collected_records.delete();
+    collect_records = 1;
+    tag_model = 0;
+    refused_tags.delete();
+    tag_writes = 0;
+    served_pushes = 0;
+    refused_pushes = 0;
+
+    apb.idle(6);
+    core_delay = core_first ? 0.0 : offset;
+    apb_delay = core_first ? offset : 0.0;
+    core_reset_assert = $realtime + core_delay;
+    core_reset_release = core_reset_assert + MIN_RESET;
+    fork
+      begin
+        #(core_delay);
+        pulse_core_reset(MIN_RESET);
+      end
+      begin
+        #(apb_delay);
+        rst_apb_n = 0;
+        #(MIN_RESET);
+        rst_apb_n = 1;
+      end
+    join_none
+
+    // First setup on the first APB edge after the release
+    @(posedge rst_apb_n);
+    apb.last_end = -1.0;
+    transfers = 0;
+    served = 0;
+    while (served < 3 && transfers < 40) begin
+      overlap_transfer(overlap_kind(first_kind + transfers), late);
+      served += late;
+      transfers++;
+    end
+    check(served >= 3, $sformatf("bridge did not return to service: %0d transfers, %0d served after the core reset",
+                                 transfers, served));
+    wait fork;
+    new_epoch();
+
+    // Read back once the core has served and every record has left
+    wait_service();
+    repeat (40) @(posedge clk_core);
+    collect_records = 0;
+    reg_read(TAG, data);
+    check_tag(data, "read-back after both resets", "TAG read back wrong after the resets");
+    if (collected_records.size() > served_pushes)
+      fail($sformatf("%s: %0d records for %0d served and %0d refused pushes",
+                     refused_pushes > 0 ? "pslverr push took effect" : "records beyond the served pushes",
+                     collected_records.size(), served_pushes, refused_pushes));
+    else
+      check(collected_records.size() == served_pushes,
+            $sformatf("served push without a record: %0d records for %0d served pushes",
+                      collected_records.size(), served_pushes));
+    collected_records.delete();
+  endtask
+
+  task automatic test_overlap();
+    int unsigned index;
+    int first_kinds [3] = '{0, 1, 3};  // a write, a read and a push first
+
+    // Every trial must report, so that the failures can be compared with their list whole
+    error_limit = 1000;
+    index = 0;
+    for (int core_first = 1; core_first >= 0; core_first--)
+      for (int offset = 80; offset >= 10; offset -= 5)
+        foreach (first_kinds[k]) begin
+          if (index % parts == part)
+            overlap_trial(core_first, 1.0 * offset, first_kinds[k]);
+          index++;
+        end
+    foreach (first_kinds[k]) begin
+      if (index % parts == part)
+        overlap_trial(1, 0.0, first_kinds[k]);
+      index++;
+    end
+  endtask
+
   // Power-on: every reset from time 0 for at least the minimum length
   task automatic power_on();
     realtime release_at [3];
@@ -767,6 +971,7 @@ module reset_window_tb;
       "load": test_fft(0);
       "transform": test_fft(1);
       "bridge": test_bridge();
+      "overlap": test_overlap();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk_core);
