@@ -864,6 +864,26 @@ and fails unless the only differences are the vias and patches at the
 listed crossings, and unless every via4 cut keeps 0.19 um of met4 inside the
 macro's pin and 0.31 um of met5.
 
+In R15 the stage found 472 crossings on the 32 side rings and gave the 464
+that had a via two cuts each, 928 in all. The other eight are the ring ends
+named above, and no pair had to move. Sign-off's frozen check counted no
+cell added, removed or moved and two nets rerouted, and its slack, drop and
+DRC passed (``SIGNOFF PASS``). The same run's currents put the worst via4 at
+0.595 of its limit, at the pair of ``u_capture_a0`` under the ``VSS`` strap
+at y 378.08 um, where the single cut of release 1.1 was at 1.025. Each cut
+carries 1.48 mA, more than half of the single cut's 2.55 mA, because the
+pair has half the resistance and draws more of the macro's current into its
+strap (Hongze-CAF integration, section Power, has the before-and-after
+table). The LEF states its current limits at 90 C, the slow corner is at
+100 C, and the kit gives no derating, so the 0.405 left is the margin for
+that. The picture below shows the west edge of ``u_capture_a0`` around that
+strap before and after (``make eco2-picture``): the vertical bars are the
+``vssd1`` and ``vccd1`` rings on met4, the horizontal bars the straps on met5,
+and the black squares the via4 cuts.
+
+.. image:: eco2_closeup.png
+   :width: 600
+
 Open items
 ----------
 
@@ -879,7 +899,10 @@ These items remain open.
   characterized figure for it.
 * The 67 ``PDN-0110`` warnings (met4 meeting met5 with no via at macro
   edges) were not looked at one by one. The sign-off grid, IR-drop, DRC and
-  LVS checks pass with them (R08).
+  LVS checks pass with them (R08). Eight of them are the ring ends that the
+  release 1.2 stage lists and leaves without a via.
+* Releases 1.0 and 1.1 keep the single via4 cut at 1.025 of its current
+  limit, listed in the pending list. Release 1.2 closes it.
 * The global-route fix is proved on this netlist only.
 * The sign-off DRC did not check metal density, and DRC and LVS take the
   SRAMs as the kit's black boxes (R08).

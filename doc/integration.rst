@@ -14,7 +14,10 @@ implementation.
 Release 1.1 is release 1.0 with one functional ECO on its routed layout:
 the search-idle event and the revision field (section Release 1.1 below).
 Its LEF abstract, pins, outline, grid and clocks are those of release 1.0,
-so a chip built for release 1.0 takes release 1.1 in its place.
+so a chip built for release 1.0 takes release 1.1 in its place. Release 1.2
+is release 1.1 with a metal-only ECO of the macro supply connections, which
+adds met5 shapes to the supply pins and changes nothing else at the
+boundary (section Release 1.2 below).
 
 Coordinates are in um in the frame of the block, with the origin at its
 south-west corner. The figures below come from the whole sign-off run R08
@@ -50,6 +53,39 @@ What changes for the chip:
 * Power. The 25 cells add nothing that the power analysis shows at its
   precision (112.3 mW in R11 as in R08), and the drop and current density
   figures below hold for both releases.
+
+Release 1.2
+-----------
+
+Every crossing of a met5 supply stripe with a macro's supply ring that had
+one via4 cut now has two, under a met5 patch 3.2 um high and 1.74 um wide
+that widens the stripe by 0.8 um on each side (Hongze-CAF implementation,
+section Metal-only ECO of release 1.2). There are 464 such patches.
+
+What changes for the chip:
+
+* Abstract. The patches are part of the ``VDD`` and ``VSS`` pins, so the
+  LEF abstract of release 1.2 has one more met5 rectangle on a supply pin
+  for each patch (228 on ``VDD``, 236 on ``VSS``) and no other change.
+  ``make`` compares it with release 1.1's abstract and stops on any other
+  difference. A chip wire on met5 that is legal against this abstract keeps
+  its 1.6 um spacing to the patches. The patches lie over the macros' side
+  edges, away from the stripe ends, so the chip's joins at the stripe ends
+  and the 282 feed points are those of releases 1.0 and 1.1.
+* Netlist, pins and timing. The logic netlist is release 1.1's, byte for
+  byte, and the signal pins, ports, outline, placement and every signal and
+  clock wire are unchanged (sign-off's frozen check and
+  ``make check-supply-eco``). Sign-off's slack is that of release 1.1 at
+  every corner and in both modes. The Liberty models and SPEF are written
+  again from the new layout and differ only in the last digits of the
+  coupling of wires that pass under a patch (the slow model's worst setup
+  slack moves from 0.310 to 0.311 ns).
+* Power. The drop falls a little, from 0.29% to 0.28% on ``VDD`` and from
+  0.27% to 0.26% on ``VSS``. Every via4 is within its current limit: the
+  worst carries 1.48 mA per cut against 2.49 mA (0.595). The worst feed
+  point takes 2.66 mA on ``VSS`` (0.164 of a 1.6 um met5 end), where it was
+  2.36 mA, because the pair at ``u_capture_a0`` draws more of that macro's
+  current into its stripe (section Power).
 
 Hand-off views
 --------------
@@ -250,7 +286,7 @@ release. Each domain is released by a synchronizer of its own, and a reset
 reaches the other domains only as a synchronized level that clears their
 halves of the crossings on their clocks, so the chip may assert and release
 the three in any order, together or alone (Hongze-CAF specification, section
-Resets). The testbench releases them in a random order 200 to 400 ns after
+Resets), but for one order that the known fault below rules out for now. The testbench releases them in a random order 200 to 400 ns after
 start-up and applies resets of exactly 200 ns, alone and together (Hongze-CAF
 testbench, section Stimulus).
 
@@ -279,6 +315,15 @@ Reset alone         Effect at the ports
                     registers, and ``apb_irq`` stays low until the reset
                     ends.
 ==================  ==========================================================
+
+The bridge has a known fault in all releases when the resets overlap in one
+order. If ``rst_apb_n`` is released first and ``rst_core_n`` 25 to 70 ns
+after it, a transfer started right after the APB reset is answered with
+``apb_pslverr`` but still served by the core, and the next read can return
+the earlier transfer's data (Hongze-CAF testbench, section Known faults).
+Until a functional ECO corrects it, the chip must release ``rst_core_n`` no
+later than ``rst_apb_n``, or start no APB transfer after an APB reset until
+the core reset has ended.
 
 In the shift mode ``scan_mode`` lets each reset port drive its flops
 directly, past the synchronizer, so the tester must hold the resets
@@ -350,20 +395,33 @@ budget of the chip. In R08 the static drop was 5.22 mV (0.29%) on ``VDD``, at
 ``u_capture_a1`` (1,134.59, 379.03), and 4.95 mV (0.27%) on ``VSS``, at
 ``u_capture_b_odd`` (1,134.59, 1,282.93).
 
-Current density was checked on the same run's currents against the
-technology LEF's DC limits (``make check-current-density``, R11 on the
-release 1.1 layout, equal on release 1.0). Every met4 and met5 stripe and
-every feed point is within its limit: the worst met5 segment carries 0.16 of
-its limit and the worst feed point 2.36 mA on ``VSS`` (0.145 of what a
-1.6 um met5 end can take), 2.04 mA on ``VDD``. The chip's straps must
-deliver that much at each stripe end. One via4 is over its limit: the single
-cut that joins the ``VSS`` stripe at y 378.08 to the ``vssd1`` ring of
-``u_capture_a0`` (x 51.91) carries 2.55 mA against 2.49 mA (1.025 of it).
-The analysis puts each macro's 5 mW on one node of its ring, so the via
-nearest that node takes the whole macro current, and a real macro spreads
-it over the crossings of its ring. The item stands open in the pending
-list. A second cut there needs a 3.2 um met5 stripe, which is a change of the
-block's grid.
+Current density is checked on the currents of the sign-off IR run against
+the technology LEF's DC limits (``make check-current-density``). The LEF
+states them at a junction temperature of 90 C, the slow corner is at 100 C,
+and the kit gives no derating, so the margins below are what covers that
+gap. On release 1.2 every met4 and met5 stripe, feed point and via4 is
+within its limit (R15).
+
+==============================  ==========================  ==========================
+Worst item (ratio to limit)     Releases 1.0 and 1.1        Release 1.2
+==============================  ==========================  ==========================
+via4, ``VSS``                   1.025 (2.55 mA, one cut)    0.595 (1.48 mA a cut)
+via4, ``VDD``                   0.886 (2.21 mA, one cut)    0.512 (1.27 mA a cut)
+met5 segment                    0.163                       0.186
+met4 segment (macro ring)       0.314                       0.332
+Feed point, ``VSS``             0.145 (2.36 mA)             0.164 (2.66 mA)
+Feed point, ``VDD``             0.126 (2.04 mA)             0.142 (2.31 mA)
+==============================  ==========================  ==========================
+
+The worst via4 of both columns is the crossing of the ``VSS`` stripe at
+y 378.08 with the ``vssd1`` ring of ``u_capture_a0`` (x 51.91). The analysis
+puts each macro's 5 mW on one node of its ring, so the crossing nearest that
+node takes most of the macro's current, and a real macro spreads it over
+its ring. With two cuts the crossing has half the resistance and draws
+2.96 mA where the single cut drew 2.55 mA, so each cut carries 0.595 of its
+limit rather than half of 1.025. The chip's straps must deliver the feed
+point currents at each stripe end. Releases 1.0 and 1.1 keep their single
+cut, and their item stands open in the pending list.
 
 The power is taken over the steady part of the testbench's sustained
 workload (the four searches of ``workload`` run twice with the queue kept
