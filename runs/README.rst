@@ -191,3 +191,13 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,892 cells without taps
      - ``r13_r14_release.rst``
+   * - R15
+     - release 1.2 ECO on the release 1.1 layout (R12), checks of ``5124c0f``
+     - metal-only ECO stage, whole sign-off of ``hongze_caf_eco2`` with ``--record``, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,892 cells without taps (none added; 464 vias and patches)
+     - ``r15_eco2.rst``
