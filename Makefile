@@ -245,14 +245,15 @@ ci-function: cells
 	signoff run signoff/hongze_caf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 # Release 1.1: the patched copy, its model tests and the function checks of its configuration.
-# Release 1.2 takes release 1.1's design and bench, so only its lock is read here.
+# Release 1.2 takes release 1.1's design and bench, so only its lock and design are read here: a run
+# of the lock alone judges nothing where no lock folder is at hand, and fails.
 ci-eco: cells
 	$(MAKE) eco-source
 	cd $(ECO_SRC) && PYTHONPATH=$(abspath scripts) python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	$(MAKE) io-bench IO_BENCH_ROOT=$(ECO_SRC) IO_BENCH_DIR=$(BUILD)/io_bench/eco1 \
 		IO_BENCH_MISSES=tests/unit/io_bench_known_misses_eco1.txt
 	signoff run signoff/hongze_caf_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
-	signoff run signoff/hongze_caf_eco2.toml --only lock --out $(BUILD)/signoff/ci_eco2
+	signoff run signoff/hongze_caf_eco2.toml --only lock,design --out $(BUILD)/signoff/ci_eco2
 
 ci-flow: cells
 	$(MAKE) synth
