@@ -392,7 +392,8 @@ kit's LEFs, before the stage was written.
        rerouted. ``make check-supply-eco`` shows that the supply nets differ
        from release 1.1 by exactly the vias and patches at the listed
        crossings.
-     - Sign-off of ``hongze_caf_eco2`` (frozen and goals);
+     - Sign-off of ``hongze_caf_eco2``, frozen and goals, 2 nets rerouted
+       (R15, R16); ``make check-supply-eco`` (R15, R16) and
        ``make test-check-supply-eco`` (a moved signal wire and a removed
        supply met4 via each fail).
    * - MR-02
@@ -404,8 +405,9 @@ kit's LEFs, before the stage was written.
      - The patches join the block pins of ``VDD`` and ``VSS``; the abstract
        check counts them with the straps; the comparison with release 1.1
        allows one met5 rectangle per patch and nothing else.
-     - ``make eco2-views``; ``make test-abstract-compare`` (a dropped patch
-       and a shifted signal pin each fail).
+     - ``make eco2-views``, 464 rectangles added and nothing else (R15,
+       R16); ``make test-abstract-compare`` (a dropped patch and a shifted
+       signal pin each fail).
    * - MR-03
      - The feed-point generator rejects a met5 supply shape that is not
        horizontal, and on a 3.2 um patch would take the wider width and
@@ -413,7 +415,8 @@ kit's LEFs, before the stage was written.
      - medium
      - Strap width from the full-length strap; local widenings accepted.
      - ``make power-sources`` on the release 1.2 layout gives the committed
-       file's body; ``make test-power-sources`` still fails the short strap.
+       file's body (R15, R16); ``make test-power-sources`` still fails the
+       short strap and fails a met5 shape that widens no strap.
    * - MR-04
      - The lower-row macros' ``vccd1`` rings end at y 582.54 um under the
        ``VDD`` strap at y 582.08 um. A centred pair there puts a cut 0.74 um
@@ -423,8 +426,9 @@ kit's LEFs, before the stage was written.
      - Every crossing is tested against the ring's extent; a pair that does
        not fit moves onto the ring with its patch grown; the crossings
        without a via stay as they are; the stage lists each one.
-     - The stage's report; ``make check-supply-eco`` checks every cut's
-       enclosures and fails on a centred pair at a ring end; sign-off DRC.
+     - The stage's report (eight ring ends, no via, left); ``make
+       check-supply-eco`` checks every cut's enclosures and fails on a
+       centred pair at a ring end; sign-off DRC (R15, R16).
    * - MR-05
      - Does a second cut take current off the hot via in the static
        analysis? The lumped macro current enters at the ring node nearest
@@ -434,4 +438,6 @@ kit's LEFs, before the stage was written.
      - None. The LEF states its limits at 90 C and the slow corner is at
        100 C; the kit gives no derating, and the notes say so.
      - ``make check-current-density`` on release 1.2, with the cut count
-       read from the via definition.
+       read from the via definition: 1.48 mA a cut (0.595), more than the
+       expected 1.28 to 1.39 mA, because the pair draws more of the macro's
+       current into its strap (R15, R16).

@@ -607,16 +607,16 @@ macro current, and at ``u_capture_a0`` that is 2.55 mA against the
 technology LEF's 2.49 mA per cut. Release 1.2 gives every one of these
 crossings two cuts (next section). The table shows what fits.
 
-==============================================  ==========
-Two via4 cuts on a 1.74 um ring                 um
-==============================================  ==========
-Cut size, and cut pitch along the ring          0.8, 1.6
-met5 needed along the ring (0.31 + 2.4 + 0.31)  3.02
-met5 patch along the ring (strap + one pitch)   3.2
-met4 needed across the ring (0.19 + 0.8 + 0.19) 1.18
-Widening of the strap on each side              0.8
-Gap to the next strap, of the other net         12.0 less 0.8
-==============================================  ==========
+================================================  =============
+Two via4 cuts on a 1.74 um ring                   um
+================================================  =============
+Cut size, and cut pitch along the ring            0.8, 1.6
+met5 needed along the ring (0.31 + 2.4 + 0.31)    3.02
+met5 patch along the ring (strap + one pitch)     3.2
+met4 needed across the ring (0.19 + 0.8 + 0.19)   1.18
+Widening of the strap on each side                0.8
+Gap to the next strap, of the other net           12.0 less 0.8
+================================================  =============
 
 IR-drop estimate
 ~~~~~~~~~~~~~~~~

@@ -201,3 +201,13 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,892 cells without taps (none added; 464 vias and patches)
      - ``r15_eco2.rst``
+   * - R16
+     - fresh clone of ``27b85f7``
+     - ``make signoff``, the three configurations ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,867 (1.0), 44,892 (1.1 and 1.2) cells without taps
+     - ``r16_clean_rebuild.rst``
