@@ -211,3 +211,33 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,867 (1.0), 44,892 (1.1 and 1.2) cells without taps
      - ``r16_clean_rebuild.rst``
+   * - R17
+     - build of R16, release 1.0
+     - ``signoff run --release``, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,867 cells without taps
+     - ``r17_r19_release.rst``
+   * - R18
+     - build of R16, release 1.1
+     - ``signoff run --release``, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,892 cells without taps
+     - ``r17_r19_release.rst``
+   * - R19
+     - build of R16, release 1.2
+     - ``signoff run --release``, ``SIGNOFF PASS``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,892 cells without taps
+     - ``r17_r19_release.rst``
