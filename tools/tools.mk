@@ -49,12 +49,13 @@ prove_layout = $(call prove_netlist,$(1),$(2),$(3),$(4),$(5),$(6),$(EQCHECK_SCAN
 
 # Equivalence from a reset on of one wrapper around the RTL and around a changed copy of it: $(1) wrapper
 # top, $(2) RTL sources, $(3) sources of the copy, $(4) work folder, $(5) clocks, $(6) inputs held through
-# the reset as NAME=VALUE, $(7) parameters, $(8) budget in seconds. The copy is read as a netlist, and the
+# the reset as NAME=VALUE, $(7) parameters, $(8) budget in seconds; PROOF_THREADS, where set, replaces the
+# thread count. The copy is read as a netlist, and the
 # status is eqcheck's, or 6 for a failure of the script.
 prove_changed_copy = python3 tools/eqcheck_mutant.py --top $(1) $(foreach source,$(2),--golden $(source)) \
 	$(foreach source,$(3),--candidate $(source)) --work $(4) --lib $(SLOW_LIB) \
 	$(foreach clock,$(5),--clock $(clock)) $(foreach reset,$(6),--reset $(reset)) \
-	$(foreach parameter,$(7),--parameter $(parameter)) --threads $(EQCHECK_THREADS) --budget $(8)
+	$(foreach parameter,$(7),--parameter $(parameter)) --threads $(or $(PROOF_THREADS),$(EQCHECK_THREADS)) --budget $(8)
 
 # Exit status of prove_netlist when a difference is found. No answer, a refused input or a time-out
 # gives another status, so a bad case must end with exactly this one.
