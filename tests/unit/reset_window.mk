@@ -164,7 +164,7 @@ test-reset-overlap:
 RESET_PROOF_DIR ?= $(RESET_WINDOW_DIR)/proofs
 RESET_PROOF_BUDGET_S ?= 900
 
-reset-proofs test-reset-proofs: EQCHECK_THREADS := 2
+reset-proofs test-reset-proofs: PROOF_THREADS := 2
 
 RESET_PROOF_SEQUENCER_TOP := caf_fft_sequencer_env
 RESET_PROOF_SEQUENCER_FILES := caf_fft_sequencer.sv caf_reset_synchronizer.sv caf_clock_gate.sv
