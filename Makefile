@@ -127,6 +127,7 @@ include flow/power_sources.mk
 include flow/current_density.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/supply_eco.mk
 include tests/unit/io_bench.mk
 include tests/unit/reset_window.mk
