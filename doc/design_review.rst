@@ -441,3 +441,68 @@ kit's LEFs, before the stage was written.
        read from the via definition: 1.48 mA a cut (0.595), more than the
        expected 1.28 to 1.39 mA, because the pair draws more of the macro's
        current into its strap (R15, R16).
+
+Release 1.3: the APB bridge after an APB reset
+----------------------------------------------
+
+The functional ECO of release 1.3 makes the APB bridge wait, after an APB
+reset, for a sample of the core's reset level taken since that reset ended.
+It was worked through the cases below, from the plan, the released and
+patched bridge RTL, the sign-off configurations of releases 1.1 and 1.2 and
+the reset-window bench. The checks in the last column belong to the release
+1.3 configuration, and none of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR-01
+     - A master that is not reset holds ``apb_psel`` and ``apb_penable``
+       through an APB reset that comes after the core has taken its
+       ``COMMAND`` write. After the reset the bridge starts on ``apb_psel``,
+       waits for the settle register, sees the core alive and raises the
+       request again, so one APB transfer queues two searches and gives two
+       records. Release 1.2 does the same. For this master the rule that a
+       cut transfer was served once or not at all would be false, and the
+       Resets table's "without effect" was false in every release.
+     - medium
+     - The specification (section Resets) requires the master to end a
+       transfer that is open when ``rst_apb_n`` asserts, as a master on the
+       same reset does, and its table no longer says "without effect".
+       Hongze-CAF interface, section Outcomes where requests meet, gives the
+       outcome for a master that holds the transfer.
+     - ``+test=apb_reset`` in the sign-off bench of release 1.3 adds a push
+       started before an APB reset, with the master held through it, and
+       accepts one or two records as the interface table says. The
+       master-reset cases of that run keep once or not at all. Not run yet.
+   * - BR-02
+     - Release 1.1's patch brings the sign-off bench to twelve runs, the
+       most that sign-off's design check allows, so a new overlap run would
+       fail the design check before the planted fault is tried. The
+       reset-window bench's 93 overlap trials would also break the
+       40 seconds that all bench runs get together.
+     - low
+     - The overlap case goes into the existing ``apb_reset`` run as a short
+       sweep of APB-first offsets from about 20 to 75 ns, one transfer kind
+       at each, and the planted fault names that run.
+     - Sign-off's design and bench checks of release 1.3, within twelve
+       runs and 40 seconds. Sign-off's fault check puts release 1.2's
+       bridge into the release 1.3 copy and must see ``+test=apb_reset``
+       fail. Not run yet.
+   * - BR-03
+     - Is the core-alive synchronizer's new reset value needed, and can it
+       be built without a set flop?
+     - not a fault
+     - None. A reset value of 0 is a plain scan flop with reset, as in the
+       bridge's other synchronizers. The settle register masks the value at
+       the ports. With 0, a settle register that is too short shows as a
+       spurious ``apb_pslverr`` in the ordinary APB reset tests, not only
+       in the overlap case.
+     - Sign-off's gate simulation and equivalence checks (gatesim, equiv
+       and rtl) on the release 1.3 netlists, and ``+test=apb_reset``. Not
+       run yet.

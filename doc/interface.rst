@@ -148,6 +148,22 @@ Result FIFO full                               The search stalls before the next
 APB access while ``rst_core_n`` is asserted    Completes with ``apb_pslverr`` and no effect, read data 0.
 APB transfer open when ``rst_core_n`` asserts  Completes once with ``apb_pslverr``.
 APB transfer across the core reset's release   Completes exactly once, either as in reset or as normal.
+APB access just after ``rst_apb_n`` ends       From release 1.3, an access in the first two ``clk_apb``
+                                               cycles gets at most two more wait states and is then
+                                               served as usual, in every order of the resets. Releases
+                                               1.0 to 1.2 add no wait.
+``rst_apb_n`` released before ``rst_core_n``   From release 1.3, every access until the core reset ends
+                                               completes with ``apb_pslverr`` and no effect, read data 0.
+                                               In releases 1.0 to 1.2, with ``rst_core_n`` released 25 to
+                                               70 ns later, a transfer started in that window can take
+                                               effect though answered with ``apb_pslverr``, and the next
+                                               transfer completes with its read data.
+APB transfer open when ``rst_apb_n`` asserts   The master must end it. The core has then served it once
+                                               or not at all.
+APB transfer held through ``rst_apb_n``        Taken as a new transfer after the reset. It completes once
+                                               at the ports but can be served twice, and then a write is
+                                               applied again and a push is queued twice (two searches,
+                                               two records). The same in every release.
 ``rst_sample_n`` during a capture              Capture aborted and incomplete, ``EVENTS[2]`` set.
 ``rst_core_n`` during a record                 The record in flight is lost. The next record starts with
                                                bit 63 set.

@@ -417,14 +417,56 @@ Reset alone         Effect
                     transfer that is open when the reset arrives completes
                     once with ``apb_pslverr``, and later transfers complete
                     with ``apb_pslverr`` and no effect until the reset ends.
-``rst_apb_n``       The APB side of the bridge clears. The core side drops any
-                    request in progress without effect on the registers, and
-                    ``apb_irq`` is low until the reset ends.
+``rst_apb_n``       The APB side of the bridge clears and drops its request,
+                    and ``apb_irq`` is low until the reset ends. A request
+                    that the core has already taken is still served, so an
+                    open transfer has been served once or not at all (see
+                    below).
 ==================  ============================================================
 
 No port accepts a transfer while the logic behind it is in reset. The bridge
 returns to normal service after a core reset only between transfers, so a
 transfer that straddles the release completes exactly once.
+
+APB reset and the bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the start of each transfer the bridge looks at the synchronized core reset
+level. If the core is in reset it answers at once with ``apb_pslverr``, and
+otherwise it raises its request to the core. A core reset that arrives later
+drops the request, and the 200 ns minimum lets it fall before the core leaves
+reset.
+
+From release 1.3 the bridge decides nothing in the first two ``clk_apb``
+cycles after the APB reset ends, because until then its synchronizer of the
+core reset level shows no sample taken since that end. A transfer that starts
+in those cycles waits with ``apb_pready`` low, which adds at most two wait
+states, and is then served as usual. This holds in every order of release.
+With ``rst_apb_n`` released before ``rst_core_n``, every access until the core
+reset ends completes with ``apb_pslverr`` and no effect.
+
+Releases 1.0 to 1.2 take the core as out of reset in those two cycles. When
+``rst_core_n`` is released 25 to 70 ns after ``rst_apb_n``, a transfer that
+starts in that window reaches a core still in reset and is answered with
+``apb_pslverr``, but the core serves it when its reset ends. A write or a push
+answered with an error then takes effect, and the next transfer completes
+with the earlier one's read data. That breaks the ``rst_core_n`` row of the
+table and the rule that no port accepts a transfer while the logic behind it
+is in reset, so these releases need the safe order given in Hongze-CAF
+integration, section Resets (``rst_core_n`` released no later than
+``rst_apb_n``).
+
+An APB reset drops the request at once, but the core may already have taken
+it, or take it before the dropped level reaches its side. The master must end
+a transfer that is open when ``rst_apb_n`` asserts, as a master on the same
+reset does, and the core has then served it once or not at all. A master that
+holds ``apb_psel`` and ``apb_penable`` through the reset sees its transfer
+taken as a new one after the reset, because the bridge starts on
+``apb_psel`` when idle so that a release between the two phases cannot hang
+the bus. That transfer completes once at the ports but can be served twice.
+If the core took it before the reset, a write is applied again and a push is
+queued twice, which gives two searches and two records. Every release
+behaves this way.
 
 Scan
 ----
