@@ -274,9 +274,9 @@ ci-checks: ci-flow
 	$(MAKE) check-sram-drivers test-check-sram-drivers $(PLACED_SRAM_PINS)
 
 # Sign-off from a clean checkout: the whole flow to GDS of release 1.0, the functional ECO of release
-# 1.1 on that layout, the metal-only ECO of release 1.2 on release 1.1, the hand-off views of all three,
-# the sign-off command on the three configurations side by side, and the project's own checks on the
-# three final layouts. Misses listed in signoff/pending leave the command's verdict open. An own check
+# 1.1 on that layout, the metal-only ECO of release 1.2 on release 1.1, the functional ECO of release
+# 1.3 on release 1.2, the hand-off views of all four, the sign-off command on the four configurations,
+# and the project's own checks on the four final layouts. Misses listed in signoff/pending leave the command's verdict open. An own check
 # whose key stands in signoff/pending (a key without a colon) is still run and printed, and a failure
 # with the verdict that the row describes is reported as open rather than fatal. Any other failure, a
 # crash or a missing input, stays fatal.
@@ -295,8 +295,8 @@ own_check = mkdir -p $(OWN_LOGS); $(MAKE) --no-print-directory $(2) > $(OWN_LOGS
 CURRENT_OPEN = ^FAIL current density: 1 over the limit, 0 other problems, worst ratio 1.02[0-9] (VSS via4)
 
 # Two runs go side by side, which the cores and memory allow (three at once ran out of memory in a
-# routing check), and the third starts when one ends. Each prints its report when all have ended.
-SIGNOFF_CONFIGS := hongze_caf hongze_caf_eco1 hongze_caf_eco2
+# routing check), and the next starts when one ends. Each prints its report when all have ended.
+SIGNOFF_CONFIGS := hongze_caf hongze_caf_eco1 hongze_caf_eco2 hongze_caf_eco3
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
@@ -304,7 +304,7 @@ SIGNOFF_LOGS = $(BUILD)/signoff_logs
 .PHONY: signoff signoff-own
 
 # The own checks run whatever the command's verdicts, and the target fails if any failed.
-signoff: final layout-picture eco2 views
+signoff: final layout-picture eco3 views
 	mkdir -p $(SIGNOFF_LOGS)
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
 		sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/CONFIG.log 2>&1'; \
@@ -312,7 +312,8 @@ signoff: final layout-picture eco2 views
 	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) signoff-own-eco || status=1; \
-	$(MAKE) signoff-own-eco2 || status=1; exit $$status
+	$(MAKE) signoff-own-eco2 || status=1; \
+	$(MAKE) signoff-own-eco3 || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) check-cells CHECK_FILES="$(CELL_CHECK_FILES)"

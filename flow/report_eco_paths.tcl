@@ -12,7 +12,8 @@ set ::SIGNOFF_MODE $::env(ECO_PATH_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(CAF_SDC)
 
-# Endpoints by their register names; those that release 1.0 lacks print as absent.
+# Endpoints by their register names; those that the earlier layout lacks print as absent.
+# ECO_PATH_ENDPOINTS may name a file of other "flop pin" lines.
 set endpoints {
     {u_registers.events[4]$_DFF_PP0_} D
     {u_registers.irq_enable[4]$_DFFE_PP0P_} D
@@ -24,6 +25,16 @@ set endpoints {
     {u_registers.irq_enable[4]$_DFFE_PP0P_} SCD
     {u_registers.was_busy$_DFF_PP0_} SCD
     {u_registers.events[0]$_DFF_PP0_} SCD
+}
+if {[info exists ::env(ECO_PATH_ENDPOINTS)]} {
+    set endpoints {}
+    set file [open $::env(ECO_PATH_ENDPOINTS)]
+    foreach line [split [read $file] "\n"] {
+        if {[llength $line] == 2} {
+            lappend endpoints {*}$line
+        }
+    }
+    close $file
 }
 foreach {flop pin} $endpoints {
     set name [string map {[ \\[ ] \\]} $flop]/$pin
