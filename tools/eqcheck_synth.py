@@ -41,6 +41,29 @@ def remove_output(text, top, port):
     return text
 
 
+def summarize(path, status):
+    """One line with the compare points proved, undecided and different, from eqcheck's report."""
+    try:
+        report = json.loads(path.read_text())
+        points = report["designs"][0]["compare_points"]
+        compared = report["comparison"]["compare_points_compared"]
+        different = report["comparison"]["differences_found"]
+        seconds = report["resources"]["wall_s"]
+        stores = report["counted"]["stores"]
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"eqcheck_synth: summary: no report ({error}), exit {status}")
+        return
+    total = points["collected"]
+    proved = compared if status == 0 else 0
+    undecided = total - proved - different
+    print(f"eqcheck_synth: summary: {report['verdict']}, exit {status}; {total} compare points "
+          f"({points['top_outputs']} outputs, {points['other']} macro pins, {points['sequential_inputs']} other), "
+          f"{proved} proved, {undecided} undecided, {different} different; registers {stores[0]} in the RTL "
+          f"and {stores[1]} in the netlist; {seconds:.0f} s")
+    if report.get("why"):
+        print(f"eqcheck_synth: why: {report['why']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -130,6 +153,7 @@ def main():
     (work / "report.json").unlink(missing_ok=True)
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
     print(f"eqcheck_synth: eqcheck exit {result.returncode} (0 equivalent, 1 not, 2 no answer)")
+    summarize(work / "report.json", result.returncode)
     if result.returncode != 0:
         sys.exit(result.returncode)
 

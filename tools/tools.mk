@@ -87,3 +87,6 @@ simulate_rtl = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREA
 
 # The log without the simulator's lint warnings on the kit's cell models: $(1) log
 simulation_lines = grep -v "warning" $(1)
+
+# Lines of a proof log that give the result and the summary of the compare points: $(1) log
+proof_summary = grep -h "^eqcheck_synth: \|Verdict:" $(1)
