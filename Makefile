@@ -128,6 +128,7 @@ include flow/current_density.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/equiv_final.mk
 include flow/supply_eco.mk
 include tests/unit/io_bench.mk
 include tests/unit/reset_window.mk
@@ -276,7 +277,8 @@ ci-checks: ci-flow
 # Sign-off from a clean checkout: the whole flow to GDS of release 1.0, the functional ECO of release
 # 1.1 on that layout, the metal-only ECO of release 1.2 on release 1.1, the functional ECO of release
 # 1.3 on release 1.2, the hand-off views of all four, the sign-off command on the four configurations,
-# and the project's own checks on the four final layouts. Misses listed in signoff/pending leave the command's verdict open. An own check
+# the project's own checks on the four final layouts, and the proof of each release's routed netlist
+# against its own RTL. Misses listed in signoff/pending leave the command's verdict open. An own check
 # whose key stands in signoff/pending (a key without a colon) is still run and printed, and a failure
 # with the verdict that the row describes is reported as open rather than fatal. Any other failure, a
 # crash or a missing input, stays fatal.
@@ -313,7 +315,8 @@ signoff: final layout-picture eco3 views
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) signoff-own-eco || status=1; \
 	$(MAKE) signoff-own-eco2 || status=1; \
-	$(MAKE) signoff-own-eco3 || status=1; exit $$status
+	$(MAKE) signoff-own-eco3 || status=1; \
+	$(MAKE) equiv-final test-equiv-final || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) check-cells CHECK_FILES="$(CELL_CHECK_FILES)"
