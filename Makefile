@@ -7,6 +7,7 @@ SYNTH_ROOT := $(BUILD)/synth
 PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
+include flow/content.mk
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
@@ -22,19 +23,31 @@ SYNTH_DIR := $(if $(filter 1,$(BUTTERFLY_UNITS)),$(SYNTH_ROOT),$(SYNTH_ROOT)/bu$
 SYNTH_PARAMETERS := BUTTERFLY_UNITS=$(BUTTERFLY_UNITS)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
+# Sources of the cell list and of the synthesis of every release. Synthesis takes its command from
+# tools/tools.mk, and that command, with stand-ins for a release's own folder and sources, is stamped
+# rather than the whole file, whose other macros leave the netlist as it is.
+SYNTH_COMMAND = $(subst $(CURDIR)/,,$(call synthesize,OUT,$(TOP),SDC,PARAMETERS,SOURCES))
+CELLS_CONTENT := $(call content_stamp,cells,scripts/approved_cells.py)
+SYNTH_CONTENT := $(call content_stamp,synth,tools/synth.tcl $(SYNTH_SDC),$(SYNTH_COMMAND))
+RTL_CONTENT := $(call content_stamp,rtl,$(RTL_FILES))
+
+# What the synthesis of every release is made from besides its RTL. The stamp of the cell list's
+# script is named too, because make -n does not follow a grouped target such as the cell list.
+SYNTH_INPUTS = $(CELLS_DIR)/cells.tcl $(CELLS_CONTENT) $(SYNTH_CONTENT)
+
 .PHONY: cells synth synth-counts check-cells test-check-cells equiv-synth clean-synth
 
 # approved cell list
 cells: $(CELLS_DIR)/cells.tcl
 
 $(CELLS_DIR)/cells.tcl $(CELLS_DIR)/cells.mk $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use.txt \
-		$(CELLS_DIR)/cell_rules.tsv &: scripts/approved_cells.py
+		$(CELLS_DIR)/cell_rules.tsv &: $(CELLS_CONTENT)
 	python3 scripts/approved_cells.py $(CELLS_DIR)
 
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(CELLS_DIR)/cells.tcl tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SYNTH_SDC)
+$(SYNTH_NETLIST): $(SYNTH_INPUTS) $(RTL_CONTENT)
 	@test -n "$(SYNTH_SDC)" || { echo "no SDC for synthesis in constraints/"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run_record.txt
 	$(call synthesize,$(SYNTH_DIR),$(TOP),$(SYNTH_SDC),$(SYNTH_PARAMETERS),$(RTL_FILES))
@@ -139,11 +152,12 @@ SCAN_LAYOUT ?= $(FLOW_RESULTS)/3_place.odb
 SCAN_NETLIST := $(SCAN_DIR)/$(TOP)_scan.v
 SCAN_SOURCES = $(sort $(wildcard tb/models/*.v)) $(SCAN_DIR)/scan_chains_pkg.sv tests/scan/scan_shift_tb.sv
 SCAN_TRACE = python3 scripts/trace_scan_chains.py --lib $(SLOW_LIB)
+WRITE_NETLIST_CONTENT := $(call content_stamp,write_netlist,flow/write_netlist.tcl)
 
 .PHONY: scan-netlist scan-trace scan-shift test-scan-shift
 
 scan-netlist: $(SCAN_NETLIST)
-$(SCAN_NETLIST): $(SCAN_LAYOUT) flow/write_netlist.tcl
+$(SCAN_NETLIST): $(SCAN_LAYOUT) $(WRITE_NETLIST_CONTENT)
 	mkdir -p $(SCAN_DIR)
 	cp $< $(SCAN_DIR)/layout.odb
 	$(call write_layout_netlist,$(SCAN_DIR)/layout.odb,$@,$(SCAN_DIR)/write_netlist.log)
@@ -193,7 +207,7 @@ EQUIV_PLACE = $(call prove_layout,$(1),$(SYNTH_DIR)/stages,$(2),$(TOP),$(SYNTH_P
 
 .PHONY: equiv-place test-equiv-place
 
-$(EQUIV_PLACE_NETLIST): $(EQUIV_LAYOUT) flow/write_netlist.tcl
+$(EQUIV_PLACE_NETLIST): $(EQUIV_LAYOUT) $(WRITE_NETLIST_CONTENT)
 	mkdir -p $(EQUIV_DIR)
 	cp $< $(EQUIV_DIR)/place.odb
 	$(call write_layout_netlist,$(EQUIV_DIR)/place.odb,$@,$(EQUIV_DIR)/write_netlist.log)
@@ -305,18 +319,22 @@ SIGNOFF_LOGS = $(BUILD)/signoff_logs
 
 .PHONY: signoff signoff-own
 
-# The own checks run whatever the command's verdicts, and the target fails if any failed.
+# The own checks run whatever the command's verdicts, and the target fails if any failed. They are
+# started through SIGNOFF_MAKE rather than $(MAKE): make -n runs a recipe line that names $(MAKE),
+# and this one would start the sign-off runs.
+SIGNOFF_MAKE = $(MAKE)
+
 signoff: final layout-picture eco3 views
 	mkdir -p $(SIGNOFF_LOGS)
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
 		sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/CONFIG.log 2>&1'; \
 		status=$$?; test $$status -eq 0 || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
-	$(MAKE) signoff-own || status=1; \
-	$(MAKE) signoff-own-eco || status=1; \
-	$(MAKE) signoff-own-eco2 || status=1; \
-	$(MAKE) signoff-own-eco3 || status=1; \
-	$(MAKE) equiv-final test-equiv-final || status=1; exit $$status
+	$(SIGNOFF_MAKE) signoff-own || status=1; \
+	$(SIGNOFF_MAKE) signoff-own-eco || status=1; \
+	$(SIGNOFF_MAKE) signoff-own-eco2 || status=1; \
+	$(SIGNOFF_MAKE) signoff-own-eco3 || status=1; \
+	$(SIGNOFF_MAKE) equiv-final test-equiv-final || status=1; exit $$status
 
 signoff-own:
 	$(MAKE) check-cells CHECK_FILES="$(CELL_CHECK_FILES)"

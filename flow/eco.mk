@@ -4,14 +4,15 @@ ECO_PATCH := eco/search_idle.patch
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_INPUTS := $(shell find rtl tb model tests -type f) design.json
+ECO_INPUTS := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' -not -path '*/obj_dir/*') design.json
+ECO_SOURCE_CONTENT := $(call content_stamp,eco_source,$(ECO_PATCH) $(ECO_INPUTS) scripts/eco_design.py)
 
 .PHONY: eco-source
 
 # patched copy of the released sources
 eco-source: $(ECO_DESIGN)
 
-$(ECO_DESIGN): $(ECO_PATCH) $(ECO_INPUTS) scripts/eco_design.py
+$(ECO_DESIGN): $(ECO_SOURCE_CONTENT)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests design.json $(ECO_SRC)/
@@ -28,7 +29,7 @@ ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(CELLS_DIR)/cells.tcl tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(SYNTH_INPUTS)
 	rm -rf $(ECO_SYNTH_DIR)
 	$(call synthesize,$(ECO_SYNTH_DIR),$(TOP),$(SYNTH_SDC),$(SYNTH_PARAMETERS),$(ECO_RTL_FILES))
 	$(call tool_versions,$(ECO_SYNTH_DIR))
@@ -44,10 +45,12 @@ ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/hongze_caf/$(ECO_VARIANT)
 ECO_LAYOUT_DIR = $(ECO_DIR)/layout
 ECO_FILL = $(ECO_RESULTS)/6_1_fill.odb
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+ECO_STAGE_CONTENT := $(call content_stamp,eco_stage,flow/eco_search_idle.tcl constraints/hongze_caf.sdc)
 
 .PHONY: eco-layout eco
 
-$(ECO_FILL): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_1_fill.sdc flow/eco_search_idle.tcl constraints/hongze_caf.sdc
+$(ECO_FILL): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_STAGE_CONTENT)
 	rm -rf $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
 	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_LAYOUT_DIR)/eco.odb ECO_DIR=$(ECO_LAYOUT_DIR) \
@@ -61,11 +64,15 @@ $(ECO_FILL): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_1_fill.sdc flow/eco_s
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_LAYOUT_DIR)/eco.odb $@
 
+# Final report and GDS as in release 1.0's flow
 $(ECO_FINAL): $(ECO_FILL)
-	$(STOCK_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds --top hongze_caf
+	$(STOCK_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report || { rm -f $@; exit 1; }
 
-eco-layout: $(ECO_FINAL)
+$(ECO_GDS): $(ECO_FINAL) $(GDS_PINS_CONTENT)
+	$(STOCK_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $@ --top hongze_caf || { rm -f $@; exit 1; }
+
+eco-layout: $(ECO_FINAL) $(ECO_GDS)
 
 eco: eco-source eco-synth eco-layout
 
@@ -74,8 +81,8 @@ ECO_HANDOFF = $(BUILD)/handoff_eco
 
 .PHONY: eco-views signoff-own-eco
 
-eco-views: handoff-views $(ECO_FINAL)
-	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO_HANDOFF) FLOW_RESULTS=$(abspath $(ECO_RESULTS))
+eco-views: handoff-views $(ECO_FINAL) $(ECO_GDS)
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO_HANDOFF) HANDOFF_RESULTS=$(abspath $(ECO_RESULTS))
 	cmp $(HANDOFF)/hongze_caf.lef $(ECO_HANDOFF)/hongze_caf.lef
 	@echo "LEF abstract of the ECO equals release 1.0's"
 

@@ -1,5 +1,5 @@
 # Metal-only ECO on release 1.1: two via4 cuts and a met5 patch at every macro supply crossing
-# The including Makefile gives the release 1.1 layout (ECO_RESULTS, ECO_FINAL, flow/eco.mk).
+# The including Makefile gives the release 1.1 layout (ECO_RESULTS, ECO_FINAL, ECO_GDS, flow/eco.mk).
 
 ECO2_DIR := $(BUILD)/eco2
 ECO2_VARIANT := eco2
@@ -8,13 +8,15 @@ ECO2_LAYOUT_DIR = $(ECO2_DIR)/layout
 ECO2_REPORT = $(ECO2_LAYOUT_DIR)/eco2_report.txt
 ECO2_FILL = $(ECO2_RESULTS)/6_1_fill.odb
 ECO2_FINAL = $(ECO2_RESULTS)/6_final.odb
+ECO2_GDS = $(ECO2_RESULTS)/6_final.gds
 ECO2_FINAL_DEF = $(ECO2_RESULTS)/6_final.def
+ECO2_STAGE_CONTENT := $(call content_stamp,eco2_stage,flow/eco_supply_vias.tcl)
 
 .PHONY: eco2-layout eco2
 
 # The stage's database is saved as the fill stage of its own flow variant, whose final report and
 # GDS the stock flow then writes.
-$(ECO2_FILL): $(ECO_FINAL) flow/eco_supply_vias.tcl
+$(ECO2_FILL): $(ECO_FINAL) $(ECO2_STAGE_CONTENT)
 	rm -rf $(ECO2_RESULTS) $(ECO2_LAYOUT_DIR)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_LAYOUT_DIR)
 	ECO_START=$(ECO_FINAL) ECO_OUT=$(ECO2_LAYOUT_DIR)/eco2.odb ECO_REPORT=$(ECO2_REPORT) \
@@ -25,10 +27,13 @@ $(ECO2_FILL): $(ECO_FINAL) flow/eco_supply_vias.tcl
 	cp $(ECO2_LAYOUT_DIR)/eco2.odb $@
 
 $(ECO2_FINAL): $(ECO2_FILL)
-	$(STOCK_FLOW) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
-	$(PYTHON_EXE) flow/gds_pins.py $(ECO2_RESULTS)/6_final.gds --top hongze_caf
+	$(STOCK_FLOW) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report || { rm -f $@; exit 1; }
 
-eco2-layout: $(ECO2_FINAL)
+$(ECO2_GDS): $(ECO2_FINAL) $(GDS_PINS_CONTENT)
+	$(STOCK_FLOW) FLOW_VARIANT=$(ECO2_VARIANT) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $@ --top hongze_caf || { rm -f $@; exit 1; }
+
+eco2-layout: $(ECO2_FINAL) $(ECO2_GDS)
 
 eco2: eco eco2-layout
 
@@ -41,8 +46,8 @@ COMPARE_ABSTRACT = python3 scripts/compare_abstract.py --before $(ECO_HANDOFF)/h
 
 views: eco2-views
 
-eco2-views: eco-views $(ECO2_FINAL)
-	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO2_HANDOFF) FLOW_RESULTS=$(abspath $(ECO2_RESULTS))
+eco2-views: eco-views $(ECO2_FINAL) $(ECO2_GDS)
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO2_HANDOFF) HANDOFF_RESULTS=$(abspath $(ECO2_RESULTS))
 	$(COMPARE_ABSTRACT) --after $(ECO2_HANDOFF)/hongze_caf.lef
 
 # Bad inputs: the release 1.2 abstract without one patch, and with a signal pin moved by a track
@@ -62,9 +67,9 @@ ECO2_PICTURE_WINDOW := 46 362 62 394
 
 .PHONY: eco2-picture
 
-eco2-picture: $(ECO2_FINAL)
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/closeup_png.py --before $(ECO_RESULTS)/6_final.gds \
-		--after $(ECO2_RESULTS)/6_final.gds --window $(ECO2_PICTURE_WINDOW) --titles "release 1.1" "release 1.2" \
+eco2-picture: $(ECO_GDS) $(ECO2_GDS)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/closeup_png.py --before $(ECO_GDS) \
+		--after $(ECO2_GDS) --window $(ECO2_PICTURE_WINDOW) --titles "release 1.1" "release 1.2" \
 		--out $(ECO2_DIR)/closeup.png
 
 # Own checks on the release 1.2 layout, with the supply nets held to release 1.1's but for the listed

@@ -6,13 +6,14 @@ ECO3_PATCH := eco/apb_settle.patch
 ECO3_DIR := $(BUILD)/eco3
 ECO3_SRC := $(ECO3_DIR)/src
 ECO3_DESIGN := $(ECO3_DIR)/design.json
+ECO3_SOURCE_CONTENT := $(call content_stamp,eco3_source,$(ECO_PATCH) $(ECO3_PATCH) $(ECO_INPUTS) scripts/eco_design.py)
 
 .PHONY: eco3-source eco3-synth
 
 # Release 1.1's patch and this one, in that order, on a copy of the released sources
 eco3-source: $(ECO3_DESIGN)
 
-$(ECO3_DESIGN): $(ECO_PATCH) $(ECO3_PATCH) $(ECO_INPUTS) scripts/eco_design.py
+$(ECO3_DESIGN): $(ECO3_SOURCE_CONTENT)
 	rm -rf $(ECO3_SRC)
 	mkdir -p $(ECO3_SRC)
 	cp -r rtl tb model tests design.json $(ECO3_SRC)/
@@ -28,7 +29,7 @@ ECO3_RTL_FILES = $(sort $(wildcard $(ECO3_SRC)/rtl/*.sv))
 
 eco3-synth: $(ECO3_SYNTH_NETLIST)
 
-$(ECO3_SYNTH_NETLIST): $(ECO3_DESIGN) $(CELLS_DIR)/cells.tcl tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
+$(ECO3_SYNTH_NETLIST): $(ECO3_DESIGN) $(SYNTH_INPUTS)
 	rm -rf $(ECO3_SYNTH_DIR)
 	$(call synthesize,$(ECO3_SYNTH_DIR),$(TOP),$(SYNTH_SDC),$(SYNTH_PARAMETERS),$(ECO3_RTL_FILES))
 	$(call tool_versions,$(ECO3_SYNTH_DIR))
@@ -47,11 +48,13 @@ ECO3_LAYOUT_DIR = $(ECO3_DIR)/layout
 ECO3_REPORT = $(ECO3_LAYOUT_DIR)/eco3_report.txt
 ECO3_FILL = $(ECO3_RESULTS)/6_1_fill.odb
 ECO3_FINAL = $(ECO3_RESULTS)/6_final.odb
+ECO3_GDS = $(ECO3_RESULTS)/6_final.gds
 ECO3_FINAL_DEF = $(ECO3_RESULTS)/6_final.def
+ECO3_STAGE_CONTENT := $(call content_stamp,eco3_stage,flow/eco_apb_settle.tcl constraints/hongze_caf.sdc)
 
 .PHONY: eco3-layout eco3
 
-$(ECO3_FILL): $(ECO2_FINAL) flow/eco_apb_settle.tcl constraints/hongze_caf.sdc
+$(ECO3_FILL): $(ECO2_FINAL) $(ECO3_STAGE_CONTENT)
 	rm -rf $(ECO3_RESULTS) $(ECO3_LAYOUT_DIR)
 	mkdir -p $(ECO3_RESULTS) $(ECO3_LAYOUT_DIR)
 	ECO_START=$(ECO2_FINAL) ECO_OUT=$(ECO3_LAYOUT_DIR)/eco3.odb ECO_DIR=$(ECO3_LAYOUT_DIR) \
@@ -68,10 +71,13 @@ $(ECO3_FILL): $(ECO2_FINAL) flow/eco_apb_settle.tcl constraints/hongze_caf.sdc
 	cp $(ECO3_LAYOUT_DIR)/eco3.odb $@
 
 $(ECO3_FINAL): $(ECO3_FILL)
-	$(STOCK_FLOW) FLOW_VARIANT=$(ECO3_VARIANT) do-6_report do-gds
-	$(PYTHON_EXE) flow/gds_pins.py $(ECO3_RESULTS)/6_final.gds --top hongze_caf
+	$(STOCK_FLOW) FLOW_VARIANT=$(ECO3_VARIANT) do-6_report || { rm -f $@; exit 1; }
 
-eco3-layout: $(ECO3_FINAL)
+$(ECO3_GDS): $(ECO3_FINAL) $(GDS_PINS_CONTENT)
+	$(STOCK_FLOW) FLOW_VARIANT=$(ECO3_VARIANT) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $@ --top hongze_caf || { rm -f $@; exit 1; }
+
+eco3-layout: $(ECO3_FINAL) $(ECO3_GDS)
 
 eco3: eco3-source eco3-synth eco2 eco3-layout
 
@@ -83,8 +89,8 @@ ECO3_HANDOFF = $(BUILD)/handoff_eco3
 
 views: eco3-views
 
-eco3-views: eco2-views $(ECO3_FINAL)
-	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO3_HANDOFF) FLOW_RESULTS=$(abspath $(ECO3_RESULTS))
+eco3-views: eco2-views $(ECO3_FINAL) $(ECO3_GDS)
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO3_HANDOFF) HANDOFF_RESULTS=$(abspath $(ECO3_RESULTS))
 	cmp $(ECO2_HANDOFF)/hongze_caf.lef $(ECO3_HANDOFF)/hongze_caf.lef
 	@echo "LEF abstract of release 1.3 equals release 1.2's"
 

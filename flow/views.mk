@@ -1,12 +1,15 @@
 # Hand-off views of the final layout and their manifest
-# The including Makefile gives BUILD and CELLS_DIR, FLOW_RESULTS, VIEWS_DIR, SRAM_KIT and FLOORPLAN_DIE
-# (flow/flow.mk), and PNR_RUN, SLOW_LIB and SRAM_NAMES (tools/tools.mk).
+# The including Makefile gives BUILD, CELLS_DIR and CELLS_CONTENT, FLOW_RESULTS, VIEWS_DIR, SRAM_KIT and
+# FLOORPLAN_DIE (flow/flow.mk), PNR_RUN, SLOW_LIB and SRAM_NAMES (tools/tools.mk), and content_stamp
+# (flow/content.mk). The views of an ECO layout are written by a call with HANDOFF and HANDOFF_RESULTS
+# set, which leaves the rules of release 1.0's flow results as they are.
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_LAYOUT = $(FLOW_RESULTS)/6_final.odb
-HANDOFF_DEF = $(FLOW_RESULTS)/6_final.def
-HANDOFF_GDS = $(FLOW_RESULTS)/6_final.gds
+HANDOFF_RESULTS = $(FLOW_RESULTS)
+HANDOFF_LAYOUT = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
+HANDOFF_GDS = $(HANDOFF_RESULTS)/6_final.gds
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 
@@ -29,7 +32,9 @@ $(HANDOFF_WORK):
 # GDS, once each SRAM in it matches the kit's own GDS
 GDS_MACROS = $(foreach name,$(SRAM_NAMES),--macro $(name)=$(SRAM_KIT)/gds/$(name).gds)
 
-$(HANDOFF)/hongze_caf.gds: $(HANDOFF_GDS) flow/gds_cells.py | $(HANDOFF_WORK)
+HANDOFF_GDS_CONTENT := $(call content_stamp,handoff_gds,flow/gds_cells.py)
+
+$(HANDOFF)/hongze_caf.gds: $(HANDOFF_GDS) $(HANDOFF_GDS_CONTENT) | $(HANDOFF_WORK)
 	$(PYTHON_EXE) flow/gds_cells.py $< --top hongze_caf $(GDS_MACROS) > $(HANDOFF_WORK)/gds_cells.txt; \
 		status=$$?; grep -v "^cell " $(HANDOFF_WORK)/gds_cells.txt; test $$status -eq 0
 	cp $< $@
@@ -37,9 +42,9 @@ $(HANDOFF)/hongze_caf.gds: $(HANDOFF_GDS) flow/gds_cells.py | $(HANDOFF_WORK)
 # LEF abstract, checked against the final DEF before it is handed off
 TECH_LEF_FLOW = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --def $(HANDOFF_DEF) --die $(FLOORPLAN_DIE)
+ABSTRACT_CONTENT := $(call content_stamp,abstract,flow/abstract.tcl flow/abstract_lef.py scripts/check_abstract.py)
 
-$(HANDOFF)/hongze_caf.lef: $(HANDOFF_LAYOUT) $(HANDOFF_DEF) flow/abstract.tcl flow/abstract_lef.py \
-		scripts/check_abstract.py | $(HANDOFF_WORK)
+$(HANDOFF)/hongze_caf.lef: $(HANDOFF_LAYOUT) $(HANDOFF_DEF) $(ABSTRACT_CONTENT) | $(HANDOFF_WORK)
 	LAYOUT_IN=$< VIEW_OUT=$(HANDOFF_WORK) $(PNR_RUN) flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	python3 flow/abstract_lef.py --lef $(HANDOFF_WORK)/hongze_caf_occupied.lef --keepout $(HANDOFF_WORK)/keepout.txt \
@@ -49,35 +54,41 @@ $(HANDOFF)/hongze_caf.lef: $(HANDOFF_LAYOUT) $(HANDOFF_DEF) flow/abstract.tcl fl
 	cp $(HANDOFF_WORK)/hongze_caf.lef $@
 
 # Netlists with and without the physical-only cells
-$(HANDOFF)/hongze_caf_logic.v $(HANDOFF)/hongze_caf_physical.v &: $(HANDOFF_LAYOUT) flow/handoff_netlists.tcl \
+HANDOFF_NETLISTS_CONTENT := $(call content_stamp,handoff_netlists,flow/handoff_netlists.tcl)
+
+$(HANDOFF)/hongze_caf_logic.v $(HANDOFF)/hongze_caf_physical.v &: $(HANDOFF_LAYOUT) $(HANDOFF_NETLISTS_CONTENT) \
 		| $(HANDOFF_WORK)
 	LAYOUT_IN=$< VIEW_OUT=$(HANDOFF) $(PNR_RUN) flow/handoff_netlists.tcl > $(HANDOFF_WORK)/netlists.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/netlists.log; rm -f $(HANDOFF)/hongze_caf_logic.v $(HANDOFF)/hongze_caf_physical.v; exit 1; }
 
 # Timing model and parasitics, one corner a session
 VIEW_SDC = $(HANDOFF_WORK)/hongze_caf_views.sdc
+VIEW_SDC_CONTENT := $(call content_stamp,view_sdc,constraints/hongze_caf.sdc)
+TIMING_VIEWS_CONTENT := $(call content_stamp,timing_views,flow/views.tcl)
 
-$(VIEW_SDC): constraints/hongze_caf.sdc | $(HANDOFF_WORK)
-	grep -v "^set_driving_cell" $< > $@
+$(VIEW_SDC): $(VIEW_SDC_CONTENT) | $(HANDOFF_WORK)
+	grep -v "^set_driving_cell" constraints/hongze_caf.sdc > $@
 
-$(HANDOFF)/hongze_caf_%.lib $(HANDOFF)/hongze_caf_%.spef: $(HANDOFF_LAYOUT) flow/views.tcl $(VIEW_SDC)
+$(HANDOFF)/hongze_caf_%.lib $(HANDOFF)/hongze_caf_%.spef: $(HANDOFF_LAYOUT) $(TIMING_VIEWS_CONTENT) $(VIEW_SDC)
 	LAYOUT_IN=$< VIEW_OUT=$(HANDOFF) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) \
 		$(PNR_RUN) flow/views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/views_$*.log; rm -f $(HANDOFF)/hongze_caf_$*.lib $(HANDOFF)/hongze_caf_$*.spef; exit 1; }
 	grep "^worst slack" $(HANDOFF_WORK)/views_$*.log
 
 # Constraints of each mode
-$(HANDOFF)/hongze_caf_%.sdc: $(HANDOFF_LAYOUT) flow/mode_sdc.tcl constraints/hongze_caf.sdc | $(HANDOFF_WORK)
+MODE_SDC_CONTENT := $(call content_stamp,mode_sdc,flow/mode_sdc.tcl constraints/hongze_caf.sdc)
+
+$(HANDOFF)/hongze_caf_%.sdc: $(HANDOFF_LAYOUT) $(MODE_SDC_CONTENT) | $(HANDOFF_WORK)
 	LAYOUT_IN=$< VIEW_OUT=$(HANDOFF) VIEW_MODE=$* CAF_SDC=constraints/hongze_caf.sdc \
 		VIEW_LIBS="$(SLOW_LIB) $(wildcard $(VIEWS_DIR)/*.lib)" $(PNR_RUN) flow/mode_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 
 # Approved cells and the script that derives them from the kit
-$(HANDOFF)/approved_cells.txt: $(CELLS_DIR)/approved_cells.txt | $(HANDOFF_WORK)
+$(HANDOFF)/approved_cells.txt: $(CELLS_DIR)/approved_cells.txt $(CELLS_CONTENT) | $(HANDOFF_WORK)
 	cp $< $@
 
-$(HANDOFF)/approved_cells.py: scripts/approved_cells.py | $(HANDOFF_WORK)
-	cp $< $@
+$(HANDOFF)/approved_cells.py: $(CELLS_CONTENT) | $(HANDOFF_WORK)
+	cp scripts/approved_cells.py $@
 
 # Bad inputs: the abstract with an obstruction added inside the keep-out, and with the first met4
 # obstruction taken out; a GDS whose SRAM cell is empty, as a merge without the macro's GDS leaves it;
