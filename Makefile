@@ -262,7 +262,8 @@ ci-function: cells
 
 # Release 1.1: the patched copy, its model tests and the function checks of its configuration.
 # Release 1.2 takes release 1.1's design and bench, so only its lock and design are read here: a run
-# of the lock alone judges nothing where no lock folder is at hand, and fails.
+# of the lock alone judges nothing where no lock folder is at hand, and fails. Release 1.3: its patched
+# copy, the overlap test with no listed miss, and the function checks of its configuration.
 ci-eco: cells
 	$(MAKE) eco-source
 	cd $(ECO_SRC) && PYTHONPATH=$(abspath scripts) python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -270,6 +271,9 @@ ci-eco: cells
 		IO_BENCH_MISSES=tests/unit/io_bench_known_misses_eco1.txt
 	signoff run signoff/hongze_caf_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
 	signoff run signoff/hongze_caf_eco2.toml --only lock,design --out $(BUILD)/signoff/ci_eco2
+	$(MAKE) eco3-source
+	$(MAKE) reset-overlap-eco3 test-reset-overlap-eco3
+	signoff run signoff/hongze_caf_eco3.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco3
 
 ci-flow: cells
 	$(MAKE) synth

@@ -54,7 +54,7 @@ def check_name(message):
     return message.split(": ", 1)[0]
 
 
-def read_log(path, test, problems):
+def read_log(path, test, expected_trials, problems):
     failures = {}
     trials = {}
     error_lines = 0
@@ -109,6 +109,8 @@ def read_log(path, test, problems):
     trial_count, check_count, error_count = summary
     if trial_count == 0 or check_count == 0:
         problems.append(f"the run made {trial_count} trials and {check_count} checks")
+    elif expected_trials is not None and trial_count != expected_trials:
+        problems.append(f"the run made {trial_count} trials, the test has {expected_trials}")
     if error_count != error_lines:
         problems.append(f"the summary gives {error_count} errors, the log holds {error_lines}")
     if (verdict == "PASS") != (error_count == 0):
@@ -124,11 +126,12 @@ def main():
                         help="document whose title and section titles the list cites")
     parser.add_argument("--status", type=int, required=True, help="exit status of the simulator")
     parser.add_argument("--test", default="overlap", help="test that the log must be of")
+    parser.add_argument("--trials", type=int, help="number of trials that the test runs")
     args = parser.parse_args()
 
     problems = []
     misses = read_misses(args.misses, sections(args.document), problems)
-    failures, trials, verdict = read_log(args.log, args.test, problems)
+    failures, trials, verdict = read_log(args.log, args.test, args.trials, problems)
     if args.status == 124:
         problems.append("the simulation timed out")
     elif verdict == "PASS" and args.status != 0:
@@ -161,7 +164,10 @@ def main():
     if problems:
         print(f"reset overlap: FAIL ({len(problems)} problems, {listed} of {len(misses)} known misses seen)")
         return 1
-    print(f"reset overlap: PASS (failing checks are exactly the {len(misses)} known misses)")
+    if misses:
+        print(f"reset overlap: PASS (failing checks are exactly the {len(misses)} known misses)")
+    else:
+        print("reset overlap: PASS (no check fails and no miss is listed)")
     return 0
 
 

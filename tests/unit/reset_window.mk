@@ -2,6 +2,7 @@
 # resets that overlap an APB reset
 
 RESET_WINDOW_DIR ?= $(BUILD)/reset_window
+RESET_WINDOW_RTL ?= rtl
 RESET_WINDOW_SEED ?= 1
 RESET_WINDOW_JOBS ?= 4
 RESET_WINDOW_TIMEOUT_S ?= 150
@@ -41,7 +42,7 @@ reset_window_verdict = $(foreach run,$(2),$(call simulation_lines,$(1)/$(call re
 reset-window:
 	mkdir -p $(RESET_WINDOW_DIR)
 	rm -f $(RESET_WINDOW_DIR)/rtl_runs.txt
-	$(call reset_window_prepare,rtl,$(RESET_WINDOW_DIR)/rtl,$(RESET_WINDOW_RUNS),$(RESET_WINDOW_DIR)/rtl_runs.txt)
+	$(call reset_window_prepare,$(RESET_WINDOW_RTL),$(RESET_WINDOW_DIR)/rtl,$(RESET_WINDOW_RUNS),$(RESET_WINDOW_DIR)/rtl_runs.txt)
 	$(call reset_window_execute,$(RESET_WINDOW_DIR)/rtl_runs.txt)
 	$(call reset_window_verdict,$(RESET_WINDOW_DIR)/rtl,$(RESET_WINDOW_RUNS))
 
@@ -57,10 +58,17 @@ RESET_WINDOW_BAD_LINE_capture_complete := register 0x008 reads 00000001, expecte
 RESET_WINDOW_BAD_RUN_bridge_no_error := bridge:0:1
 RESET_WINDOW_BAD_LINE_bridge_no_error := open at the core reset, ended without pslverr
 
-reset_window_copy = rm -rf $(RESET_WINDOW_DIR)/$(1) && mkdir -p $(RESET_WINDOW_DIR)/$(1) && \
-	cp -r rtl $(RESET_WINDOW_DIR)/$(1)/ && \
-	patch -s -p1 -d $(RESET_WINDOW_DIR)/$(1) < tests/cases/reset_window_$(1).patch && \
-	{ diff -r rtl $(RESET_WINDOW_DIR)/$(1)/rtl > $(RESET_WINDOW_DIR)/$(1)/change.diff; test $$? -eq 1; }
+# A patch must apply exactly where it was written, with no offset or fuzz, so that it changes the line
+# that its mutant is named by. A release whose lines have moved gets its own copy of the patch, given as
+# RESET_WINDOW_PATCH_<name>.
+reset_window_patch = $(or $(RESET_WINDOW_PATCH_$(1)),tests/cases/reset_window_$(1).patch)
+
+reset_window_copy = rm -rf $(RESET_WINDOW_DIR)/$(1) && mkdir -p $(RESET_WINDOW_DIR)/$(1)/rtl && \
+	cp -r $(RESET_WINDOW_RTL)/. $(RESET_WINDOW_DIR)/$(1)/rtl/ && \
+	{ patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RESET_WINDOW_DIR)/$(1) < $(call reset_window_patch,$(1)) \
+		> $(RESET_WINDOW_DIR)/$(1)/patch.log || { cat $(RESET_WINDOW_DIR)/$(1)/patch.log; false; }; } && \
+	! grep -F 'offset' $(RESET_WINDOW_DIR)/$(1)/patch.log && \
+	{ diff -r $(RESET_WINDOW_RTL) $(RESET_WINDOW_DIR)/$(1)/rtl > $(RESET_WINDOW_DIR)/$(1)/change.diff; test $$? -eq 1; }
 
 # Runs $(2) of the copy $(1), as lines of one list for all copies
 reset_window_prepare_copy = $(call reset_window_prepare,$(RESET_WINDOW_DIR)/$(1)/rtl,$(RESET_WINDOW_DIR)/$(1)/runs,$(2),\
@@ -95,11 +103,13 @@ test-reset-window:
 # APB cycle after the APB reset. The target passes only while the failing checks of the overlap test are
 # exactly the listed misses, so it fails when the test passes, when another check fails, and when the
 # run crashes, times out or ends without its summary.
-RESET_OVERLAP_RTL ?= rtl
+RESET_OVERLAP_RTL ?= $(RESET_WINDOW_RTL)
 RESET_OVERLAP_DIR ?= $(RESET_WINDOW_DIR)/overlap
-RESET_OVERLAP_MISSES ?= tests/unit/reset_overlap_known_misses.txt
+RESET_OVERLAP_RELEASE_MISSES := tests/unit/reset_overlap_known_misses.txt
+RESET_OVERLAP_MISSES ?= $(RESET_OVERLAP_RELEASE_MISSES)
+RESET_OVERLAP_TRIALS := 93
 RESET_OVERLAP_CHECK = python3 tests/unit/check_reset_overlap.py --document doc/specification.rst \
-	--document doc/interface.rst
+	--document doc/interface.rst --trials $(RESET_OVERLAP_TRIALS)
 
 # Overlap test on the RTL in $(1), run in $(2) and judged against the list $(3)
 reset_overlap_run = ( rm -f $(2)/runs.txt && mkdir -p $(2) && \
@@ -116,7 +126,8 @@ reset-overlap:
 	$(call reset_overlap_run,$(RESET_OVERLAP_RTL),$(RESET_OVERLAP_DIR)/run,$(RESET_OVERLAP_MISSES))
 
 # Bad inputs: a list with one more miss, on a check that passes, and then the log of that run judged
-# with a list that lacks a miss, cut before its summary, made into a passing run, and as timed out
+# with a list that lacks a miss, with release 1.3's list, cut before its summary, made into a passing
+# run, and as timed out
 RESET_OVERLAP_EXTRA_CHECK := served in the core reset
 RESET_OVERLAP_EXTRA_MISS := $(RESET_OVERLAP_EXTRA_CHECK) | added to test the target, the check passes | \
 	Hongze-CAF specification, Resets
@@ -124,6 +135,7 @@ RESET_OVERLAP_DROPPED_CHECK := pslverr write took effect
 RESET_OVERLAP_BAD_DIR = $(RESET_OVERLAP_DIR)/bad
 RESET_OVERLAP_BAD_LINE_extra_miss := NOW PASSES  $(RESET_OVERLAP_EXTRA_CHECK)
 RESET_OVERLAP_BAD_LINE_short_list := UNLISTED    $(RESET_OVERLAP_DROPPED_CHECK)
+RESET_OVERLAP_BAD_LINE_settled_list := UNLISTED    $(RESET_OVERLAP_DROPPED_CHECK)
 RESET_OVERLAP_BAD_LINE_no_summary := no SUMMARY line followed by BENCH PASS or BENCH FAIL
 RESET_OVERLAP_BAD_LINE_passing := listed miss no longer fails, update the list: $(RESET_OVERLAP_DROPPED_CHECK)
 RESET_OVERLAP_BAD_LINE_timed_out := the simulation timed out
@@ -147,6 +159,9 @@ test-reset-overlap:
 	$(call reset_overlap_bad_verdict,short_list,$(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log,\
 		$(RESET_OVERLAP_BAD_DIR)/short_list.list,1)
 
+	$(call reset_overlap_bad_verdict,settled_list,$(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log,\
+		$(RESET_OVERLAP_ECO3_MISSES),1)
+
 	grep -v '^SUMMARY\|^BENCH' $(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log > $(RESET_OVERLAP_BAD_DIR)/no_summary.log
 	$(call reset_overlap_bad_verdict,no_summary,$(RESET_OVERLAP_BAD_DIR)/no_summary.log,$(RESET_OVERLAP_MISSES),1)
 
@@ -155,6 +170,43 @@ test-reset-overlap:
 	$(call reset_overlap_bad_verdict,passing,$(RESET_OVERLAP_BAD_DIR)/passing.log,$(RESET_OVERLAP_MISSES),0)
 
 	$(call reset_overlap_bad_verdict,timed_out,$(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log,$(RESET_OVERLAP_MISSES),124)
+
+# Release 1.3 lists no miss, so every check of the overlap test must pass in all its trials
+RESET_OVERLAP_ECO3_DIR ?= $(RESET_WINDOW_DIR)/eco3/overlap
+RESET_OVERLAP_ECO3_MISSES ?= tests/unit/reset_overlap_known_misses_eco3.txt
+
+.PHONY: reset-overlap-eco3 test-reset-overlap-eco3
+
+reset-overlap-eco3: $(ECO3_DESIGN)
+	$(call reset_overlap_run,$(ECO3_SRC)/rtl,$(RESET_OVERLAP_ECO3_DIR)/run,$(RESET_OVERLAP_ECO3_MISSES))
+
+# Bad inputs: the list with one miss, on a check that passes, and then the log of that run judged
+# with the release list, cut before its summary, with a trial short, and as timed out
+RESET_OVERLAP_BAD_LINE_release_list := NOW PASSES  $(RESET_OVERLAP_DROPPED_CHECK)
+RESET_OVERLAP_BAD_LINE_short_run := the run made 92 trials, the test has $(RESET_OVERLAP_TRIALS)
+
+test-reset-overlap-eco3: RESET_OVERLAP_BAD_DIR = $(RESET_OVERLAP_ECO3_DIR)/bad
+
+test-reset-overlap-eco3: $(ECO3_DESIGN)
+	rm -rf $(RESET_OVERLAP_BAD_DIR)
+	mkdir -p $(RESET_OVERLAP_BAD_DIR)
+	cp $(RESET_OVERLAP_ECO3_MISSES) $(RESET_OVERLAP_BAD_DIR)/extra_miss.txt
+	echo '$(RESET_OVERLAP_EXTRA_MISS)' >> $(RESET_OVERLAP_BAD_DIR)/extra_miss.txt
+	! $(call reset_overlap_run,$(ECO3_SRC)/rtl,$(RESET_OVERLAP_BAD_DIR)/extra_miss,$(RESET_OVERLAP_BAD_DIR)/extra_miss.txt)
+	grep -qF '$(RESET_OVERLAP_BAD_LINE_extra_miss)' $(RESET_OVERLAP_BAD_DIR)/extra_miss/verdict.txt
+	@echo "bad input extra_miss: rejected"
+
+	$(call reset_overlap_bad_verdict,release_list,$(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log,\
+		$(RESET_OVERLAP_RELEASE_MISSES),0)
+
+	grep -v '^SUMMARY\|^BENCH' $(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log > $(RESET_OVERLAP_BAD_DIR)/no_summary.log
+	$(call reset_overlap_bad_verdict,no_summary,$(RESET_OVERLAP_BAD_DIR)/no_summary.log,$(RESET_OVERLAP_ECO3_MISSES),0)
+
+	sed 's/: $(RESET_OVERLAP_TRIALS) trials,/: 92 trials,/' $(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log \
+		> $(RESET_OVERLAP_BAD_DIR)/short_run.log
+	$(call reset_overlap_bad_verdict,short_run,$(RESET_OVERLAP_BAD_DIR)/short_run.log,$(RESET_OVERLAP_ECO3_MISSES),0)
+
+	$(call reset_overlap_bad_verdict,timed_out,$(RESET_OVERLAP_BAD_DIR)/extra_miss/bench.log,$(RESET_OVERLAP_ECO3_MISSES),124)
 
 # Proofs with the equivalence checker that the three mutants cannot change a port. Each compares a
 # wrapper around the RTL with the same wrapper around a mutated copy, from a reset on. The wrappers
@@ -186,7 +238,7 @@ RESET_PROOF_UNIT_transform_done_held := SEQUENCER
 
 # Proof for the copy $(1), written to $(RESET_PROOF_DIR)/$(1)
 reset_proof = $(call prove_changed_copy,$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_TOP),\
-	$(addprefix rtl/,$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_FILES)) $(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_WRAPPER),\
+	$(addprefix $(RESET_WINDOW_RTL)/,$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_FILES)) $(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_WRAPPER),\
 	$(addprefix $(RESET_WINDOW_DIR)/$(1)/rtl/,$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_FILES)) \
 		$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_WRAPPER),\
 	$(RESET_PROOF_DIR)/$(1),$(RESET_PROOF_$(RESET_PROOF_UNIT_$(1))_CLOCKS),\
@@ -216,3 +268,14 @@ test-reset-proofs:
 	$(foreach name,$(RESET_PROOF_BAD),$(call reset_window_copy,$(name)) &&) true
 	$(foreach name,$(RESET_PROOF_BAD),$(call reset_proof,$(name)); status=$$?; tail -2 $(RESET_PROOF_DIR)/$(name).log; \
 		test $$status -eq $(EQUIV_DIFFERENT_STATUS) || exit 1;)
+
+# Release 1.3: the bench, its mutants and bad inputs, and the proofs on the patched copy, in a folder of
+# their own. The bridge patches of release 1.0 land 17 lines lower there, so release 1.3 has its own.
+RESET_WINDOW_ECO3_SETTINGS = RESET_WINDOW_RTL=$(ECO3_SRC)/rtl RESET_WINDOW_DIR=$(RESET_WINDOW_DIR)/eco3 \
+	RESET_WINDOW_PATCH_bridge_release=tests/cases/reset_window_bridge_release_eco3.patch \
+	RESET_WINDOW_PATCH_bridge_no_error=tests/cases/reset_window_bridge_no_error_eco3.patch
+
+.PHONY: reset-window-eco3 test-reset-window-eco3 reset-proofs-eco3 test-reset-proofs-eco3
+
+reset-window-eco3 test-reset-window-eco3 reset-proofs-eco3 test-reset-proofs-eco3: $(ECO3_DESIGN)
+	$(MAKE) $(@:-eco3=) $(RESET_WINDOW_ECO3_SETTINGS)

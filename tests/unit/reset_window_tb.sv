@@ -432,6 +432,10 @@ module reset_window_tb;
   // Every register at its reset value, and no port active
   logic [31:0] config_value;
 
+  // From revision 1 (CONFIG[27:24], release 1.1) the end of every batch also
+  // sets the search-idle event. Here each batch is one arm or one search.
+  logic [31:0] idle_event;
+
   task automatic check_reset_state();
     reg_expect(ID, ID_VALUE);
     reg_expect(CONFIG, config_value);
@@ -486,20 +490,20 @@ module reset_window_tb;
       end
     end
     check(a_taken == 1024 && b_taken == 1024, $sformatf("capture took %0d A and %0d B words", a_taken, b_taken));
-    reg_expect(EVENTS, 32'h2);
+    reg_expect(EVENTS, 32'h2 | idle_event);
     wait_irq(1, "with the capture-complete event enabled");
 
     write_fields(search_fields);
     expect_records.push_back(search_record);
     reg_write(COMMAND, 1);
     wait_records(200.0);
-    reg_expect(EVENTS, 32'h3);
+    reg_expect(EVENTS, 32'h3 | idle_event);
     reg_expect(HYPOTHESES, 1);
     reg_read(LAST_CYCLES, cycles);
     check(cycles > 0 && cycles <= HYPOTHESIS_BUDGET, $sformatf("LAST_CYCLES %0d", cycles));
     reg_expect(STATUS, 32'h1);
     reg_write(EVENTS, 32'h1);
-    reg_expect(EVENTS, 32'h2);
+    reg_expect(EVENTS, 32'h2 | idle_event);
     wait_irq(1, "with the capture-complete event still pending");
   endtask
 
@@ -692,7 +696,7 @@ module reset_window_tb;
     reg_write(COMMAND, 1);
     expect_records.push_back(error_record(tag_before[7:0]));
     wait_records(20.0);
-    reg_expect(EVENTS, 32'h1);
+    reg_expect(EVENTS, 32'h1 | idle_event);
     wait_irq(1, "with a record event enabled");
 
     // Idle first, so that the bridge has left the last transfer behind
@@ -957,6 +961,7 @@ module reset_window_tb;
     reg_read(CONFIG, config_value);
     check(config_value[1:0] == 1 && config_value[11:8] == 2 && config_value[19:16] == 8,
           $sformatf("CONFIG %08h", config_value));
+    idle_event = config_value[27:24] == 0 ? 32'h0 : 32'h10;
     check_reset_state();
   endtask
 
