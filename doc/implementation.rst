@@ -884,6 +884,96 @@ and the black squares the via4 cuts.
 .. image:: eco2_closeup.png
    :width: 600
 
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 makes the APB bridge wait, after an APB reset, until its
+synchronizer of the core's reset level shows a sample taken since that reset
+ended (Hongze-CAF specification, section Resets). The change lives in
+``eco/apb_settle.patch``, which ``make eco3-source`` applies after release
+1.1's patch to a copy under ``build/eco3/src``. In the bridge, the
+core-alive synchronizer resets to 0 instead of 1, and a settle register of
+two ``clk_apb`` flops, cleared by the APB reset and filled with 1, gates the
+transfer start. ``make eco3-synth`` synthesizes the patched RTL with the
+release's script (40,014 cells, with two flops more than release 1.1's
+synthesis), and that netlist is the reference of sign-off's equivalence
+check of release 1.3.
+
+``flow/eco_apb_settle.tcl`` is the stage. It reads release 1.2's final
+database, finds the bridge's state register, the two synchronizer stages,
+the core-alive flop and the input buffer of ``apb_psel`` by query, and
+checks what it relies on: the synchronizer as release 1.0 built it (an
+inverter from the core-alive flop into stage 0, so that the stages held the
+in-reset level and cleared to "alive"), a ``clk_apb`` leaf that reaches the
+port through clock buffers only, and a chain link that the stitcher does not
+keep together. The edit has three parts.
+
+* Settle register. Two ``sdfrtp_2`` named as synthesis names them
+  (``u_apb_bridge.settle[0]$_DFF_PP0_`` and ``settle[1]``) go on
+  ``clknet_leaf_1_clk_apb``, the leaf of ``state[0]``, with the reset and
+  scan enable nets of that flop. A ``conb_1`` ties the first stage's input
+  high, with one site of fill on each side because ``conb_1`` against some
+  cells breaks npc.2. They enter chain 7 between ``state[1]`` and
+  ``state[0]``, so the chain grows from 90 to 92 flops. ``state[1]`` feeds
+  logic too and neither flop is a synchronizer stage, and ``settle[0]``
+  feeds only ``settle[1]``, which is the pair the stitcher would keep.
+* Transfer start. ``apb_psel`` reaches nothing in the bridge but the
+  transfer start, so one ``and2_2`` of ``apb_psel`` and ``settle[1]`` now
+  feeds the one gate that read the buffered port. That is the patched RTL's
+  transfer start.
+* Synchronizer polarity. A plain reset flop cannot clear to a stored 1, so
+  the stages now hold the core-alive level itself. Stage 0 takes the
+  core-alive flop's output directly, stage 1 drives a new net, and the former
+  input inverter (``_69132_``) moves to the output and drives the old
+  in-reset net from it, so the gates that read that net are untouched. The
+  chain link from stage 1 to ``apb_prdata[13]`` follows stage 1's output,
+  so the chain keeps its true polarity. The two flops keep their release 1.0
+  names, which end in ``$_DFF_PP1_``. No cell is removed.
+
+Cells are placed into filler runs beside the bridge, with every start cell
+locked while the stage runs. On placement parasitics, in the flow's mode in
+which the shift paths are timed too, every ``D`` and ``SCD`` pin that a new
+or rewired net reaches keeps more than 0.1 ns of hold, so no delay cell was
+needed. The 11 nets that gained or lost a pin (among them the APB reset net
+and a scan enable net, which the new flops join) lose their wires and are
+routed again. The detailed router ended with no violation and the antenna
+check found none.
+
+The stage prints its own count, which ``make`` holds to 20 logic cells,
+flops and hold cells and to 60 cells in all with the fill: four cells (two
+flops, the tie and the gate) and 11 filler cells put back for the 11 taken
+out, 15 in all. Sign-off's frozen check leaves filler cells out, which R20
+showed again on the first layout before the whole run: ``cells_added`` 4
+and ``cells_removed`` 0 with 11 fill cells gone. The goals of
+``signoff/hongze_caf_eco3.toml`` were set in those terms before that run:
+20 cells added, 10 removed, none moved and 100 nets rerouted. R20 measured
+4, 0, 0 and 13, with the two settle flops as the only clock-tree change.
+Ports, pins, pin order, outline and placement are unchanged, and
+``make eco3-views`` finds the LEF abstract byte for byte equal to release
+1.2's. The supply nets are release 1.2's, line for line
+(``make check-supply-equal``).
+
+The release's worst paths do not move: sign-off's setup slack is +0.487 ns
+and its hold slack +0.070 ns, as in release 1.2. ``make eco3-paths`` reads
+the endpoints that the ECO feeds or rewires on the flow's parasitics of both
+layouts. The new paths have at least 17.6 ns of setup at the slow corner
+and 0.207 ns of hold at the fast one, and the transfer start lost about
+0.3 ns of its 6.8 ns of setup at the slow corner to the new gate. The worst removal check of ``clk_apb`` at the slow corner, on the APB
+reset net that was routed again, went from +0.412 to +0.389 ns.
+
+================================================  =====================  =====================
+Endpoint, functional mode (ns)                    Release 1.2            Release 1.3
+================================================  =====================  =====================
+``settle[1]`` D, slow setup and fast hold         absent                 +17.926, +0.207
+``settle[0]`` SCD, slow setup and fast hold       absent                 +17.685, +0.264
+``state[0]`` D, slow setup and fast hold          +6.830, +0.383         +6.533, +0.376
+``request`` D, slow setup and fast hold           +6.868, +0.369         +6.550, +0.369
+``apb_pready`` D, slow setup and fast hold        +7.490, +0.294         +7.184, +0.313
+``apb_pslverr`` D, slow setup and fast hold       +7.411, +0.273         +7.101, +0.294
+``held_address[0]`` D, slow setup and fast hold   +6.460, +0.182         +6.142, +0.184
+``apb_prdata[13]`` SCD, slow setup and fast hold  +17.652, +0.318        +17.702, +0.295
+================================================  =====================  =====================
+
 Open items
 ----------
 

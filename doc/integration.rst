@@ -17,7 +17,10 @@ Its LEF abstract, pins, outline, grid and clocks are those of release 1.0,
 so a chip built for release 1.0 takes release 1.1 in its place. Release 1.2
 is release 1.1 with a metal-only ECO of the macro supply connections, which
 adds met5 shapes to the supply pins and changes nothing else at the
-boundary (section Release 1.2 below).
+boundary (section Release 1.2 below). Release 1.3 is release 1.2 with one
+functional ECO of the APB bridge, which waits for the core's reset level
+after an APB reset (section Release 1.3 below). Its pins, abstract, grid and
+timing views are release 1.2's but for the bridge's paths.
 
 Coordinates are in um in the frame of the block, with the origin at its
 south-west corner. The figures below come from the whole sign-off run R08
@@ -86,6 +89,39 @@ What changes for the chip:
   point takes 2.66 mA on ``VSS`` (0.164 of a 1.6 um met5 end), where it was
   2.36 mA, because the pair at ``u_capture_a0`` draws more of that macro's
   current into its stripe (section Power).
+
+Release 1.3
+-----------
+
+The APB bridge now waits, after an APB reset, until it has sampled the
+core's reset level since that reset ended, and only then decides on a
+transfer (Hongze-CAF specification, section Resets). This removes the fault
+of releases 1.0 to 1.2 described under Resets below, so release 1.3 needs no
+order of the resets.
+
+What changes for the chip:
+
+* APB. A transfer that starts in the first two ``clk_apb`` cycles after
+  ``rst_apb_n`` ends gets at most two more wait states, and is then served
+  as usual, whatever the order of the resets. With ``rst_apb_n`` released
+  before ``rst_core_n``, every transfer until the core reset ends completes
+  with ``apb_pslverr``, read data 0 and no effect.
+* The master's duty at an APB reset. A master must end a transfer that is
+  open when ``rst_apb_n`` asserts, as a master on the same reset does, and
+  the core has then served it once or not at all. A master that holds
+  ``apb_psel`` and ``apb_penable`` through the reset has its transfer taken
+  again afterwards, so a write is applied twice and a command push queues
+  two searches. This holds for every release (Hongze-CAF interface, section
+  Outcomes where requests meet).
+* Pins, abstract and timing. Ports, pin shapes, pin order, outline, the
+  LEF abstract (byte for byte release 1.2's), the supply nets and the mode
+  constraints are unchanged. ``make views`` writes release 1.3's views into
+  ``build/handoff_eco3/`` with their manifest. The Liberty models and SPEF
+  differ from release 1.2's only in the bridge's paths: four cells (two
+  flops, a tie cell and an AND gate) and 11 rerouted nets (Hongze-CAF
+  implementation, section Functional ECO of release 1.3).
+* Scan. Chain 7 (``clk_apb``) is two flops longer (92). The other seven
+  chains are unchanged.
 
 Hand-off views
 --------------
@@ -310,20 +346,22 @@ Reset alone         Effect at the ports
                     complete with ``apb_pslverr``, read data 0 and no effect
                     until the reset ends. A transfer that straddles the
                     release completes exactly once.
-``rst_apb_n``       The APB side of the bridge clears. A request in progress
-                    on the core side is dropped without effect on the
-                    registers, and ``apb_irq`` stays low until the reset
-                    ends.
+``rst_apb_n``       The APB side of the bridge clears and drops its request.
+                    A request that the core has already taken is still
+                    served, so an open transfer has been served once or not
+                    at all, and ``apb_irq`` stays low until the reset ends.
 ==================  ==========================================================
 
-The bridge has a known fault in all releases when the resets overlap in one
-order. If ``rst_apb_n`` is released first and ``rst_core_n`` 25 to 70 ns
-after it, a transfer started right after the APB reset is answered with
-``apb_pslverr`` but still served by the core, and the next read can return
-the earlier transfer's data (Hongze-CAF testbench, section Known faults).
-Until a functional ECO corrects it, the chip must release ``rst_core_n`` no
+Releases 1.0 to 1.2 have a known fault of the bridge when the resets
+overlap in one order. If ``rst_apb_n`` is released first and ``rst_core_n``
+25 to 70 ns after it, a transfer started right after the APB reset is
+answered with ``apb_pslverr`` but still served by the core, and the next
+read can return the earlier transfer's data (Hongze-CAF testbench, section
+Known faults). With those releases the chip must release ``rst_core_n`` no
 later than ``rst_apb_n``, or start no APB transfer after an APB reset until
-the core reset has ended.
+the core reset has ended. Release 1.3 corrects the fault and needs neither.
+A master must end a transfer that is open when ``rst_apb_n`` asserts, in
+every release, or the transfer may be served twice.
 
 In the shift mode ``scan_mode`` lets each reset port drive its flops
 directly, past the synchronizer, so the tester must hold the resets
