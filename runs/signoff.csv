@@ -50,3 +50,20 @@ hongze_caf_eco2,setup_slack_ns,0.487178
 hongze_caf_eco2,synth_cells,40160
 hongze_caf_eco2,timed_endpoints,31253
 hongze_caf_eco2,wire_length_um,2.59581e+06
+hongze_caf_eco3,bench_cycles_per_hypothesis,12557
+hongze_caf_eco3,bench_last_cycles,12550
+hongze_caf_eco3,bench_workload_end_ns,3.05631e+06
+hongze_caf_eco3,bench_workload_start_ns,495303
+hongze_caf_eco3,cell_area_um2,528132
+hongze_caf_eco3,core_area_um2,5.19525e+06
+hongze_caf_eco3,die_area_um2,5.2934e+06
+hongze_caf_eco3,excepted_endpoints,2030
+hongze_caf_eco3,exceptions,14
+hongze_caf_eco3,hold_slack_ns,0.070112
+hongze_caf_eco3,max_delays_ns,12
+hongze_caf_eco3,period_ns,12
+hongze_caf_eco3,power_mw,112.305
+hongze_caf_eco3,setup_slack_ns,0.487175
+hongze_caf_eco3,synth_cells,40014
+hongze_caf_eco3,timed_endpoints,31263
+hongze_caf_eco3,wire_length_um,2.59607e+06
