@@ -437,11 +437,12 @@ Current density is checked on the currents of the sign-off IR run against
 the technology LEF's DC limits (``make check-current-density``). The LEF
 states them at a junction temperature of 90 C, the slow corner is at 100 C,
 and the kit gives no derating, so the margins below are what covers that
-gap. On release 1.2 every met4 and met5 stripe, feed point and via4 is
-within its limit (R15).
+gap. On releases 1.2 and 1.3 every met4 and met5 stripe, feed point and
+via4 is within its limit (R15, R20). Release 1.3 has release 1.2's supply
+nets, and its figures equal release 1.2's.
 
 ==============================  ==========================  ==========================
-Worst item (ratio to limit)     Releases 1.0 and 1.1        Release 1.2
+Worst item (ratio to limit)     Releases 1.0 and 1.1        Releases 1.2 and 1.3
 ==============================  ==========================  ==========================
 via4, ``VSS``                   1.025 (2.55 mA, one cut)    0.595 (1.48 mA a cut)
 via4, ``VDD``                   0.886 (2.21 mA, one cut)    0.512 (1.27 mA a cut)
