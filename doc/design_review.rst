@@ -450,7 +450,8 @@ reset, for a sample of the core's reset level taken since that reset ended.
 It was worked through the cases below, from the plan, the released and
 patched bridge RTL, the sign-off configurations of releases 1.1 and 1.2 and
 the reset-window bench. The checks in the last column belong to the release
-1.3 configuration, and none of them has run yet.
+1.3 configuration, and each passed in R22, the rebuild of all releases from a
+fresh clone.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +480,8 @@ the reset-window bench. The checks in the last column belong to the release
      - ``+test=apb_reset`` in the sign-off bench of release 1.3 adds a push
        started before an APB reset, with the master held through it, and
        accepts one or two records as the interface table says. The
-       master-reset cases of that run keep once or not at all. Not run yet.
+       master-reset cases of that run keep once or not at all. Passed in
+       R22.
    * - BR-02
      - Release 1.1's patch brings the sign-off bench to twelve runs, the
        most that sign-off's design check allows, so a new overlap run would
@@ -493,7 +495,8 @@ the reset-window bench. The checks in the last column belong to the release
      - Sign-off's design and bench checks of release 1.3, within twelve
        runs and 40 seconds. Sign-off's fault check puts release 1.2's
        bridge into the release 1.3 copy and must see ``+test=apb_reset``
-       fail. Not run yet.
+       fail, which it does with ten errors (stale read data, a write and a
+       push that took effect). Passed in R22.
    * - BR-03
      - Is the core-alive synchronizer's new reset value needed, and can it
        be built without a set flop?
@@ -504,5 +507,6 @@ the reset-window bench. The checks in the last column belong to the release
        spurious ``apb_pslverr`` in the ordinary APB reset tests, not only
        in the overlap case.
      - Sign-off's gate simulation and equivalence checks (gatesim, equiv
-       and rtl) on the release 1.3 netlists, and ``+test=apb_reset``. Not
-       run yet.
+       and rtl) on the release 1.3 netlists, ``+test=apb_reset``, and
+       ``make equiv-final`` on the routed netlist (578 of 578 points
+       proved). Passed in R22.

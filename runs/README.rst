@@ -241,3 +241,43 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - 44,892 cells without taps
      - ``r17_r19_release.rst``
+   * - R20
+     - release 1.3 patch, ECO stage on release 1.2
+     - ECO layout, frozen check alone, then whole sign-off: ``SIGNOFF FAIL`` on ``faults`` (bench before its overlap sweep) and ``record``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,896 cells without taps (4 added)
+     - ``r20_r22_eco3.rst``
+   * - R21
+     - as R20
+     - whole sign-off with ``--record``, ``faults`` still failing, record row written
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,896 cells without taps
+     - ``r20_r22_eco3.rst``
+   * - R22
+     - fresh clone of ``4f58be9``, releases 1.0 to 1.3
+     - ``make signoff``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - 44,867 (1.0), 44,892 (1.1, 1.2), 44,896 (1.3) cells without taps
+     - ``r20_r22_eco3.rst``
+   * - R23 to R26
+     - build of R22, releases 1.0 to 1.3
+     - ``signoff run --release``
+     - +0.487
+     - 0
+     - +0.070
+     - 0
+     - 0 (router and DRC)
+     - as R22
+     - ``r23_r26_release.rst``

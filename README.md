@@ -14,7 +14,9 @@ macros, built with one butterfly unit (`BUTTERFLY_UNITS = 1`).
 Release 1.1 adds a search-idle interrupt for whole batches of queued work
 and a revision field, made as a functional ECO on the routed release 1.0.
 Release 1.2 gives every macro supply connection two via4 cuts under a met5
-patch, made as a metal-only ECO on the routed release 1.1.
+patch, made as a metal-only ECO on the routed release 1.1. Release 1.3 makes
+the APB bridge wait, after an APB reset, for a sample of the core's reset
+level, made as a functional ECO on the routed release 1.2.
 
 ![Routed layout](doc/layout.png)
 
@@ -22,75 +24,83 @@ The final layout of run R08 (release 1.0): capture memories B (top) and A
 (bottom) on the west, spectrum banks on the east, the logic spine between
 the rows, and the process monitor's keep-out in the north-east corner. Cells
 are shaded by density. The 25 cells of the release 1.1 ECO lie in the
-register area of the spine, and the patches of release 1.2 lie on the
-macros' side edges; neither shows at this scale.
+register area of the spine, the patches of release 1.2 lie on the macros'
+side edges, and the four cells of release 1.3 sit beside the APB bridge on
+the south edge; none shows at this scale.
 
 ## Releases
 
 | Release | Commit | Design | Verdict | Runs |
 |---|---|---|---|---|
-| 1.0 | `7d470d5` | RTL freeze `fdb5859`, one butterfly unit, layout of R08 | signed off: `SIGNOFF PASS` in the release runs R10, R13 and R17; the own current density check is open (listed) | R08, R09, R10, R12, R13, R16, R17 |
-| 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release runs R14 and R18; the own current density check is open (listed) | R11, R12, R14, R16, R18 |
-| 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16 and the release run R19, every own check passing, nothing listed | R15, R16, R19 |
+| 1.0 | `7d470d5` | RTL freeze `fdb5859`, one butterfly unit, layout of R08 | signed off: `SIGNOFF PASS` in the release runs R10, R13, R17 and R23; the own current density check is open (listed) | R08, R09, R10, R12, R13, R16, R17, R22, R23 |
+| 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release runs R14, R18 and R24; the own current density check is open (listed) | R11, R12, R14, R16, R18, R22, R24 |
+| 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25 |
+| 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26 |
 
-All three releases rebuild from this repository: `make signoff` builds
-release 1.0 to GDS, applies the functional ECO to a copy of its sources and
-to its routed database, applies the metal-only ECO to that result, and signs
-off all three. The committed `rtl/`, `tb/` and `model/` are those of release
-1.0, and releases 1.1 and 1.2 share the patched copy. The README's figures
-for release 1.2 come from R16, a fresh clone of commit `27b85f7` that
-rebuilt all three releases, and equal those of R15. Later commits change
-only documents, records, unit tests and the targets that CI runs.
+All four releases rebuild from this repository: `make signoff` builds
+release 1.0 to GDS, applies the functional ECO of release 1.1 to a copy of
+its sources and to its routed database, the metal-only ECO of release 1.2 to
+that result and the functional ECO of release 1.3 to release 1.2, and signs
+off all four. The committed `rtl/`, `tb/` and `model/` are those of release
+1.0. Releases 1.1 and 1.2 share one patched copy, and release 1.3 applies
+its own patch after release 1.1's. Releases 1.0 to 1.2 keep the reset fault
+of the APB bridge described below, and stay as released. Every layout stage
+depends on the content of its sources rather than their dates, so a new
+checkout over a finished build redoes nothing. The README's figures for
+release 1.3 come from R22, a fresh clone of commit `4f58be9` that rebuilt
+all four releases with one `make signoff`. Later commits change only
+documents and records.
 
-## Targets and results, release 1.2
+## Targets and results, release 1.3
 
-Release 1.2 is signed off. The whole sign-off of its configuration ended
-`SIGNOFF PASS` in R15 (30 checks, with `--record`) and in R16 (31 checks,
-the record included), and the release run R19 on R16's build ended
+Release 1.3 is signed off. The whole sign-off of its configuration ended
+`SIGNOFF PASS` in R22, and the release run R26 on R22's build ended
 `SIGNOFF PASS` with nothing open or not run. Every own check on its layout
-passed, current density included, and `signoff/pending` holds no row for
-it. Its design, bench and synthesis are release 1.1's, so the function
-figures below are release 1.1's.
+passed, and `signoff/pending` holds no row for it. Its grid is release
+1.2's, so the power grid figures are release 1.2's.
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +0.487 ns, as release 1.1 | sign-off, R16 (`27b85f7`) |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.070 ns, as release 1.1 | sign-off, R16 (`27b85f7`) |
-| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes, every corner as release 1.1 | sign-off, R16 (`27b85f7`) |
-| Port budgets (samples 18 ns in, result 6.0 ns out and 5.4 ns in, APB 10 ns) | from the mean clock arrival | met | sign-off, R16 (`27b85f7`) |
-| Cycles per hypothesis, one butterfly unit | 12,600 | 12,557 | sign-off bench, R16 (`27b85f7`) |
-| Cells, estimate | about 38,000 | 40,160 synthesized (release 1.1's netlist) | sign-off, R16 (`27b85f7`) |
-| Static IR drop per rail, 5 mW per macro, fed at the met5 stripe ends | 3% of 1.8 V | VDD 0.28%, VSS 0.26% at 112.3 mW (release 1.1: 0.29%, 0.27%) | sign-off, R16 (`27b85f7`) |
-| DC current density of met4, met5, feed points and via4 (LEF limits at 90 C, no derating to 100 C in the kit) | 1.0 of the LEF limit | worst via4 0.595 (1.48 mA a cut, VSS at `u_capture_a0`), met5 0.186, met4 0.332, feed point 0.164 | `make check-current-density`, R16 (`27b85f7`) |
-| ECO: macro supply crossings with a via | two cuts each | 464 of 464 (928 cuts); 8 ring-end crossings without a via left as they were | ECO stage report, R16 (`27b85f7`) |
-| ECO: cells added, removed, moved | 0 | 0, 0, 0 | sign-off frozen and goals, R16 (`27b85f7`) |
-| ECO: nets rerouted | at most 2 | 2 (VDD, VSS) | sign-off frozen and goals, R16 (`27b85f7`) |
-| ECO: netlist, placement, base layers, clock tree, ports, pins, pin order, outline, li1 to met4 and cuts to via3 | unchanged | unchanged | sign-off frozen, R16 (`27b85f7`) |
-| ECO: supply nets | release 1.1's but for the listed vias and patches | 464 vias and patches, nothing else; every via4 cut enclosed (worst 0.40 um) | `make check-supply-eco`, R16 (`27b85f7`) |
-| ECO: LEF abstract | release 1.1's plus one met5 rectangle per patch | 464 rectangles added, nothing else | `make eco2-views`, R16 (`27b85f7`) |
-| Die fixed at RTL freeze | 5,293,300 to 5,293,500 um2 | 5,293,396 um2 | sign-off goal, R16 (`27b85f7`) |
-| SRAM address and mask pin slew, slow corner | 0.040 ns (10-90%), 0.030 ns (20-80%) | 0.0371 ns at the pin, 0.0278 ns at its driver | `make check-sram-drivers`, R16 (`27b85f7`) |
-| Read data held 0.20 ns after the macro's clock edge, all corners | margin >= 0 | +0.158 ns (fast corner) | `make check-capture-hold`, R16 (`27b85f7`) |
-| Cells outside the approved list (ECO database, GDS) | 0 | 0 | `make check-cells`, R16 (`27b85f7`) |
-| DRC, LVS, antennas | clean | clean | sign-off, R16 (`27b85f7`) |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +0.487 ns, as release 1.2 | sign-off, R22 (`4f58be9`) |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.070 ns, as release 1.2 | sign-off, R22 (`4f58be9`) |
+| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes at every corner; worst APB reset removal at ss +0.381 ns (release 1.2: +0.402 ns) | sign-off, R22 (`4f58be9`) |
+| Port budgets (samples 18 ns in, result 6.0 ns out and 5.4 ns in, APB 10 ns) | from the mean clock arrival | met | sign-off, R22 (`4f58be9`) |
+| Cycles per hypothesis, one butterfly unit | 12,600 | 12,557 | sign-off bench, R22 (`4f58be9`) |
+| Cells, estimate | about 38,000 | 40,014 synthesized | sign-off, R22 (`4f58be9`) |
+| Static IR drop per rail, 5 mW per macro, fed at the met5 stripe ends | 3% of 1.8 V | VDD 0.28%, VSS 0.26% at 112.3 mW | sign-off, R22 (`4f58be9`) |
+| DC current density of met4, met5, feed points and via4 (LEF limits at 90 C, no derating to 100 C in the kit) | 1.0 of the LEF limit | worst via4 0.595 (1.48 mA a cut, VSS at `u_capture_a0`), met5 0.186, met4 0.332, feed point 0.164 | `make check-current-density`, R22 (`4f58be9`) |
+| Overlapping resets of minimum length, either first by 10 to 80 ns, or together | no listed miss | 93 trials, no failing check | `make reset-overlap-eco3`, CI on `4f58be9` |
+| ECO: new logic cells, flops and hold cells (stage count) | 20 | 4 (two flops, a tie cell, an AND gate), no hold cell | ECO stage report, R22 (`4f58be9`) |
+| ECO: cells added with the fill put back (stage count) | 60 | 15 (11 fill) | ECO stage report, R22 (`4f58be9`) |
+| ECO: cells added, removed, moved (sign-off, no fill) | 20, 10, 0 | 4, 0, 0 | sign-off frozen and goals, R22 (`4f58be9`) |
+| ECO: nets rerouted | 100 | 13 | sign-off frozen and goals, R22 (`4f58be9`) |
+| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged but the two new flops | unchanged | sign-off frozen, R22 (`4f58be9`) |
+| ECO: LEF abstract and supply nets | release 1.2's | byte for byte and line for line equal | `make eco3-views`, `make check-supply-equal`, R22 (`4f58be9`) |
+| ECO: release 1.2's bridge planted back | the `apb_reset` run fails | fails | sign-off faults, R22 (`4f58be9`) |
+| Routed netlist against the RTL, equivalence tool | every point proved | 578 of 578 | `make equiv-final`, R22 (`4f58be9`) |
+| Die fixed at RTL freeze | 5,293,300 to 5,293,500 um2 | 5,293,396 um2 | sign-off goal, R22 (`4f58be9`) |
+| SRAM address and mask pin slew, slow corner | 0.040 ns (10-90%), 0.030 ns (20-80%) | 0.0371 ns at the pin, 0.0278 ns at its driver | `make check-sram-drivers`, R22 (`4f58be9`) |
+| Read data held 0.20 ns after the macro's clock edge, all corners | margin >= 0 | +0.158 ns (fast corner) | `make check-capture-hold`, R22 (`4f58be9`) |
+| Cells outside the approved list (synthesis, ECO database, GDS) | 0 | 0 | `make check-cells`, R22 (`4f58be9`) |
+| DRC, LVS, antennas | clean | clean | sign-off, R22 (`4f58be9`) |
 
-Releases 1.0 and 1.1 keep their figures (R12, again in R16) wherever the
-ECOs do not reach. Release 1.1 added 25 cells and three flops to release 1.0
-(chain 2 at 1,088 flops); release 1.0 has 40,010 synthesized cells.
+Releases 1.0 to 1.2 keep their figures (R12, R15 and R16, again in R22)
+wherever the ECOs do not reach. Release 1.0 has 40,010 synthesized cells and
+release 1.1 40,160. Chain 2 has 1,088 flops from release 1.1 on, and chain 7
+92 in release 1.3.
 
 ## Status
 
 Closed:
 - Specification, interface and design review (`doc/`), the bit-exact
   reference model (`model/`) and the top-level testbench (`tb/`, described
-  in [tb/README.rst](tb/README.rst)), each with the release 1.1 additions
-  (the specification's section Search-idle event, the patch's model and
-  testbench changes), and the design-review table of release 1.2 (MR-01 to
-  MR-05).
+  in [tb/README.rst](tb/README.rst)), each with the additions of releases
+  1.1 and 1.3, and the design-review tables of releases 1.2 (MR-01 to
+  MR-05) and 1.3 (BR-01 to BR-03).
 - Full RTL at the chosen size, frozen at commit `fdb5859` (release 1.0).
   The outline is fixed at 2,721.82 x 1,944.80 um.
 - Flow from synthesis to GDS with scan, three clock trees, zero router and
-  DRC violations, and the hand-off views of all three releases with their
+  DRC violations, and the hand-off views of all four releases with their
   manifests (`make views`).
 - Release 1.0: signed off (R08, R09, R10).
 - Release 1.1: the patch (`eco/search_idle.patch`), its synthesis, the
@@ -105,57 +115,93 @@ Closed:
   feed-point generator that accepts local widenings, and the own checks on
   its layout. Signed off in R15, R16 and R19. A close-up of one macro edge
   before and after is [doc/eco2_closeup.png](doc/eco2_closeup.png).
-- The own checks on the three final layouts (`make signoff-own`,
-  `make signoff-own-eco`, `make signoff-own-eco2`): approved cells, reset
-  domains, four-state run, scan shift of the eight chains, capture-flop
-  distance and hold window, SRAM pin slews, clock trees, IR feed points and
-  current density, for release 1.0 the floorplan and hand-off view checks,
-  and for release 1.2 the supply nets and the abstract comparison. Each is
-  seen to fail once on a bad input.
+- Release 1.3: the patch (`eco/apb_settle.patch`: the bridge's settle
+  register, the sign-off bench's overlap sweep and held push), its
+  synthesis, the scripted ECO stage on the routed release 1.2
+  (`flow/eco_apb_settle.tcl`), its sign-off configuration with release
+  1.2's bridge planted back as a fault, the before-and-after slack of the
+  paths it touches (`make eco3-paths`) and the own checks on its layout,
+  with the supply nets held to release 1.2's (`make check-supply-equal`).
+  Signed off in R22 and R26.
+- The own checks on the four final layouts (`make signoff-own`,
+  `make signoff-own-eco`, `make signoff-own-eco2`, `make signoff-own-eco3`):
+  approved cells, reset domains, four-state run, scan shift of the eight
+  chains, capture-flop distance and hold window, SRAM pin slews, clock
+  trees, IR feed points and current density, for release 1.0 the floorplan
+  and hand-off view checks, for release 1.2 the supply nets and the abstract
+  comparison, and for release 1.3 the supply nets. Each is seen to fail once
+  on a bad input.
+- Equivalence of each release's routed netlist with its own RTL
+  (`make equiv-final`, in `make signoff`). The sign-off command's `rtl`
+  item leaves about 1,096 of 22,200 compare points of every release (the
+  butterfly's `imag_cosine_high` and `imag_cosine_low` bits and the like) to
+  64 random runs of 20,000 cycles (1,098 of 22,188 for release 1.0, 1,096 of
+  22,197 for releases 1.1 and 1.2, 1,095 of 22,203 for release 1.3). The
+  equivalence tool proves every power-up of each routed netlist to act as
+  some power-up of the RTL at all 102 outputs, the 464 SRAM input pins and
+  12 further points, with `scan_out` off both sides and `scan_en` and
+  `scan_mode` at 0: 578 of 578 points proved for each release in R22. A
+  fault in those registers that reaches a pin cannot pass it.
 - The unit testbench `tests/unit/io_tb.sv` runs in CI (`make io-bench`) on
   releases 1.0 and 1.1 and passes only when its failures are exactly its
   listed known misses. Both sample-reset checks depart from the
   specification (section Resets: an arm during a sample reset waits for it
   to end), and on release 1.1 nine of its `EVENTS` reads depart from section
   Search-idle event. The RTL departs from neither.
-- The three reset mutants have a directed bench (`make reset-window`) and
-  two of them a proof (`make reset-proofs`, below).
+- The reset-window bench (`make reset-window`, `make reset-window-eco3`)
+  and its overlap test, which passes on release 1.3 with no listed miss
+  and on releases 1.0 to 1.2 only on their five listed misses.
 
 Open and weaknesses:
 - Releases 1.0 and 1.1, current density: one via4, the single cut that
   joins the VSS stripe at y 378.08 um to the `vssd1` ring of
   `u_capture_a0`, carries 2.55 mA against 2.49 mA (1.025 of its limit) in
-  the static analysis. Listed in `signoff/pending` for both; release 1.2
-  closes it (0.595). The LEF gives its limits at 90 C against the slow
-  corner's 100 C, and the kit has no derating, so release 1.2's margin of
-  0.405 is what covers that gap. The analysis puts each macro's 5 mW on one
-  node of its ring, so the nearest crossing takes most of it.
-- Functional fault of the APB bridge, in all three releases, listed for a
-  later functional ECO. When the APB reset comes first and the core reset
-  ends 25 to 70 ns after it, the bridge takes the core as out of reset and
-  sends the first transfer into it. The core serves it when its reset ends,
-  while the bridge answers it with `apb_pslverr`, so a write or a command
-  push answered with an error takes effect, and the core's late acknowledge
-  completes the next read with the earlier transfer's data. This breaks the
-  interface (section Outcomes where requests meet) and the specification
-  (section Resets). The overlap test of the reset-window bench shows it and
-  runs in CI as five listed misses (`make reset-overlap`). The main
-  testbench did not catch it. A chip avoids it by releasing `rst_core_n` no
-  later than `rst_apb_n`; every such order passed.
+  the static analysis. Listed in `signoff/pending` for both; releases 1.2
+  and 1.3 close it (0.595). The LEF gives its limits at 90 C against the
+  slow corner's 100 C, and the kit has no derating, so the margin of 0.405
+  is what covers that gap. The analysis puts each macro's 5 mW on one node
+  of its ring, so the nearest crossing takes most of it.
+- Releases 1.0 to 1.2, functional fault of the APB bridge, fixed in release
+  1.3. When the APB reset comes first and the core reset ends 25 to 70 ns
+  after it, those releases take the core as out of reset and send the first
+  transfer into it. The core serves it when its reset ends, while the
+  bridge answers it with `apb_pslverr`, so a write or a command push
+  answered with an error takes effect, and the core's late acknowledge
+  completes the next read with the earlier transfer's data. The overlap
+  test shows it as five listed misses (`make reset-overlap`, in CI). A chip
+  with those releases must release `rst_core_n` no later than `rst_apb_n`.
+- In every release a master that holds `apb_psel` and `apb_penable` through
+  an APB reset has its transfer taken again afterwards, so a write is
+  applied twice and a push queues two searches. The specification requires
+  the master to end such a transfer (design review, BR-01).
+- The sign-off bench's overlap sweep uses one phase of the APB reset's
+  release against `clk_apb`, tests the two extra wait states only through
+  the outcome of each transfer, and holds only a push, not a write, through
+  an APB reset. The reset-window bench's overlap trials do not set that
+  phase on purpose either.
 - The SRAMs have a typical timing view only, so every SRAM path figure is an
   estimate (derated by 10%). The macros' read-data window after the rising
   edge is an assumption of 0.20 ns that no view characterizes
   (specification, section Memory read timing).
 - The SRAM pin slews are read on one extraction of the final layout (the
   flow's parasitics) at all three corners.
-- Four mutants survive sign-off's draw. The directed reset bench kills none
-  of the three reset mutants. The equivalence tool proves two of them
-  (`transform_done` never reset, and the bridge's state after a core reset)
-  unable to change a port within wrappers that hold the specification's
-  reset and protocol rules; the bridge proof holds only for the clock
-  ratio of the specification. `load_valid_reg` never reset gave no answer
-  and, like the inverted macro clock of `u_capture_a1`, stays argued in the
-  testbench's README.
+- Four mutants survive sign-off's draw in every release. The directed reset
+  bench kills none of the three reset mutants. The equivalence tool proves
+  the bridge's state after a core reset unable to change a port within a
+  wrapper that holds the specification's reset and protocol rules, on
+  releases 1.0 and 1.3; that proof holds only for the clock ratio of the
+  specification. The proof for `transform_done` never reset ended with
+  exit 0 once but gave no answer in five later runs on the same inputs, so
+  it is not repeatable, and `make reset-proofs` fails on it.
+  `transform_done`, `load_valid_reg` never reset (no answer) and the
+  inverted macro clock of `u_capture_a1` stay argued in the testbench's
+  README.
+- A changed gate in the butterfly logic that the `rtl` item leaves to random
+  runs ended without an answer (exit 2) in `make equiv-final` rather than as
+  a difference, so such a fault fails the target without being named.
+- The four-state run reads the synthesized netlist of each release. On the
+  routed netlist `scan_out` follows the last flop of each chain, some
+  without a reset, and shows unknown.
 - The core's very first cycle after a core reset cannot be reached from the
   ports, so the test of an access in that cycle rests on the later reads.
 - The eight crossings where a `VDD` stripe meets the end of a lower-row
@@ -164,8 +210,8 @@ Open and weaknesses:
   stripe end at the chip's supply. The chip's own drop to the stripe ends
   comes on top.
 - The sign-off limits give a planned size of 76,000 cells, twice the
-  specification's estimate of about 38,000. The design's 40,160 would also
-  pass at 1.5 times 38,000.
+  specification's estimate of about 38,000. The design's 40,014 to 40,160
+  would also pass at 1.5 times 38,000.
 
 ## Building and testing
 
@@ -174,32 +220,41 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the I/O unit testbench against its known misses,
-the reset-window bench with its mutant copies and the bad inputs of the
-reset proofs, the sign-off command's function checks
+the reset-window bench with its mutant copies, the overlap test and the bad
+inputs of the reset proofs, the sign-off command's function checks
 (`lock,design,bench,coverage,mutants`), the patched copy of release 1.1 with
 its model tests, the I/O bench and the function checks of its configuration
-(`lock,design,bench`), the lock of release 1.2's configuration, synthesis,
-the flow through placement with its placed-design checks, equivalence of
-the placed netlist with the RTL, the early sign-off on the placed DEF, and
-the project's own checks (floorplan and scan targets, reset domains,
-four-state run, scan shift, capture-flop distance, and SRAM pin slews on
-the placed layout). It takes about eleven minutes on a clean clone.
+(`lock,design,bench`), the lock of release 1.2's configuration, the patched
+copy of release 1.3 with its overlap test (no listed miss) and the function
+checks of its configuration (`lock,design,bench`), synthesis, the flow
+through placement with its placed-design checks, equivalence of the placed
+netlist with the RTL, the early sign-off on the placed DEF, and the
+project's own checks (floorplan and scan targets, reset domains, four-state
+run, scan shift, capture-flop distance, and SRAM pin slews on the placed
+layout).
 
-`make signoff` rebuilds release 1.0 to GDS, applies the functional ECO
-(`make eco`: patched copy, synthesis and the ECO stage) and the metal-only
-ECO (`make eco2-layout`), writes the hand-off views of the three releases
-(`build/handoff/`, `build/handoff_eco/`, `build/handoff_eco2/`, after
-comparing each abstract with the one before), then runs the whole sign-off
-on the three configurations (`signoff/hongze_caf.toml`,
-`signoff/hongze_caf_eco1.toml`, `signoff/hongze_caf_eco2.toml`), two side
-by side, and the own checks on the three final layouts. It fails if any of
-them fails. `make reset-proofs` (6 minutes) runs the two mutant proofs.
-Other targets: `make synth`, `make place`, `make route`, `make final`,
-`make views`, `make eco-source`, `make eco-synth`, `make eco-layout`,
-`make eco2-layout`, `make eco-paths`, `make eco2-picture`,
-`make layout-picture`, `make clock-trees`, `make check-capture-hold`,
-`make check-sram-drivers`, `make check-current-density`,
-`make check-supply-eco`.
+`make signoff` rebuilds release 1.0 to GDS, applies the functional ECO of
+release 1.1 (`make eco`: patched copy, synthesis and the ECO stage), the
+metal-only ECO of release 1.2 (`make eco2-layout`) and the functional ECO of
+release 1.3 (`make eco3`), writes the hand-off views of the four releases
+(`build/handoff/`, `build/handoff_eco/`, `build/handoff_eco2/`,
+`build/handoff_eco3/`, after comparing each abstract with the one before),
+then runs the whole sign-off on the four configurations
+(`signoff/hongze_caf.toml` and `signoff/hongze_caf_eco1.toml` to
+`signoff/hongze_caf_eco3.toml`), two side by side, the own checks on the
+four final layouts and the proof of each routed netlist against its RTL
+(`make equiv-final`). It fails if any of them fails. A new checkout over a
+finished build redoes no stage, because each stage depends on stamps of its
+sources' content under `build/content/`; `make adopt-build` takes over a
+build made without them. `make reset-proofs` and `make reset-proofs-eco3`
+run the mutant proofs. Other targets: `make synth`, `make place`,
+`make route`, `make final`, `make views`, `make eco-source`,
+`make eco-synth`, `make eco-layout`, `make eco2-layout`, `make eco3-source`,
+`make eco3-synth`, `make eco3-layout`, `make eco-paths`, `make eco3-paths`,
+`make eco2-picture`, `make layout-picture`, `make clock-trees`,
+`make check-capture-hold`, `make check-sram-drivers`,
+`make check-current-density`, `make check-supply-eco`,
+`make check-supply-equal`.
 
 The project needs the `signoff` command, the sky130A PDK in `$PDK_ROOT`,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout with its Python
@@ -213,13 +268,13 @@ names with their versions and the step each one runs.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
 | `tb/` | top-level testbench and quiet SRAM models for simulation (release 1.0) |
-| `eco/` | the patch of release 1.1 to RTL, testbench, model and unit bench (release 1.2 changes only the layout) |
+| `eco/` | the patches of releases 1.1 and 1.3 to RTL, testbench, model and unit bench (release 1.2 changes only the layout) |
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | generated cases, unit testbenches, proof wrappers, own checks' bad inputs |
 | `constraints/` | the SDC for both modes |
-| `flow/` | flow settings, hook scripts and the ECO stages of releases 1.1 and 1.2 |
+| `flow/` | flow settings, hook scripts, the ECO stages of releases 1.1 to 1.3 and the make includes |
 | `scripts/` | floorplan generator, approved cell list, own checks |
-| `signoff/` | sign-off configurations of the three releases, locked limits, pending list |
+| `signoff/` | sign-off configurations of the four releases, locked limits, pending list |
 | `doc/` | specification, interface, design review, implementation, integration |
 | `runs/` | run table and records |
 | `tools/` | everything that names the team's tools |
