@@ -231,7 +231,8 @@ through placement with its placed-design checks, equivalence of the placed
 netlist with the RTL, the early sign-off on the placed DEF, and the
 project's own checks (floorplan and scan targets, reset domains, four-state
 run, scan shift, capture-flop distance, and SRAM pin slews on the placed
-layout).
+layout). It took 21 minutes 39 seconds on a clean clone with an empty HOME
+at commit `14775c8`, with two sign-off runs sharing the machine.
 
 `make signoff` rebuilds release 1.0 to GDS, applies the functional ECO of
 release 1.1 (`make eco`: patched copy, synthesis and the ECO stage), the
