@@ -510,3 +510,79 @@ fresh clone.
        and rtl) on the release 1.3 netlists, ``+test=apb_reset``, and
        ``make equiv-final`` on the routed netlist (578 of 578 points
        proved). Passed in R22.
+
+Derivative with two butterfly units (release 2.0)
+-------------------------------------------------
+
+Release 2.0 is release 1.3's function built with ``BUTTERFLY_UNITS = 2`` and
+laid out anew from synthesis to GDS on an outline of its own (Hongze-CAF
+specification, section Sizes and releases). Its plan was worked through the
+cases below. The last column names the check and the run record that holds
+it. Where that run has not been made yet, the row says so, and the record
+will be among the release 2.0 rows of the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-01
+     - The derivative's limits plan a size of 76,000 cells, and the size
+       check accepts a synthesized count of up to 1.5 times that, about
+       114,000 cells. That is three times the specification's estimate of
+       about 38,000, so the check would not notice a two-unit netlist that
+       had doubled.
+     - medium
+     - None in the limits. Every release plans twice the estimate, the
+       synthesis settings alone move the count by about half, and a cell
+       count is an estimate. Instead the documents of every release give
+       the measured count against 38,000 and explain any growth from one
+       run to the next.
+     - The synthesized cell count in every run record and in the README's
+       targets table. R27: 50,696 standard cells, 1.33 times the estimate,
+       against 50,745 in R01.
+   * - DV-02
+     - Placement times the block with ideal clocks. Once the tree exists, a
+       path between two flops whose clocks share only the trunk of a tree
+       of about 4 ns loses about 0.3 ns more to on-chip variation. A path
+       let through at -0.5 ns after placement would then land near -0.8 ns
+       with the RTL already frozen.
+     - medium
+     - A layout goes on to routing only with its placed setup slack within
+       5% of the period, as before, and the RTL stays open for fixes until
+       the first sign-off run on a routed layout. The RTL freeze comes
+       after that run.
+     - Placed and routed slack of the same worst paths, side by side, in
+       the record of the first full pass (release 2.0 rows of the runs
+       table). Not run yet. The first placement, R29, had +0.239 ns at the
+       slow corner.
+   * - DV-03
+     - The outline follows from the synthesized area, and every clean build
+       synthesizes again. A later synthesis setting that grows the area
+       moves every macro and pin and fails the die-area goal, and one that
+       shrinks it moves the outline with nothing to show it.
+     - low
+     - At the RTL freeze the die and core boxes go into the derivative's
+       floorplan settings as numbers, as release 1.0's did. The die-area
+       goal that then joins the locked limits is a window of 200 um2.
+     - ``make -n`` after a changed synthesis setting must show synthesis
+       and layout run again on the same outline, and sign-off's goal on
+       ``die_area_um2`` must pass (release 2.0 rows of the runs table).
+       Not run yet.
+   * - DV-04
+     - The lock now holds ``tb/``. A miss of the derivative's bench or gate
+       simulation would then have no pending list to be listed on, and
+       every commit would fail CI until it was mended.
+     - low
+     - The locked pending list holds the single row ``*``, so the project
+       may list any item. The project keeps its one list,
+       ``signoff/pending``, because the sign-off command refuses a second
+       one.
+     - ``signoff lock`` with the present ``signoff/pending`` passed
+       (``LOCK PASS``, 0 pending rows not on the locked list). On a copy of
+       the tree it passed with a ``hongze_caf_bu2`` row added, and stopped
+       with an error once a ``tb/pending`` stood beside the list.

@@ -974,6 +974,83 @@ Endpoint, functional mode (ns)                    Release 1.2            Release
 ``apb_prdata[13]`` SCD, slow setup and fast hold  +17.652, +0.318        +17.702, +0.295
 ================================================  =====================  =====================
 
+Release 2.0: the derivative with two butterfly units
+----------------------------------------------------
+
+Release 2.0 is built from the committed RTL with release 1.1's patch,
+release 1.3's patch and then ``eco/bu2_units.patch``, which sets the top's
+``BUTTERFLY_UNITS`` default to 2. ``make bu2-source`` writes that copy to
+``build/bu2/src``, and the ``bu2-`` targets run every stage of the derivative
+in its own build folder, so no output of releases 1.0 to 1.3 is touched. Its
+sign-off configuration is ``signoff/hongze_caf_bu2.toml``. Its limits are
+release 1.3's with the cycle goal at 7,600 cycles per hypothesis.
+
+With two units every bank serves one read and one write in every cycle of a
+stage, so the read and write crossbars grow to four by four. The second
+unit brings a butterfly with its own twiddle ROM, and the peak unit gets two
+more top-4 trackers. The top-level workload built with two units measured
+7,445 cycles per hypothesis in R01.
+
+=====================================  ===========  ============  ===========
+Synthesis                              Release 1.0  R01, 2 units  R27
+=====================================  ===========  ============  ===========
+Standard cells (estimate 38,000)       40,010       50,745        50,696
+Flops                                  7,216        8,526         8,532
+Standard-cell area (um2)               435,948                    540,649
+Slack of the synthesis estimate (ns)                              +0.24
+=====================================  ===========  ============  ===========
+
+The R27 netlist has 50,704 cells with the eight macros. Its standard cells
+are 8,532 flops, 4 clock gates, 7,715 ``nand2``, 8,217 ``nor2``, 3,583
+inverters, 167 buffers, 2 ties and 22,476 other logic cells. Release 1.0's
+figures are those of the frozen RTL (cells and flops, R08) and the area
+from which its outline was derived (R02), and release 1.3's own synthesis
+of its patched RTL gave 40,014 cells. The derivative is 27% larger in cells
+and 24% in area than release 1.0, and 49 cells smaller than the first
+two-unit synthesis of R01.
+
+Outline
+~~~~~~~
+
+The outline follows release 1.0's rule (section Floorplan): the
+standard-cell area of synthesis plus the macro area at 45% starting
+utilization, a die 1.4 wide by 1 high, and the process monitor's keep-out of
+15% of the width by 20% of the height in the north-east corner. While the
+RTL is open the floorplan derives it from each synthesis, and it is fixed
+as numbers at the derivative's RTL freeze (design review, DV-03). The
+figures below are derived from R27's area and were used in R29. They are
+not final.
+
+=======================================  ====================================
+Item, derived before the RTL freeze      Value
+=======================================  ====================================
+Core area needed at 45%                  5,425,896 um2
+Die                                      2,781.62 x 1,988.32 um (5.531 mm2)
+Core                                     (10.12, 10.88) to (2,771.50, 1,977.44)
+Core size                                2,761.38 x 1,966.56 um, 5,430,419 um2
+Against release 1.0's die                59.80 um wider, 43.52 um higher
+=======================================  ====================================
+
+The macros keep release 1.0's arrangement, in which the ``dout1`` edge of
+every macro faces the spine. The height that the larger die adds goes into
+the spine, and the width into the front-end column. The two butterflies,
+each with its top-4 trackers, sit side by side in the eastern spine between
+the bank rows.
+
+Power grid and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid has release 1.2's connection from the start: every crossing of a
+met5 stripe with a macro ring gets two via4 cuts under a met5 widening. The
+stripe offset is chosen so that no stripe meets a ring at its end, where
+release 1.0 left eight crossings without a via.
+
+The core clock gets a planned trunk along the spine, and the tree builder
+builds the levels below it. Its figures follow with the first routed
+layout. The first placement, R29, met setup at the slow corner with
++0.239 ns on ideal clocks. The power on the two-unit workload has not been
+measured yet. Figures are added here by run as the work goes on.
+
 Open items
 ----------
 

@@ -344,6 +344,48 @@ The 12 turnaround cycles of a stage hold the 9-cycle butterfly path, the
 issue of the first read and the block-exponent update. With two units the
 limit leaves 18 cycles of turnaround per stage, and with one unit 12.
 
+Sizes and releases
+------------------
+
+The top's parameter ``BUTTERFLY_UNITS`` sets the number of butterfly units,
+1 or 2, and ``CONFIG[1:0]`` reads it. The size changes only how many
+butterflies a stage issues in each cycle and in which order (section Bank
+mapping and schedule), so a search gives the same records at either size.
+At the ports only the cycle count, and with it ``LAST_CYCLES``, differs.
+
+Releases 1.0 to 1.3 are built with one unit. Release 2.0 is the derivative
+with two: the function of release 1.3, with its revision field
+``CONFIG[27:24]`` reading 1, built with ``BUTTERFLY_UNITS = 2`` on a layout
+of its own. Software tells it from release 1.3 by ``CONFIG[1:0]``.
+
+================================================  ==============  ==============
+Size                                              One unit        Two units
+================================================  ==============  ==============
+Releases                                          1.0 to 1.3      2.0
+``CONFIG[1:0]``                                   1               2
+Cycles per hypothesis, limit                      about 12,600    7,600
+Hypotheses per second at 83.3 MHz, at the limit   about 6,600     about 11,000
+================================================  ==============  ==============
+
+For the chip, release 2.0 differs from release 1.3 as follows. Its ports,
+register map and result words are those of release 1.3.
+
+* Throughput. The block completes about 1.7 times as many hypotheses each
+  second as with one unit (table above), so a search with the same step
+  limit ends sooner.
+* Outline. The second butterfly unit with its twiddle ROM, two more top-4
+  trackers in the peak unit and the wider bank crossbars make the logic
+  larger. The outline of release 2.0 is derived from its own synthesized
+  area by release 1.0's rule, with the process monitor's keep-out again in
+  the north-east corner, and it is fixed at the derivative's RTL freeze.
+  Hongze-CAF implementation, section Release 2.0: the derivative with two
+  butterfly units, gives it. The block is larger than releases 1.0 to 1.3,
+  so a chip planned for them needs a new place for it.
+* Power. The block draws more power with the second unit, because it has
+  more logic and completes more hypotheses each second. The same section of
+  the implementation notes gives the figure measured on the two-unit
+  workload.
+
 Clocks
 ------
 
