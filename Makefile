@@ -9,7 +9,8 @@ PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
 include flow/content.mk
 
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_DIR ?= rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 # Synthesis reads the functional constraints from constraints/.
 SYNTH_SDC ?= $(firstword $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP).sdc))
@@ -141,10 +142,13 @@ include flow/current_density.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/bu2.mk
+include flow/bu2_grid.mk
 include flow/equiv_final.mk
 include flow/supply_eco.mk
 include tests/unit/io_bench.mk
 include tests/unit/reset_window.mk
+include tests/unit/bu2.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan

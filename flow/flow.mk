@@ -19,8 +19,14 @@ SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 # stamps below, which remove the results that a change makes stale.
 SYNTH_COPIES = $(foreach file,1_2_yosys.v 1_2_yosys.sdc,$(wildcard $(abspath $(FLOW_RESULTS))/$(file)))
 STOCK_FLOW_SOURCES = flow/global_route.tcl constraints/hongze_caf.sdc
+# A derivative gives its own design configuration, which includes this one, and its own floorplan
+# script and sources (flow/bu2.mk).
+FLOW_CONFIG ?= flow/config.mk
+FLOW_EXTRA_SOURCES ?=
+FLOORPLAN_SCRIPT ?= scripts/floorplan.py
+FLOORPLAN_SOURCES ?= scripts/floorplan.py
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
 	SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) CELL_LIST_DIR=$(abspath $(CELL_LIST_DIR)) \
 	FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	NUM_CORES=$(FLOW_THREADS) $(PNR_FLOW_VARS) \
@@ -43,9 +49,9 @@ $(VIEWS_DIR)/views.done: $(SRAM_VIEWS_CONTENT)
 FLOORPLAN_DIE ?= 2721.82 1944.80
 
 floorplan-scripts: $(FLOORPLAN_DIR)/floorplan.mk
-FLOORPLAN_CONTENT := $(call content_stamp,floorplan,scripts/floorplan.py)
+FLOORPLAN_CONTENT := $(call content_stamp,floorplan,$(FLOORPLAN_SOURCES))
 $(FLOORPLAN_DIR)/floorplan.mk: $(FLOORPLAN_CONTENT) $(SYNTH_NETLIST)
-	python3 scripts/floorplan.py --netlist $(SYNTH_NETLIST) \
+	python3 $(FLOORPLAN_SCRIPT) --netlist $(SYNTH_NETLIST) \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		--lef $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 		--lef $(SRAM_KIT)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
@@ -57,7 +63,8 @@ CTS_HOOKS = flow/pre_cts.tcl flow/post_cts.tcl flow/capture_clock.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
 PLACE_HOOKS = $(addprefix flow/,dont_use.tcl scan_replace.tcl capture_flops.tcl site_search.tcl \
 	sram_pin_inverters.tcl scan_stitch.tcl tie_padding.tcl)
-FLOW_INPUTS_CONTENT := $(call content_stamp,flow_inputs,$(PLACE_HOOKS) flow/config.mk constraints/hongze_caf.sdc)
+FLOW_INPUTS_CONTENT := $(call content_stamp,flow_inputs,$(PLACE_HOOKS) flow/config.mk constraints/hongze_caf.sdc \
+	$(FLOW_EXTRA_SOURCES))
 CTS_HOOKS_CONTENT := $(call content_stamp,cts_hooks,$(CTS_HOOKS))
 ROUTE_HOOKS_CONTENT := $(call content_stamp,route_hooks,$(ROUTE_HOOKS))
 FLOW_INPUTS = $(FLOORPLAN_DIR)/floorplan.mk $(VIEWS_DIR)/views.done $(CELL_LIST_DIR)/dont_use.txt \

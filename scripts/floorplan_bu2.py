@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Floorplan of the derivative with two butterfly units.
+
+Release 1.0's outline rule and macro arrangement, with the two butterfly units and their peak
+trackers held side by side in the eastern spine, and the stripe plan of the derivative's grid.
+The files written are generated, as floorplan.py's are.
+"""
+
+import floorplan
+
+UNITS = 2
+LANES = 2 * UNITS
+REGION_MARGIN = 10.0
+
+original_write_macros = floorplan.write_macros
+
+
+def unit_regions(outline):
+    core_x0, core_y0, core_x1, core_y1 = outline["core"]
+    spine_bottom, spine_top = outline["spine"]
+    west = outline["front_end"][1] + REGION_MARGIN
+    east = core_x1 - REGION_MARGIN
+    width = (east - west) / UNITS
+    regions = []
+    for unit in range(UNITS):
+        x0 = floorplan.snap_down(west + unit * width, floorplan.SITE_WIDTH, core_x0)
+        x1 = floorplan.snap_down(west + (unit + 1) * width, floorplan.SITE_WIDTH, core_x0)
+        regions.append((unit, x0, spine_bottom + REGION_MARGIN, x1, spine_top - REGION_MARGIN))
+    return regions
+
+
+def write_macros(path, outline, macros):
+    original_write_macros(path, outline, macros)
+    lines = [
+        "",
+        "# Butterfly units",
+        "# Each unit and the peak trackers of its two lanes (2u and 2u + 1) sit in their own half of the",
+        "# eastern spine, between the bank rows. The regions are inclusive: other logic may share them.",
+        "# A peak unit register of W bits over the lanes belongs to lane index / (W / lanes).",
+        f"set lanes {LANES}",
+        "set widths [dict create]",
+        "foreach inst [$block getInsts] {",
+        "    if {[regexp {^u_peak_unit\\.(\\w+)\\\\\\[([0-9]+)\\\\\\]} [$inst getName] -> base index]} {",
+        "        if {![dict exists $widths $base] || [dict get $widths $base] <= $index} {",
+        "            dict set widths $base [expr {$index + 1}]",
+        "        }",
+        "    }",
+        "}",
+        "",
+        "# Registers of each unit: its butterfly, and the tracker registers of its lanes",
+        "set owner [dict create]",
+        "foreach inst [$block getInsts] {",
+        "    set name [$inst getName]",
+        "    if {[regexp {^u_fft_engine\\.g_butterfly\\\\\\[([0-9]+)\\\\\\]\\.} $name -> unit]} {",
+        "        dict set owner $name $unit",
+        "    } elseif {[regexp {^u_peak_unit\\.(\\w+)\\\\\\[([0-9]+)\\\\\\]} $name -> base index]} {",
+        "        set width [dict get $widths $base]",
+        "        if {$width % $lanes == 0} {",
+        "            dict set owner $name [expr {$index / ($width / $lanes) / 2}]",
+        "        }",
+        "    }",
+        "}",
+        "",
+        "# Logic of each unit: the cells in the fan-in of its registers, back to other registers,",
+        "# that no other unit's registers reach. The placer would otherwise pull the registers into",
+        "# the region and leave the logic between them outside.",
+        "proc fanin_logic {inst} {",
+        "    set found {}",
+        "    set queue [list $inst]",
+        "    set seen [dict create]",
+        "    while {[llength $queue] > 0} {",
+        "        set queue [lassign $queue current]",
+        "        foreach iterm [$current getITerms] {",
+        "            if {![$iterm isInputSignal]} {",
+        "                continue",
+        "            }",
+        "            set net [$iterm getNet]",
+        "            if {$net eq \"NULL\" || [$net getSigType] ne \"SIGNAL\"} {",
+        "                continue",
+        "            }",
+        "            foreach driver [$net getITerms] {",
+        "                if {![$driver isOutputSignal]} {",
+        "                    continue",
+        "                }",
+        "                set cell [$driver getInst]",
+        "                set master [$cell getMaster]",
+        "                if {[$master isBlock] || [$master isSequential] || [dict exists $seen [$cell getName]]} {",
+        "                    continue",
+        "                }",
+        "                dict set seen [$cell getName] 1",
+        "                lappend found $cell",
+        "                lappend queue $cell",
+        "            }",
+        "        }",
+        "    }",
+        "    return $found",
+        "}",
+        "set logic_owner [dict create]",
+        "dict for {name unit} $owner {",
+        "    foreach cell [fanin_logic [$block findInst $name]] {",
+        "        set cell_name [$cell getName]",
+        "        if {![dict exists $owner $cell_name]} {",
+        "            set shared [expr {[dict exists $logic_owner $cell_name] && [dict get $logic_owner $cell_name] != $unit}]",
+        "            dict set logic_owner $cell_name [expr {$shared ? -1 : $unit}]",
+        "        }",
+        "    }",
+        "}",
+        "",
+        "foreach {unit x0 y0 x1 y1} {",
+    ]
+    for unit, x0, y0, x1, y1 in unit_regions(outline):
+        lines.append(f"    {unit} {' '.join(floorplan.tcl_number(v) for v in (x0, y0, x1, y1))}")
+    lines += [
+        "} {",
+        "    set region [odb::dbRegion_create $block butterfly_$unit]",
+        "    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \\",
+        "        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]",
+        "    $region setRegionType INCLUSIVE",
+        "    set group [odb::dbGroup_create $region butterfly_$unit]",
+        "    set registers 0",
+        "    set logic 0",
+        "    dict for {name owner_unit} $owner {",
+        "        if {$owner_unit == $unit} {",
+        "            $group addInst [$block findInst $name]",
+        "            incr registers",
+        "        }",
+        "    }",
+        "    dict for {name owner_unit} $logic_owner {",
+        "        if {$owner_unit == $unit} {",
+        "            $group addInst [$block findInst $name]",
+        "            incr logic",
+        "        }",
+        "    }",
+        "    if {$registers == 0 || $logic == 0} {",
+        "        error \"floorplan: butterfly unit $unit has $registers registers and $logic logic cells\"",
+        "    }",
+        "    puts \"floorplan: butterfly unit $unit, $registers registers and $logic logic cells in $x0 $y0 $x1 $y1\"",
+        "}",
+        "",
+    ]
+    with open(path, "a") as stream:
+        stream.write("\n".join(lines))
+
+
+if __name__ == "__main__":
+    floorplan.write_macros = write_macros
+    floorplan.main()
