@@ -38,7 +38,7 @@ $(BU2_DESIGN): $(BU2_SOURCE_CONTENT)
 BU2_MAKE = $(MAKE) --no-print-directory BU2_INNER=1 BUILD=$(BU2_BUILD) BUTTERFLY_UNITS=2 \
 	SYNTH_DIR=$(BU2_BUILD)/synth RTL_DIR=$(BU2_SRC)/rtl FLOW_BUILD=$(BU2_BUILD)/flow \
 	FLOW_CONFIG=flow/bu2/config.mk FLOW_EXTRA_SOURCES="flow/bu2/config.mk $(BU2_FLOW_HOOKS)" \
-	FLOORPLAN_SCRIPT=scripts/floorplan_bu2.py FLOORPLAN_SOURCES="scripts/floorplan.py scripts/floorplan_bu2.py" \
+	FLOORPLAN_SCRIPT=scripts/floorplan_bu2.py FLOORPLAN_SOURCES="scripts/floorplan.py scripts/floorplan_bu2.py scripts/pdn_plan.py" \
 	FLOORPLAN_DIE="$(BU2_DIE)"
 BU2_FLOW_HOOKS := flow/pdn_macro_vias.tcl
 
@@ -46,3 +46,63 @@ ifndef BU2_INNER
 bu2-%: $(BU2_DESIGN)
 	$(BU2_MAKE) $*
 endif
+
+# Layout files of the derivative, for the targets below that run in this Makefile
+BU2_RESULTS := $(BU2_BUILD)/flow/work/results/sky130hd/hongze_caf/base
+BU2_PLACED_DEF := $(BU2_RESULTS)/3_5_place_dp.def
+
+# Continuous integration of the derivative, the design under work: its patched copy with the model's
+# tests and the overlap test, the function checks of its configuration with coverage and mutants, and
+# the flow through placement with the early sign-off, the proof of the placed netlist and the placed
+# checks.
+.PHONY: ci-bu2
+
+ci-bu2: cells
+	$(MAKE) bu2-source
+	$(MAKE) bu2-model-tests reset-overlap-bu2 test-reset-overlap-bu2
+	signoff run signoff/hongze_caf_bu2.toml --only lock,design,bench,coverage,mutants -j 8 \
+		--out $(BUILD)/signoff/ci_bu2_function
+	$(MAKE) bu2-synth
+	$(MAKE) bu2-test-check-cells bu2-check-cells
+	$(MAKE) bu2-place
+	$(MAKE) bu2-check-cells CHECK_FILES=$(BU2_PLACED_DEF)
+	$(MAKE) bu2-check-placed bu2-test-check-placed
+	$(MAKE) bu2-equiv-place bu2-test-equiv-place
+	signoff run signoff/hongze_caf_bu2.toml --early $(BU2_PLACED_DEF) -j 8 --out $(BUILD)/signoff/ci_bu2_early
+	$(MAKE) bu2-check-floorplan bu2-test-check-floorplan
+	$(MAKE) bu2-check-resets bu2-test-check-resets RESET_CHECK_NETLIST=$(BU2_BUILD)/equiv/$(TOP)_place.v
+	$(MAKE) bu2-xprop bu2-test-xprop
+	$(MAKE) bu2-scan-shift bu2-test-scan-shift
+	$(MAKE) bu2-check-capture-flops bu2-test-check-capture-flops
+	$(MAKE) bu2-check-sram-drivers bu2-test-check-sram-drivers SRAM_PIN_LAYOUT=$(BU2_RESULTS)/3_place.odb \
+		SRAM_PIN_SPEF= SRAM_PIN_CORNERS=slow
+	$(MAKE) bu2-check-supply-grid bu2-test-check-supply-grid SUPPLY_GRID_DEF=$(BU2_PLACED_DEF)
+
+# Sign-off layout of the derivative: the flow to GDS and the layout picture
+.PHONY: bu2-layout signoff-own-bu2
+
+bu2-layout: $(BU2_DESIGN)
+	$(BU2_MAKE) final layout-picture
+
+# The project's own checks on the derivative's final layout. Each is run whatever the others give; a
+# failure whose key stands in signoff/pending with the verdict that the row gives is reported as open.
+BU2_IR_DIR := $(BUILD)/signoff/hongze_caf_bu2/ir
+BU2_OWN = ( $(call own_check,$(1),$(2),$(3)) ) || status=1;
+
+signoff-own-bu2: $(BU2_DESIGN)
+	status=0; \
+	$(call BU2_OWN,check-cells-bu2,bu2-check-cells CHECK_FILES='$$(CELL_CHECK_FILES)',FAIL) \
+	$(call BU2_OWN,check-floorplan-bu2,bu2-check-floorplan,FAIL) \
+	$(call BU2_OWN,check-resets-bu2,bu2-check-resets RESET_CHECK_NETLIST='$$(FLOW_RESULTS)/6_final.v',OFFENDER) \
+	$(call BU2_OWN,xprop-bu2,bu2-xprop,unknown) \
+	$(call BU2_OWN,scan-shift-bu2,bu2-scan-shift SCAN_LAYOUT='$$(FLOW_RESULTS)/6_final.odb' SCAN_DIR='$$(BUILD)/scan/final',FAIL) \
+	$(call BU2_OWN,check-capture-flops-bu2,bu2-check-capture-flops CAPTURE_DEF='$$(FINAL_DEF)',FAIL) \
+	$(call BU2_OWN,check-sram-drivers-bu2,bu2-check-sram-drivers,FAIL) \
+	$(call BU2_OWN,check-capture-hold-bu2,bu2-check-capture-hold bu2-test-check-capture-hold,FAIL) \
+	$(call BU2_OWN,clock-trees-bu2,bu2-clock-trees bu2-test-clock-trees,FAIL) \
+	$(call BU2_OWN,power-sources-bu2,bu2-power-sources-bu2,FAIL) \
+	$(call BU2_OWN,check-current-density-bu2,bu2-check-current-density CURRENT_IR_DIR=$(BU2_IR_DIR) \
+		CURRENT_SOURCES=signoff/power_sources_bu2.toml,^FAIL current density) \
+	$(call BU2_OWN,check-supply-grid-bu2,bu2-check-supply-grid bu2-test-check-supply-grid,FAIL) \
+	$(call BU2_OWN,equiv-final-bu2,bu2-equiv-final-base,Verdict) \
+	exit $$status

@@ -6,11 +6,14 @@ trackers held side by side in the eastern spine, and the stripe plan of the deri
 The files written are generated, as floorplan.py's are.
 """
 
+import argparse
+
 import floorplan
+import pdn_plan
 
 UNITS = 2
 LANES = 2 * UNITS
-REGION_MARGIN = 10.0
+REGION_MARGIN = 60.0
 
 original_write_macros = floorplan.write_macros
 
@@ -18,14 +21,16 @@ original_write_macros = floorplan.write_macros
 def unit_regions(outline):
     core_x0, core_y0, core_x1, core_y1 = outline["core"]
     spine_bottom, spine_top = outline["spine"]
-    west = outline["front_end"][1] + REGION_MARGIN
-    east = core_x1 - REGION_MARGIN
+    west = floorplan.snap_up(outline["front_end"][1] + REGION_MARGIN, floorplan.SITE_WIDTH, core_x0)
+    east = floorplan.snap_down(core_x1 - REGION_MARGIN, floorplan.SITE_WIDTH, core_x0)
+    bottom = spine_bottom + REGION_MARGIN
+    top = spine_top - REGION_MARGIN
     width = (east - west) / UNITS
     regions = []
     for unit in range(UNITS):
         x0 = floorplan.snap_down(west + unit * width, floorplan.SITE_WIDTH, core_x0)
         x1 = floorplan.snap_down(west + (unit + 1) * width, floorplan.SITE_WIDTH, core_x0)
-        regions.append((unit, x0, spine_bottom + REGION_MARGIN, x1, spine_top - REGION_MARGIN))
+        regions.append((unit, x0, bottom, x1, top))
     return regions
 
 
@@ -36,6 +41,8 @@ def write_macros(path, outline, macros):
         "# Butterfly units",
         "# Each unit and the peak trackers of its two lanes (2u and 2u + 1) sit in their own half of the",
         "# eastern spine, between the bank rows. The regions are inclusive: other logic may share them.",
+        "# They stay 60 um clear of the macros and the column, where the crossbars and the sequencer",
+        "# meet the bank pins; regions reaching the macro edges pushed that logic out of the spine.",
         "# A peak unit register of W bits over the lanes belongs to lane index / (W / lanes).",
         f"set lanes {LANES}",
         "set widths [dict create]",
@@ -142,6 +149,16 @@ def write_macros(path, outline, macros):
         stream.write("\n".join(lines))
 
 
+def write_pdn(path, outline):
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--lef", action="append", default=[])
+    lef_paths = parser.parse_known_args()[0].lef
+    sizes = floorplan.read_lef_sizes(lef_paths)
+    macros = floorplan.place_macros(dict(outline), sizes)
+    pdn_plan.write_pdn(path, outline, macros, sizes, lef_paths)
+
+
 if __name__ == "__main__":
     floorplan.write_macros = write_macros
+    floorplan.write_pdn = write_pdn
     floorplan.main()
