@@ -17,9 +17,13 @@ RESET_WINDOW_RUNS := load:0:4 load:1:4 load:2:4 load:3:4 transform:0:1 bridge:0:
 # Runs go side by side with one simulator thread each.
 reset-window test-reset-window: SIM_THREADS := 1
 
+# Plusargs added to every run, empty for the releases with one butterfly unit
+RESET_WINDOW_PLUSARGS ?=
+
 reset_window_run_name = $(subst :,_,$(1))
-reset_window_plusargs = +test=$(word 1,$(subst :, ,$(1))) +part=$(word 2,$(subst :, ,$(1))) \
-	+parts=$(word 3,$(subst :, ,$(1))) +seed=$(RESET_WINDOW_SEED) +cases=$(abspath $(RESET_WINDOW_CASE))
+reset_window_plusargs = $(strip +test=$(word 1,$(subst :, ,$(1))) +part=$(word 2,$(subst :, ,$(1))) \
+	+parts=$(word 3,$(subst :, ,$(1))) +seed=$(RESET_WINDOW_SEED) +cases=$(abspath $(RESET_WINDOW_CASE)) \
+	$(RESET_WINDOW_PLUSARGS))
 
 # Folders for the runs $(3) of the bench on the RTL in $(1), under $(2), each run a line of $(4).
 # The simulator runs in the run folder, so the file list holds absolute paths.

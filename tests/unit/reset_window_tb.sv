@@ -144,6 +144,7 @@ module reset_window_tb;
   int unsigned seed = 1;
   int unsigned part = 0;
   int unsigned parts = 1;
+  int unsigned units = 1;
   longint unsigned watchdog_us = 600000;
   int unsigned error_count = 0;
   int unsigned error_limit = 30;
@@ -959,7 +960,7 @@ module reset_window_tb;
           "an output is unknown after the power-on resets");
     wait_service();
     reg_read(CONFIG, config_value);
-    check(config_value[1:0] == 1 && config_value[11:8] == 2 && config_value[19:16] == 8,
+    check(config_value[1:0] == units && config_value[11:8] == 2 && config_value[19:16] == 8,
           $sformatf("CONFIG %08h", config_value));
     idle_event = config_value[27:24] == 0 ? 32'h0 : 32'h10;
     check_reset_state();
@@ -970,6 +971,7 @@ module reset_window_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("part=%d", part));
     void'($value$plusargs("parts=%d", parts));
+    void'($value$plusargs("units=%d", units));
     $display("test %s, part %0d of %0d, seed %0d", test_name, part, parts, seed);
     power_on();
     case (test_name)
