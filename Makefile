@@ -249,20 +249,22 @@ test-check-placed: $(FLOW_RESULTS)/3_place.odb
 	! $(call PLACED_CHECK,$(CHECKS_DIR)/placed_bad/bad.sdc,$(CHECKS_DIR)/placed_bad) > $(CHECKS_DIR)/placed_bad/check.log 2>&1
 	grep "FAIL constraints: .* unconstrained" $(CHECKS_DIR)/placed_bad/check.log
 
-# Continuous integration: the function checks of sign-off, the flow through placement and the
-# project's own checks on its result. The SRAM pin slews are estimated from the placement.
+# Continuous integration: the function checks of every release (lock, design and bench, and the
+# overlap tests), and for the derivative under work (flow/bu2.mk) coverage, mutants, the flow through
+# placement and the project's own checks on its result. ci-flow and ci-checks run the same on release
+# 1.0's flow. The SRAM pin slews are estimated from the placement.
 PLACED_DEF := $(FLOW_RESULTS)/3_5_place_dp.def
 PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SRAM_PIN_CORNERS=slow
 
 .PHONY: ci ci-function ci-eco ci-flow ci-checks
 
-ci: ci-function ci-eco ci-flow ci-checks
+ci: ci-function ci-eco ci-bu2
 
 ci-function: cells
 	python3 -m pytest -q model/test_model.py
 	$(MAKE) io-bench test-io-bench
 	$(MAKE) reset-window test-reset-window test-reset-proofs reset-overlap test-reset-overlap
-	signoff run signoff/hongze_caf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
+	signoff run signoff/hongze_caf.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_function
 
 # Release 1.1: the patched copy, its model tests and the function checks of its configuration.
 # Release 1.2 takes release 1.1's design and bench, so only its lock and design are read here: a run
@@ -298,9 +300,9 @@ ci-checks: ci-flow
 
 # Sign-off from a clean checkout: the whole flow to GDS of release 1.0, the functional ECO of release
 # 1.1 on that layout, the metal-only ECO of release 1.2 on release 1.1, the functional ECO of release
-# 1.3 on release 1.2, the hand-off views of all four, the sign-off command on the four configurations,
-# the project's own checks on the four final layouts, and the proof of each release's routed netlist
-# against its own RTL. Misses listed in signoff/pending leave the command's verdict open. An own check
+# 1.3 on release 1.2, the hand-off views of all four, the derivative of release 2.0 to GDS, the
+# sign-off command on the five configurations, the project's own checks on the five final layouts,
+# and the proof of each release's routed netlist against its own RTL. Misses listed in signoff/pending leave the command's verdict open. An own check
 # whose key stands in signoff/pending (a key without a colon) is still run and printed, and a failure
 # with the verdict that the row describes is reported as open rather than fatal. Any other failure, a
 # crash or a missing input, stays fatal.
@@ -320,7 +322,7 @@ CURRENT_OPEN = ^FAIL current density: 1 over the limit, 0 other problems, worst 
 
 # Two runs go side by side, which the cores and memory allow (three at once ran out of memory in a
 # routing check), and the next starts when one ends. Each prints its report when all have ended.
-SIGNOFF_CONFIGS := hongze_caf hongze_caf_eco1 hongze_caf_eco2 hongze_caf_eco3
+SIGNOFF_CONFIGS := hongze_caf_bu2 hongze_caf hongze_caf_eco1 hongze_caf_eco2 hongze_caf_eco3
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
@@ -332,7 +334,7 @@ SIGNOFF_LOGS = $(BUILD)/signoff_logs
 # and this one would start the sign-off runs.
 SIGNOFF_MAKE = $(MAKE)
 
-signoff: final layout-picture eco3 views
+signoff: final layout-picture eco3 views bu2-layout
 	mkdir -p $(SIGNOFF_LOGS)
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
 		sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/CONFIG.log 2>&1'; \
@@ -342,6 +344,7 @@ signoff: final layout-picture eco3 views
 	$(SIGNOFF_MAKE) signoff-own-eco || status=1; \
 	$(SIGNOFF_MAKE) signoff-own-eco2 || status=1; \
 	$(SIGNOFF_MAKE) signoff-own-eco3 || status=1; \
+	$(SIGNOFF_MAKE) signoff-own-bu2 || status=1; \
 	$(SIGNOFF_MAKE) equiv-final test-equiv-final || status=1; exit $$status
 
 signoff-own:

@@ -38,6 +38,7 @@ $(BU2_DESIGN): $(BU2_SOURCE_CONTENT)
 BU2_MAKE = $(MAKE) --no-print-directory BU2_INNER=1 BUILD=$(BU2_BUILD) BUTTERFLY_UNITS=2 \
 	SYNTH_DIR=$(BU2_BUILD)/synth RTL_DIR=$(BU2_SRC)/rtl FLOW_BUILD=$(BU2_BUILD)/flow \
 	FLOW_CONFIG=flow/bu2/config.mk FLOW_EXTRA_SOURCES="flow/bu2/config.mk $(BU2_FLOW_HOOKS)" \
+	FLOW_CTS_EXTRA_SOURCES="flow/bu2/pre_cts.tcl flow/bu2/post_cts.tcl" \
 	FLOORPLAN_SCRIPT=scripts/floorplan_bu2.py FLOORPLAN_SOURCES="scripts/floorplan.py scripts/floorplan_bu2.py scripts/pdn_plan.py" \
 	FLOORPLAN_DIE="$(BU2_DIE)"
 BU2_FLOW_HOOKS := flow/pdn_macro_vias.tcl
@@ -59,7 +60,7 @@ BU2_PLACED_DEF := $(BU2_RESULTS)/3_5_place_dp.def
 
 ci-bu2: cells
 	$(MAKE) bu2-source
-	$(MAKE) bu2-model-tests reset-overlap-bu2 test-reset-overlap-bu2
+	$(MAKE) bu2-model-tests reset-overlap-bu2 test-reset-overlap-bu2 proof-peak-merge-bu2
 	signoff run signoff/hongze_caf_bu2.toml --only lock,design,bench,coverage,mutants -j 8 \
 		--out $(BUILD)/signoff/ci_bu2_function
 	$(MAKE) bu2-synth
@@ -90,7 +91,7 @@ BU2_IR_DIR := $(BUILD)/signoff/hongze_caf_bu2/ir
 BU2_OWN = ( $(call own_check,$(1),$(2),$(3)) ) || status=1;
 
 signoff-own-bu2: $(BU2_DESIGN)
-	status=0; \
+	@status=0; \
 	$(call BU2_OWN,check-cells-bu2,bu2-check-cells CHECK_FILES='$$(CELL_CHECK_FILES)',FAIL) \
 	$(call BU2_OWN,check-floorplan-bu2,bu2-check-floorplan,FAIL) \
 	$(call BU2_OWN,check-resets-bu2,bu2-check-resets RESET_CHECK_NETLIST='$$(FLOW_RESULTS)/6_final.v',OFFENDER) \
@@ -106,3 +107,25 @@ signoff-own-bu2: $(BU2_DESIGN)
 	$(call BU2_OWN,check-supply-grid-bu2,bu2-check-supply-grid bu2-test-check-supply-grid,FAIL) \
 	$(call BU2_OWN,equiv-final-bu2,bu2-equiv-final-base,Verdict) \
 	exit $$status
+
+# Placed and routed setup slack of the routed layout's worst endpoints, side by side: placement times
+# ideal clocks, so the tree's latency and its variation show only in the routed figure.
+PATH_SLACK_DIR = $(BU2_BUILD)/checks/path_slack
+PATH_SLACK = VIEWS_DIR=$(BU2_BUILD)/flow/views CAF_SDC=constraints/hongze_caf.sdc \
+	PATH_ENDPOINTS=$(PATH_SLACK_DIR)/endpoints.txt $(PNR_RUN) flow/path_slack.tcl
+
+.PHONY: bu2-path-slack
+
+bu2-path-slack:
+	mkdir -p $(PATH_SLACK_DIR)
+	PATH_COUNT=20 LAYOUT_IN=$(BU2_RESULTS)/6_final.odb SPEF_IN=$(BU2_RESULTS)/6_final.spef $(PATH_SLACK) \
+		> $(PATH_SLACK_DIR)/routed.log 2>&1 || { tail -5 $(PATH_SLACK_DIR)/routed.log; exit 1; }
+	LAYOUT_IN=$(BU2_RESULTS)/3_place.odb $(PATH_SLACK) > $(PATH_SLACK_DIR)/placed.log 2>&1 \
+		|| { tail -5 $(PATH_SLACK_DIR)/placed.log; exit 1; }
+	grep -h "^slack " $(PATH_SLACK_DIR)/placed.log | sort -k4 > $(PATH_SLACK_DIR)/placed.txt
+	grep -h "^slack " $(PATH_SLACK_DIR)/routed.log | sort -k4 > $(PATH_SLACK_DIR)/routed.txt
+	join -1 4 -2 4 -o 1.4,1.3,2.3 $(PATH_SLACK_DIR)/placed.txt $(PATH_SLACK_DIR)/routed.txt \
+		| awk '{ printf "%-72s placed %7.3f routed %7.3f change %+7.3f\n", $$1, $$2, $$3, $$3 - $$2 }' \
+		| sort -k5 -g > $(PATH_SLACK_DIR)/path_slack.txt
+	test $$(wc -l < $(PATH_SLACK_DIR)/path_slack.txt) -eq $$(wc -l < $(PATH_SLACK_DIR)/endpoints.txt)
+	cat $(PATH_SLACK_DIR)/path_slack.txt
