@@ -23,6 +23,7 @@ STOCK_FLOW_SOURCES = flow/global_route.tcl constraints/hongze_caf.sdc
 # script and sources (flow/bu2.mk).
 FLOW_CONFIG ?= flow/config.mk
 FLOW_EXTRA_SOURCES ?=
+FLOW_CTS_EXTRA_SOURCES ?=
 FLOORPLAN_SCRIPT ?= scripts/floorplan.py
 FLOORPLAN_SOURCES ?= scripts/floorplan.py
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -59,7 +60,7 @@ $(FLOORPLAN_DIR)/floorplan.mk: $(FLOORPLAN_CONTENT) $(SYNTH_NETLIST)
 
 # The stock flow tracks few of its hook scripts. A change of the inputs up to placement starts it
 # afresh, and a change of a later hook removes the results from its stage on.
-CTS_HOOKS = flow/pre_cts.tcl flow/post_cts.tcl flow/capture_clock.tcl
+CTS_HOOKS = flow/pre_cts.tcl flow/post_cts.tcl flow/capture_clock.tcl $(FLOW_CTS_EXTRA_SOURCES)
 ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
 PLACE_HOOKS = $(addprefix flow/,dont_use.tcl scan_replace.tcl capture_flops.tcl site_search.tcl \
 	sram_pin_inverters.tcl scan_stitch.tcl tie_padding.tcl)

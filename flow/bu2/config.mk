@@ -12,3 +12,9 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_macro_vias.tcl
 # the gaps between the banks (2,400 tracks of global-route overflow). At 0.65 the logic stays in
 # the spine and global routing ends with 11 tracks over.
 export PLACE_DENSITY = 0.65
+
+# Clock tree
+# clk_core runs on a planned trunk up the column and along the spine, with the tree builder below
+# its taps; the branches are evened out after the tree, ahead of the release's timing repair.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/bu2/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/bu2/post_cts.tcl
