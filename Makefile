@@ -144,6 +144,7 @@ include flow/eco2.mk
 include flow/eco3.mk
 include flow/bu2.mk
 include flow/bu2_grid.mk
+include flow/unit_counts.mk
 include flow/equiv_final.mk
 include flow/supply_eco.mk
 include tests/unit/io_bench.mk
