@@ -16,8 +16,10 @@ BU2_SOURCE_CONTENT := $(call content_stamp,bu2_source,$(ECO_PATCH) $(ECO3_PATCH)
 	scripts/eco_design.py)
 
 # Outline: empty while the RTL is open, so that the floorplan script derives it from the synthesized
-# area at 45% on 1.4 : 1; the die (WIDTH HEIGHT in um) is written here at the RTL freeze.
+# area at 45% on 1.4 : 1. At the RTL freeze the die (WIDTH HEIGHT in um) and the core (X0 Y0 X1 Y1)
+# are written here, and the floorplan stops if the die no longer gives that core.
 BU2_DIE ?=
+BU2_CORE ?=
 
 .PHONY: bu2-source
 
@@ -40,7 +42,8 @@ BU2_MAKE = $(MAKE) --no-print-directory BU2_INNER=1 BUILD=$(BU2_BUILD) BUTTERFLY
 	FLOW_CONFIG=flow/bu2/config.mk FLOW_EXTRA_SOURCES="flow/bu2/config.mk $(BU2_FLOW_HOOKS)" \
 	FLOW_CTS_EXTRA_SOURCES="flow/bu2/pre_cts.tcl flow/bu2/post_cts.tcl" \
 	FLOORPLAN_SCRIPT=scripts/floorplan_bu2.py FLOORPLAN_SOURCES="scripts/floorplan.py scripts/floorplan_bu2.py scripts/pdn_plan.py" \
-	FLOORPLAN_DIE="$(BU2_DIE)"
+	FLOORPLAN_DIE="$(BU2_DIE)" FLOORPLAN_ARGS="$(if $(BU2_CORE),--core $(BU2_CORE))" \
+	FLOORPLAN_SETTINGS="die $(or $(BU2_DIE),derived) core $(or $(BU2_CORE),derived)"
 BU2_FLOW_HOOKS := flow/pdn_macro_vias.tcl
 
 ifndef BU2_INNER

@@ -26,6 +26,8 @@ FLOW_EXTRA_SOURCES ?=
 FLOW_CTS_EXTRA_SOURCES ?=
 FLOORPLAN_SCRIPT ?= scripts/floorplan.py
 FLOORPLAN_SOURCES ?= scripts/floorplan.py
+FLOORPLAN_ARGS ?=
+FLOORPLAN_SETTINGS ?=
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
 	SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) CELL_LIST_DIR=$(abspath $(CELL_LIST_DIR)) \
@@ -50,13 +52,13 @@ $(VIEWS_DIR)/views.done: $(SRAM_VIEWS_CONTENT)
 FLOORPLAN_DIE ?= 2721.82 1944.80
 
 floorplan-scripts: $(FLOORPLAN_DIR)/floorplan.mk
-FLOORPLAN_CONTENT := $(call content_stamp,floorplan,$(FLOORPLAN_SOURCES))
+FLOORPLAN_CONTENT := $(call content_stamp,floorplan,$(FLOORPLAN_SOURCES),$(FLOORPLAN_SETTINGS))
 $(FLOORPLAN_DIR)/floorplan.mk: $(FLOORPLAN_CONTENT) $(SYNTH_NETLIST)
 	python3 $(FLOORPLAN_SCRIPT) --netlist $(SYNTH_NETLIST) \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		--lef $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 		--lef $(SRAM_KIT)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-		$(if $(FLOORPLAN_DIE),--die $(FLOORPLAN_DIE)) --out $(FLOORPLAN_DIR)
+		$(if $(FLOORPLAN_DIE),--die $(FLOORPLAN_DIE)) $(FLOORPLAN_ARGS) --out $(FLOORPLAN_DIR)
 
 # The stock flow tracks few of its hook scripts. A change of the inputs up to placement starts it
 # afresh, and a change of a later hook removes the results from its stage on.

@@ -158,7 +158,26 @@ def write_pdn(path, outline):
     pdn_plan.write_pdn(path, outline, macros, sizes, lef_paths)
 
 
+def checked_outline(core):
+    fixed_outline = floorplan.fixed_outline
+
+    def outline(width, height):
+        result = fixed_outline(width, height)
+        if any(abs(a - b) > 0.005 for a, b in zip(result["core"], core)):
+            floorplan.sys.exit(f"floorplan: the die gives the core {result['core']}, not the frozen {tuple(core)}")
+        return result
+    return outline
+
+
 if __name__ == "__main__":
+    import sys
+    if "--core" in sys.argv:
+        index = sys.argv.index("--core")
+        core = [float(value) for value in sys.argv[index + 1:index + 5]]
+        del sys.argv[index:index + 5]
+        if "--die" not in sys.argv or len(core) != 4:
+            sys.exit("floorplan: --core needs four numbers and a --die")
+        floorplan.fixed_outline = checked_outline(core)
     floorplan.write_macros = write_macros
     floorplan.write_pdn = write_pdn
     floorplan.main()
