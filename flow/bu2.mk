@@ -44,7 +44,7 @@ BU2_MAKE = $(MAKE) --no-print-directory BU2_INNER=1 BUILD=$(BU2_BUILD) BUTTERFLY
 	FLOORPLAN_SCRIPT=scripts/floorplan_bu2.py FLOORPLAN_SOURCES="scripts/floorplan.py scripts/floorplan_bu2.py scripts/pdn_plan.py" \
 	FLOORPLAN_DIE="$(BU2_DIE)" FLOORPLAN_ARGS="$(if $(BU2_CORE),--core $(BU2_CORE))" \
 	FLOORPLAN_SETTINGS="die $(or $(BU2_DIE),derived) core $(or $(BU2_CORE),derived)"
-BU2_FLOW_HOOKS := flow/pdn_macro_vias.tcl
+BU2_FLOW_HOOKS := flow/pdn_macro_vias.tcl flow/bu2/sram_pin_diodes.tcl
 
 ifndef BU2_INNER
 bu2-%: $(BU2_DESIGN)

@@ -149,6 +149,20 @@ def write_macros(path, outline, macros):
         stream.write("\n".join(lines))
 
 
+def write_tapcell(path):
+    original_write_tapcell(path)
+    with open(path, "a") as stream:
+        stream.write("\n".join([
+            "",
+            "# Diodes at the SRAM inputs of nets that reach two macros",
+            "source $::env(FLOW_SCRIPTS)/bu2/sram_pin_diodes.tcl",
+            "",
+        ]))
+
+
+original_write_tapcell = floorplan.write_tapcell
+
+
 def write_pdn(path, outline):
     parser = argparse.ArgumentParser(add_help=False)
     parser.add_argument("--lef", action="append", default=[])
@@ -179,5 +193,6 @@ if __name__ == "__main__":
             sys.exit("floorplan: --core needs four numbers and a --die")
         floorplan.fixed_outline = checked_outline(core)
     floorplan.write_macros = write_macros
+    floorplan.write_tapcell = write_tapcell
     floorplan.write_pdn = write_pdn
     floorplan.main()

@@ -58,7 +58,7 @@ proc add_delay {inst} {
     site_place $buffer $spot
     lassign $spot - x y
     site_take delay_taken $y $x [expr {$x + [$delay_master getWidth]}]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     set kept [list [$upper isDoNotTouch] [$inst isDoNotTouch]]
     $upper setDoNotTouch 0

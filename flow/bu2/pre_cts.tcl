@@ -93,8 +93,9 @@ proc trunk_buffer {level name x y input output} {
     return $inst
 }
 
+# A net never takes its driver's name, which a netlist reader would refuse.
 proc trunk_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
