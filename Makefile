@@ -259,7 +259,23 @@ PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SR
 
 .PHONY: ci ci-function ci-eco ci-flow ci-checks
 
-ci: ci-function ci-eco ci-bu2
+# The three parts share only the cell list, so they run side by side, each in a make of its own, and
+# each part's log is printed as it ends. ci fails if any part fails.
+CI_LOGS = $(BUILD)/ci_logs
+
+ci: cells
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	for part in ci-function ci-eco ci-bu2; do \
+		{ $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; echo $$? > $(CI_LOGS)/$$part.status; } & \
+	done; \
+	wait; \
+	for part in ci-function ci-eco ci-bu2; do \
+		cat $(CI_LOGS)/$$part.log; \
+		echo "$$part: exit $$(cat $(CI_LOGS)/$$part.status)"; \
+		test "$$(cat $(CI_LOGS)/$$part.status)" = 0 || status=1; \
+	done; \
+	exit $$status
 
 ci-function: cells
 	python3 -m pytest -q model/test_model.py
