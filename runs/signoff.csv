@@ -16,6 +16,23 @@ hongze_caf,setup_slack_ns,0.486745
 hongze_caf,synth_cells,40010
 hongze_caf,timed_endpoints,31235
 hongze_caf,wire_length_um,2.59115e+06
+hongze_caf_bu2,bench_cycles_per_hypothesis,7445
+hongze_caf_bu2,bench_last_cycles,7438
+hongze_caf_bu2,bench_workload_end_ns,1.82939e+06
+hongze_caf_bu2,bench_workload_start_ns,311122
+hongze_caf_bu2,cell_area_um2,655402
+hongze_caf_bu2,core_area_um2,5.43042e+06
+hongze_caf_bu2,die_area_um2,5.53075e+06
+hongze_caf_bu2,excepted_endpoints,2062
+hongze_caf_bu2,exceptions,14
+hongze_caf_bu2,hold_slack_ns,0.091817
+hongze_caf_bu2,max_delays_ns,12
+hongze_caf_bu2,period_ns,12
+hongze_caf_bu2,power_mw,133.013
+hongze_caf_bu2,setup_slack_ns,0.484309
+hongze_caf_bu2,synth_cells,50696
+hongze_caf_bu2,timed_endpoints,36503
+hongze_caf_bu2,wire_length_um,3.57434e+06
 hongze_caf_eco1,bench_cycles_per_hypothesis,12557
 hongze_caf_eco1,bench_last_cycles,12550
 hongze_caf_eco1,bench_workload_end_ns,3.05631e+06
