@@ -15,11 +15,11 @@ BU2_DESIGN := $(BU2_BUILD)/design.json
 BU2_SOURCE_CONTENT := $(call content_stamp,bu2_source,$(ECO_PATCH) $(ECO3_PATCH) $(BU2_PATCHES) $(ECO_INPUTS) \
 	scripts/eco_design.py)
 
-# Outline: empty while the RTL is open, so that the floorplan script derives it from the synthesized
-# area at 45% on 1.4 : 1. At the RTL freeze the die (WIDTH HEIGHT in um) and the core (X0 Y0 X1 Y1)
-# are written here, and the floorplan stops if the die no longer gives that core.
-BU2_DIE ?=
-BU2_CORE ?=
+# Outline fixed at the RTL freeze, derived then from 45% utilization of R27's synthesized cells and
+# the macros on a 1.4 : 1 rectangle: the die (WIDTH HEIGHT in um) and the core (X0 Y0 X1 Y1). The
+# floorplan stops if the die no longer gives that core.
+BU2_DIE ?= 2781.62 1988.32
+BU2_CORE ?= 10.12 10.88 2771.50 1977.44
 
 .PHONY: bu2-source
 
