@@ -557,9 +557,11 @@ will be among the release 2.0 rows of the runs table.
        the first sign-off run on a routed layout. The RTL freeze comes
        after that run.
      - Placed and routed slack of the same worst paths, side by side, in
-       the record of the first full pass (release 2.0 rows of the runs
-       table). Not run yet. The first placement, R29, had +0.239 ns at the
-       slow corner.
+       the record of R30 to R35 (``make bu2-path-slack`` on the layout of
+       the first full pass, R33). The 20 worst routed endpoints lost 0.18
+       ns on average and 0.43 ns at most from placement (+0.51 to +1.04 ns)
+       to routing (+0.49 to +0.63 ns). The sign-off run R33 met setup with
+       +0.484 ns, so the RTL was frozen after it with no change.
    * - DV-03
      - The outline follows from the synthesized area, and every clean build
        synthesizes again. A later synthesis setting that grows the area
@@ -569,10 +571,13 @@ will be among the release 2.0 rows of the runs table.
      - At the RTL freeze the die and core boxes go into the derivative's
        floorplan settings as numbers, as release 1.0's did. The die-area
        goal that then joins the locked limits is a window of 200 um2.
-     - ``make -n`` after a changed synthesis setting must show synthesis
-       and layout run again on the same outline, and sign-off's goal on
-       ``die_area_um2`` must pass (release 2.0 rows of the runs table).
-       Not run yet.
+     - The die and core stand in ``flow/bu2.mk`` from the RTL freeze
+       (commit ``7d470d2a0c``). In R36, ``make -n`` of the derivative's
+       placement with ``SYNTH_EFFORT=high`` showed synthesis, the floorplan
+       script with ``--die 2781.62 1988.32 --core 10.12 10.88 2771.50
+       1977.44`` and the layout run again. Sign-off reports
+       ``die_area_um2`` as 5,530,750.68 (R33); the goal on it joins the
+       locked limits after the freeze and is judged in the second part.
    * - DV-04
      - The lock now holds ``tb/``. A miss of the derivative's bench or gate
        simulation would then have no pending list to be listed on, and

@@ -8,6 +8,8 @@ size nearest the 38,000-cell estimate (R01). A hypothesis then takes at most
 about 12,600 core cycles (the specification, section Cycle budget), and the
 top-level workload measured 12,557 with one unit. The same workload built
 with two units by ``scripts/run_workload.sh 2`` measures 7,445 (R01).
+Releases 1.0 to 1.3 are built so. Release 2.0 is the same function with two
+units on a layout of its own (section Release 2.0).
 
 The layout is derived from the synthesized netlist. ``scripts/floorplan.py``
 sizes the die, places the macros and pins and writes the power grid, and the
@@ -980,76 +982,182 @@ Release 2.0: the derivative with two butterfly units
 Release 2.0 is built from the committed RTL with release 1.1's patch,
 release 1.3's patch and then ``eco/bu2_units.patch``, which sets the top's
 ``BUTTERFLY_UNITS`` default to 2. ``make bu2-source`` writes that copy to
-``build/bu2/src``, and the ``bu2-`` targets run every stage of the derivative
-in its own build folder, so no output of releases 1.0 to 1.3 is touched. Its
-sign-off configuration is ``signoff/hongze_caf_bu2.toml``. Its limits are
-release 1.3's with the cycle goal at 7,600 cycles per hypothesis.
+``build/bu2/src``, and ``make bu2-TARGET`` runs any target of the Makefile
+on the derivative, in its own build folder with its own flow settings
+(``flow/bu2/config.mk``), floorplan script (``scripts/floorplan_bu2.py``)
+and outline, so no output of releases 1.0 to 1.3 is touched. Its sign-off
+configuration is ``signoff/hongze_caf_bu2.toml``, whose limits are release
+1.3's with the cycle goal at 7,600 cycles per hypothesis.
 
 With two units every bank serves one read and one write in every cycle of a
 stage, so the read and write crossbars grow to four by four. The second
 unit brings a butterfly with its own twiddle ROM, and the peak unit gets two
-more top-4 trackers. The top-level workload built with two units measured
-7,445 cycles per hypothesis in R01.
+more top-4 trackers. The sign-off bench measures 7,445 cycles per
+hypothesis (R30, R33), as the first two-unit build did in R01.
+
+Synthesis
+~~~~~~~~~
 
 =====================================  ===========  ============  ===========
-Synthesis                              Release 1.0  R01, 2 units  R27
+Synthesis                              Release 1.3  R01, 2 units  R27
 =====================================  ===========  ============  ===========
-Standard cells (estimate 38,000)       40,010       50,745        50,696
-Flops                                  7,216        8,526         8,532
-Standard-cell area (um2)               435,948                    540,649
-Slack of the synthesis estimate (ns)                              +0.24
+Standard cells (estimate 38,000)       40,014       50,745        50,696
+Flops                                  7,221        8,526         8,532
+Standard-cell area (um2)               435,822                    540,649
+Slack of the synthesis estimate (ns)   +0.06                      +0.24
 =====================================  ===========  ============  ===========
 
-The R27 netlist has 50,704 cells with the eight macros. Its standard cells
-are 8,532 flops, 4 clock gates, 7,715 ``nand2``, 8,217 ``nor2``, 3,583
-inverters, 167 buffers, 2 ties and 22,476 other logic cells. Release 1.0's
-figures are those of the frozen RTL (cells and flops, R08) and the area
-from which its outline was derived (R02), and release 1.3's own synthesis
-of its patched RTL gave 40,014 cells. The derivative is 27% larger in cells
-and 24% in area than release 1.0, and 49 cells smaller than the first
-two-unit synthesis of R01.
+The derivative has 1.33 times the specification's estimate, and 27% more
+cells than release 1.3. Synthesized alone, the FFT engine grows by 5,700
+cells and the peak unit by 5,293, and every other unit keeps its size
+(``make bu2-unit-counts``, run record of R27 to R29).
 
-Outline
-~~~~~~~
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
 
 The outline follows release 1.0's rule (section Floorplan): the
 standard-cell area of synthesis plus the macro area at 45% starting
 utilization, a die 1.4 wide by 1 high, and the process monitor's keep-out of
-15% of the width by 20% of the height in the north-east corner. While the
-RTL is open the floorplan derives it from each synthesis, and it is fixed
-as numbers at the derivative's RTL freeze (design review, DV-03). The
-figures below are derived from R27's area and were used in R29. They are
-not final.
+15% of the width by 20% of the height in the north-east corner. It was
+derived from R27's area and is fixed as numbers in ``flow/bu2.mk`` at the
+derivative's RTL freeze (design review, DV-03), where the floorplan stops if
+the die no longer gives the same core.
 
-=======================================  ====================================
-Item, derived before the RTL freeze      Value
-=======================================  ====================================
-Core area needed at 45%                  5,425,896 um2
-Die                                      2,781.62 x 1,988.32 um (5.531 mm2)
-Core                                     (10.12, 10.88) to (2,771.50, 1,977.44)
-Core size                                2,761.38 x 1,966.56 um, 5,430,419 um2
-Against release 1.0's die                59.80 um wider, 43.52 um higher
-=======================================  ====================================
+==================================  ========================================
+Item                                Release 2.0
+==================================  ========================================
+Die                                 2,781.62 x 1,988.32 um, 5,530,751 um2
+Core                                (10.12, 10.88) to (2,771.50, 1,977.44) um
+Starting utilization                45.0% of 5,430,419 um2
+Keep-out                            (2,363.02, 1,588.48) to the die corner
+Spine                               y 594.20 to 1,107.50 um
+Front-end column                    x 1,476.14 to 1,711.66 um
+Against release 1.0's die           59.80 um wider, 43.52 um higher
+==================================  ========================================
 
-The macros keep release 1.0's arrangement, in which the ``dout1`` edge of
-every macro faces the spine. The height that the larger die adds goes into
-the spine, and the width into the front-end column. The two butterflies,
-each with its top-4 trackers, sit side by side in the eastern spine between
-the bank rows.
+The macros keep release 1.0's places relative to the edges, and the
+``dout1`` edge of every macro faces the spine. The added height goes into
+the spine and the added width into the front-end column. The two
+butterflies, each with the top-4 trackers of its two lanes, sit side by
+side in the eastern spine between the bank rows. The floorplan script puts
+each unit in an inclusive region of its own half, with the unit's
+registers, the tracker registers of its lanes (a peak-unit register of W
+bits belongs to lane index / (W / 4)) and every cell in their fan-in that
+no other unit's registers reach, about 10,000 cells a unit. The regions
+stay 60 um clear of the macros and the column, and placement runs at a
+density of 0.65. The trials that led there are in the record of R27 to
+R29: regions holding only registers left the logic outside (-9 ns), and
+regions reaching the macro edges at the stock density of 0.5 pushed the
+sequencer and the result FIFO out of the spine, which overflowed global
+routing by 10,000 tracks.
 
-Power grid and clocks
-~~~~~~~~~~~~~~~~~~~~~
+Every SRAM input whose net reaches two macros (the shared write data of
+the capture memories, 132 pins) gets a diode beside the pin before
+placement, because the sign-off antenna check gave the driver's diffusion
+to only one of the two pins and failed two such nets in R30.
 
-The grid has release 1.2's connection from the start: every crossing of a
-met5 stripe with a macro ring gets two via4 cuts under a met5 widening. The
-stripe offset is chosen so that no stripe meets a ring at its end, where
-release 1.0 left eight crossings without a via.
+Power grid
+~~~~~~~~~~
 
-The core clock gets a planned trunk along the spine, and the tree builder
-builds the levels below it. Its figures follow with the first routed
-layout. The first placement, R29, met setup at the slow corner with
-+0.239 ns on ideal clocks. The power on the two-unit workload has not been
-measured yet. Figures are added here by run as the work goes on.
+The grid step builds release 1.2's connection itself
+(``flow/pdn_macro_vias.tcl``): every crossing of a met5 stripe with a macro
+supply ring gets two via4 cuts stacked along the ring under a 3.2 um met5
+widening, which is also part of the block's supply pin. The stripe plan
+(``scripts/pdn_plan.py``) keeps the 27.2 um pitch and chooses the offset
+that keeps every stripe furthest from every ring end, 8.47 um on this
+outline, at least 0.71 um from the nearest end. The step found 472
+crossings, gave each two cuts (944 in all) and left no stripe over a ring
+end, where releases 1.0 to 1.3 leave eight crossings without a via.
+``make bu2-check-supply-grid`` holds the routed layout to that rule.
+
+Clocks
+~~~~~~
+
+The core clock runs on a planned trunk (``flow/bu2/pre_cts.tcl``). A root
+buffer at the south pin drives a riser up the front-end column to the
+spine's middle, where the four clock gates sit. Each gate, and a centre
+buffer for the ungated flops, drives its own trunk along the spine with
+spine taps every 400 um, and below each spine tap a group tap serves at
+most 512 sinks within 400 um. Each macro clock pin and each capture branch
+buffer gets a group tap of its own. The tree builder then builds only below
+the group taps. It builds each group net on its own, so the branches ended
+up to 1.3 ns apart. After the tree, ``flow/bu2/post_cts.tcl`` puts delay
+buffers in front of the early spine and group taps until each branch's
+mean arrival is within half a buffer of the latest (176 buffers in R33),
+and the release's timing repair follows.
+
+=====================================  ============  ============  ============
+Core tree at the slow corner (ns)      Release 1.3   R30, stock    R33, trunk
+=====================================  ============  ============  ============
+Flops                                  6,510         7,824         7,824
+Latency, least / mean / most           3.97 / 4.16   3.90 / 4.12   3.10 / 3.34
+                                       / 4.27        / 4.55        / 3.56
+Skew at the flops                      0.298         0.645         0.461
+SRAM clock pins, least to most         4.03 to 4.22  3.98 to 4.43  3.20 to 3.51
+Levels from the port                   10 to 12      9 to 12       7 to 11
+Clock buffers                          661           908           846
+=====================================  ============  ============  ============
+
+Release 1.3's tree is release 1.0's, which its ECOs kept. All figures come
+from ``make clock-trees`` on the routed layouts with extracted parasitics.
+R33's clock-pin slew at the typical corner reached 176.71 ps against
+sign-off's 150 ps, at the capture branch buffers, which the tree builder no
+longer buffers below, at the root buffer's 850 um riser, and at two leaves
+of 28 sinks (run record of R30 to R35). A first fix did not hold (R35), and
+the miss stands in ``signoff/pending``.
+
+The trunk takes 0.8 ns off the mean latency and one level off the deepest
+branch against the stock tree on the same placement, and its skew is 0.18
+ns lower. Its skew is still 0.16 ns over release 1.3's. The SRAM clock
+pins lie within the flops' range, and the capture flops' read-hold margin
+is +0.184 ns at the fast corner (``make bu2-check-capture-hold``, R33).
+
+Timing from placement to sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty on ideal clocks, met with +0.367 ns (R29, trial G), so no path
+called for an RTL change. The table gives the routed layout's 20 worst
+setup endpoints with their placed slack (``make bu2-path-slack``, R33
+layout, the flow's estimates at the slow corner). Placement gave +0.51 to
++1.04 ns and routing +0.49 to +0.63 ns. On average a path lost 0.18 ns,
+and at most 0.43 ns, and the ten worst are shown, close to the 0.3 ns of OCV on unshared tree latency
+that the design review expected (DV-02).
+
+===============================================================  ======  ======  ======
+Endpoint (D pin)                                                 Placed  Routed  Change
+===============================================================  ======  ======  ======
+``u_fft_engine.g_butterfly[0].u_butterfly.y_data[14]``           +0.657  +0.487  -0.170
+``u_front_end.u_farrow.g_part[0].h1_high[14]``                   +0.731  +0.509  -0.222
+``u_front_end.u_farrow.g_part[0].h2_high[26]``                   +0.829  +0.521  -0.308
+``u_front_end.u_farrow.g_part[0].h2_high[18]``                   +0.860  +0.525  -0.335
+``u_fft_engine.g_butterfly[1].u_butterfly.imag_sine_low[21]``    +0.511  +0.526  +0.015
+``u_front_end.u_farrow.g_part[1].h0_high[14]``                   +0.582  +0.563  -0.019
+``u_front_end.u_farrow.g_part[0].h1[17]``                        +0.720  +0.575  -0.145
+``u_fft_engine.g_butterfly[0].u_butterfly.y_data[15]``           +0.676  +0.576  -0.100
+``u_front_end.u_farrow.g_part[0].h1[18]``                        +0.843  +0.581  -0.262
+``u_fft_engine.g_butterfly[1].u_butterfly.real_cosine_low[23]``  +0.696  +0.595  -0.101
+===============================================================  ======  ======  ======
+
+First full pass
+~~~~~~~~~~~~~~~
+
+R33 (commit ``eed8a3f``) took the derivative to GDS and ran the whole
+sign-off with ``--record``. It passed 28 checks, with setup +0.484 ns at the
+slow corner, hold +0.092 ns at the fast corner, 7,445 cycles per
+hypothesis, 133.0 mW on the two-unit workload (71.3 mW of it in the
+macros, 17.5 mW in the clock trees, against 112.3 mW for release 1.3) and
+0.34% of IR drop. DRC, LVS and the antenna check were clean. It failed the
+clock-pin slew above. Every own check passed on its layout: approved cells
+in the synthesized, placed, tree, routed and final netlists and the GDS,
+the floorplan and scan targets, reset domains, the four-state run, the
+shift through the eight chains (1,303 to 1,305 flops in each core chain,
+616 and 92), capture-flop distance and hold window, SRAM pin slews
+(0.0378 ns), the clock trees, the feed points (144 a rail), the current
+density (worst 0.647 of the limit, a VDD via4 of two cuts), the grid's ring
+crossings and the proof of the routed netlist against the RTL (578 of 578
+points). The RTL was then frozen with the outline above (commit
+``7d470d2a0c``), since no path called for an RTL change.
 
 Open items
 ----------
@@ -1073,3 +1181,6 @@ These items remain open.
 * The global-route fix is proved on this netlist only.
 * The sign-off DRC did not check metal density, and DRC and LVS take the
   SRAMs as the kit's black boxes (R08).
+* Release 2.0's clock-pin slew at the typical corner (176.71 ps against
+  150 ps, R33) is listed in the pending list for the second part of its
+  work, which closes and releases it.
