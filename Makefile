@@ -259,18 +259,21 @@ PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SR
 
 .PHONY: ci ci-function ci-eco ci-flow ci-checks
 
-# The three parts share only the cell list, so they run side by side, each in a make of its own, and
-# each part's log is printed as it ends. ci fails if any part fails.
+# The parts share only the cell list and the source copies of releases 1.3 and 2.0, which are made
+# first, so they run side by side, each in a make of its own, and each part's log is printed when all
+# have ended. ci fails if any part fails.
 CI_LOGS = $(BUILD)/ci_logs
+CI_PARTS = ci-function ci-eco ci-bu2-function ci-bu2-flow
 
 ci: cells
 	mkdir -p $(CI_LOGS)
+	$(MAKE) bu2-source eco3-source
 	status=0; \
-	for part in ci-function ci-eco ci-bu2; do \
+	for part in $(CI_PARTS); do \
 		{ $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; echo $$? > $(CI_LOGS)/$$part.status; } & \
 	done; \
 	wait; \
-	for part in ci-function ci-eco ci-bu2; do \
+	for part in $(CI_PARTS); do \
 		cat $(CI_LOGS)/$$part.log; \
 		echo "$$part: exit $$(cat $(CI_LOGS)/$$part.status)"; \
 		test "$$(cat $(CI_LOGS)/$$part.status)" = 0 || status=1; \

@@ -59,13 +59,18 @@ BU2_PLACED_DEF := $(BU2_RESULTS)/3_5_place_dp.def
 # tests and the overlap test, the function checks of its configuration with coverage and mutants, and
 # the flow through placement with the early sign-off, the proof of the placed netlist and the placed
 # checks.
-.PHONY: ci-bu2
+.PHONY: ci-bu2 ci-bu2-function ci-bu2-flow
 
-ci-bu2: cells
+ci-bu2: ci-bu2-function ci-bu2-flow
+
+ci-bu2-function: cells
 	$(MAKE) bu2-source
 	$(MAKE) bu2-model-tests reset-overlap-bu2 test-reset-overlap-bu2 proof-peak-merge-bu2
 	signoff run signoff/hongze_caf_bu2.toml --only lock,design,bench,coverage,mutants -j 8 \
 		--out $(BUILD)/signoff/ci_bu2_function
+
+ci-bu2-flow: cells
+	$(MAKE) bu2-source
 	$(MAKE) bu2-synth
 	$(MAKE) bu2-test-check-cells bu2-check-cells
 	$(MAKE) bu2-place
