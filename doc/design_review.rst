@@ -557,7 +557,7 @@ will be among the release 2.0 rows of the runs table.
        the first sign-off run on a routed layout. The RTL freeze comes
        after that run.
      - Placed and routed slack of the same worst paths, side by side, in
-       the record of R30 to R35 (``make bu2-path-slack`` on the layout of
+       the record of R30 to R36 (``make bu2-path-slack`` on the layout of
        the first full pass, R33). The 20 worst routed endpoints lost 0.18
        ns on average and 0.43 ns at most from placement (+0.51 to +1.04 ns)
        to routing (+0.49 to +0.63 ns). The sign-off run R33 met setup with

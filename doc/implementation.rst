@@ -1103,7 +1103,7 @@ from ``make clock-trees`` on the routed layouts with extracted parasitics.
 R33's clock-pin slew at the typical corner reached 176.71 ps against
 sign-off's 150 ps, at the capture branch buffers, which the tree builder no
 longer buffers below, at the root buffer's 850 um riser, and at two leaves
-of 28 sinks (run record of R30 to R35). A first fix did not hold (R35), and
+of 28 sinks (run record of R30 to R36). A first fix did not hold (R35), and
 the miss stands in ``signoff/pending``.
 
 The trunk takes 0.8 ns off the mean latency and one level off the deepest

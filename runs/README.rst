@@ -281,3 +281,103 @@ table give the cause and the fix.
      - 0 (router and DRC)
      - as R22
      - ``r23_r26_release.rst``
+   * - R27
+     - release 2.0, two units
+     - synthesis
+     - +0.24 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 50,696 cells, 540,649 um2
+     - ``r27_r29_bu2_floorplan.rst``
+   * - R28
+     - release 2.0
+     - placement (trials a to c), global route of c failed
+     - +0.517 (c)
+     - 0
+     - n/a
+     - 10,132 (c)
+     - n/a
+     - outline 2,781.62 x 1,988.32 um
+     - ``r27_r29_bu2_floorplan.rst``
+   * - R29
+     - release 2.0
+     - global route (trials A to G), G kept
+     - +0.367 (G)
+     - 0
+     - n/a
+     - 9 (G)
+     - n/a
+     - wire 4.50 m (G)
+     - ``r27_r29_bu2_floorplan.rst``
+   * - R30
+     - release 2.0, stock tree, ``04355d8``
+     - whole sign-off, ``SIGNOFF FAIL`` (antenna, clock slew, record)
+     - +0.358
+     - 0
+     - +0.085
+     - 9
+     - 0 (router and DRC), 2 antenna nets
+     - 56,214 placed cells, 648,771 um2
+     - ``r30_r36_bu2_first_pass.rst``
+   * - R31
+     - release 2.0, trunk, scratch build
+     - GDS, clock trees
+     - +0.476 (flow)
+     - 0
+     - +0.337 (flow)
+     - 34
+     - 0 (router)
+     - n/a
+     - ``r30_r36_bu2_first_pass.rst``
+   * - R32
+     - fresh clone of ``4f6df80``, five configurations
+     - ``make signoff``: releases 1.0 to 1.3 ``SIGNOFF PASS``, 2.0 errors on a netlist name
+     - as R22 (1.0 to 1.3)
+     - 0
+     - as R22
+     - 34 (2.0)
+     - 0 (router and DRC)
+     - as R22
+     - ``r30_r36_bu2_first_pass.rst``
+   * - R33
+     - release 2.0, ``eed8a3f``
+     - first full pass: GDS, whole sign-off with ``--record`` (``SIGNOFF FAIL``, clock slew only), own checks
+     - +0.484
+     - 0
+     - +0.092
+     - 36
+     - 0 (router and DRC)
+     - 56,413 placed cells, 655,402 um2
+     - ``r30_r36_bu2_first_pass.rst``
+   * - R34
+     - CI dry run of ``4f6df80``
+     - ``make ci``: failed at the derivative's placed-netlist bad input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52 min 41 s
+     - ``r30_r36_bu2_first_pass.rst``
+   * - R35
+     - release 2.0, clock slew trial
+     - GDS, clock trees; not kept
+     - +0.607 (flow)
+     - 0
+     - +0.359 (flow)
+     - 65
+     - 0 (router)
+     - n/a
+     - ``r30_r36_bu2_first_pass.rst``
+   * - R36
+     - release 2.0 frozen, ``7d470d2a0c`` and later
+     - outline test (DV-03) and CI dry run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - CI 25 min 28 s at ``1e2f0d3``
+     - ``r30_r36_bu2_first_pass.rst``

@@ -16,7 +16,9 @@ and a revision field, made as a functional ECO on the routed release 1.0.
 Release 1.2 gives every macro supply connection two via4 cuts under a met5
 patch, made as a metal-only ECO on the routed release 1.1. Release 1.3 makes
 the APB bridge wait, after an APB reset, for a sample of the core's reset
-level, made as a functional ECO on the routed release 1.2.
+level, made as a functional ECO on the routed release 1.2. Release 2.0, in
+progress, is release 1.3's function with two butterfly units, laid out anew
+on an outline of its own.
 
 ![Routed layout](doc/layout.png)
 
@@ -32,24 +34,28 @@ the south edge; none shows at this scale.
 
 | Release | Commit | Design | Verdict | Runs |
 |---|---|---|---|---|
-| 1.0 | `7d470d5` | RTL freeze `fdb5859`, one butterfly unit, layout of R08 | signed off: `SIGNOFF PASS` in the release runs R10, R13, R17 and R23; the own current density check is open (listed) | R08, R09, R10, R12, R13, R16, R17, R22, R23 |
-| 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release runs R14, R18 and R24; the own current density check is open (listed) | R11, R12, R14, R16, R18, R22, R24 |
-| 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25 |
-| 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26 |
+| 1.0 | `7d470d5` | RTL freeze `fdb5859`, one butterfly unit, layout of R08 | signed off: `SIGNOFF PASS` in the release runs R10, R13, R17 and R23; the own current density check is open (listed) | R08, R09, R10, R12, R13, R16, R17, R22, R23, R32 |
+| 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release runs R14, R18 and R24; the own current density check is open (listed) | R11, R12, R14, R16, R18, R22, R24, R32 |
+| 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25, R32 |
+| 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26, R32 |
+| 2.0 | in progress | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), a new layout | not signed off: first full pass R33, `SIGNOFF FAIL` with its one failing item (clock-pin slew) listed | R27 to R36 |
 
-All four releases rebuild from this repository: `make signoff` builds
+All five configurations rebuild from this repository: `make signoff` builds
 release 1.0 to GDS, applies the functional ECO of release 1.1 to a copy of
 its sources and to its routed database, the metal-only ECO of release 1.2 to
-that result and the functional ECO of release 1.3 to release 1.2, and signs
-off all four. The committed `rtl/`, `tb/` and `model/` are those of release
+that result and the functional ECO of release 1.3 to release 1.2, lays out
+the derivative of release 2.0, and signs off all five. The committed `rtl/`, `tb/` and `model/` are those of release
 1.0. Releases 1.1 and 1.2 share one patched copy, and release 1.3 applies
 its own patch after release 1.1's. Releases 1.0 to 1.2 keep the reset fault
 of the APB bridge described below, and stay as released. Every layout stage
 depends on the content of its sources rather than their dates, so a new
 checkout over a finished build redoes nothing. The README's figures for
 release 1.3 come from R22, a fresh clone of commit `4f58be9` that rebuilt
-all four releases with one `make signoff`. Later commits change only
-documents and records.
+all four releases with one `make signoff`, and R32, a fresh clone of
+`4f6df80`, signed them off again. Release 2.0's figures come from R33 at
+commit `eed8a3f`, whose layout the RTL freeze `7d470d2a0c` keeps; the
+commits after it change only documents, records and the layout
+picture.
 
 ## Targets and results, release 1.3
 
@@ -88,6 +94,46 @@ Releases 1.0 to 1.2 keep their figures (R12, R15 and R16, again in R22)
 wherever the ECOs do not reach. Release 1.0 has 40,010 synthesized cells and
 release 1.1 40,160. Chain 2 has 1,088 flops from release 1.1 on, and chain 7
 92 in release 1.3.
+
+## Release 2.0, in progress
+
+Release 2.0 is release 1.3's function built with two butterfly units
+(`make bu2-source`: the committed sources, the patches of releases 1.1 and
+1.3, then `eco/bu2_units.patch`), synthesized, floorplanned and laid out
+anew by `make bu2-TARGET`, which runs any target in the derivative's own
+build folder. Its first full pass is R33: the layout to GDS on the outline
+derived from its own synthesis, the whole sign-off run of
+`signoff/hongze_caf_bu2.toml` and the own checks. It is not signed off. The
+sign-off ended `SIGNOFF FAIL` with 28 checks passed and one failed, the
+clock-pin slew at the typical corner, which stands in `signoff/pending`
+with its cause. Its RTL is frozen at commit `7d470d2a0c`, after R33, with the
+outline written into `flow/bu2.mk` as numbers. The layout is shown in
+[doc/layout_bu2.png](doc/layout_bu2.png). R32, a fresh clone with an empty
+build folder, ran `make signoff` over all five configurations: releases 1.0
+to 1.3 signed off again, and the derivative's run, on a layout from before
+R33's two fixes (a clock net named as its driver, two antenna nets),
+failed.
+
+| Target (specification) | Limit | Result | Source |
+|---|---|---|---|
+| Cycles per hypothesis, two butterfly units | 7,600 | 7,445 | sign-off bench, R33 (`eed8a3f`) |
+| Cells, estimate | about 38,000 | 50,696 synthesized (R01: 50,745) | synthesis, R27 (`209a956`) |
+| Outline at 45% starting utilization, 1.4 : 1, fixed at RTL freeze | | die 2,781.62 x 1,988.32 um, `die_area_um2` 5,530,750.68; core (10.12, 10.88) to (2,771.50, 1,977.44) um | sign-off, R33 (`eed8a3f`) |
+| Placed setup at ss before routing, ideal clocks, scan, gates, OCV, uncertainty | within 5% of 12 ns (-0.60 ns) | +0.367 ns | flow, R29 (`04355d8`) |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +0.484 ns | sign-off, R33 (`eed8a3f`) |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.092 ns | sign-off, R33 (`eed8a3f`) |
+| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes at every corner | sign-off, R33 (`eed8a3f`) |
+| Port budgets, registers on port paths near the mean clock arrival | | met, port skew 0.237 ns | sign-off, R33 (`eed8a3f`) |
+| Clock-pin slew at the typical corner | 150 ps | 176.71 ps, 249 of 8,532 pins over (listed) | sign-off, R33 (`eed8a3f`) |
+| Static IR drop per rail, 5 mW per macro, fed at the met5 stripe ends | 3% of 1.8 V | 0.34% at 133.0 mW | sign-off, R33 (`eed8a3f`) |
+| DC current density of met4, met5, feed points and via4 | 1.0 of the LEF limit | worst 0.647 (VDD via4), two cuts at every ring crossing | `make bu2-check-current-density`, R33 (`eed8a3f`) |
+| Grid: two via4 cuts at every stripe/ring crossing, no stripe on a ring end | every crossing | 472 crossings, 944 cuts, no ring end | grid step and `make bu2-check-supply-grid`, R33 (`eed8a3f`) |
+| DRC, LVS, antennas, router | clean | clean, 0 router violations | sign-off, R33 (`eed8a3f`) |
+| Line and branch coverage, mutants | the command's bars | 99.82%, 99.10%; 28 of 30 and 17 of 20 killed | sign-off, R33 (`eed8a3f`) |
+| Routed netlist against the RTL, equivalence tool | every point proved | 578 of 578 | `make bu2-equiv-final-base`, R33 (`eed8a3f`) |
+| Cells outside the approved list (synthesis, placed, tree, routed, final, GDS) | 0 | 0 | `make bu2-check-cells`, R33 (`eed8a3f`) |
+| Scan: eight chains in their domains, shift through every chain | all | 1,303 to 1,305 flops in each core chain, 616 and 92; every chain shifts | `make bu2-scan-shift`, R33 (`eed8a3f`) |
+| Core clock tree at ss: mean latency, skew, depth | | 3.34 ns, 0.461 ns, 7 to 11 levels (release 1.3: 4.16 ns, 0.298 ns, 10 to 12) | `make bu2-clock-trees`, R33 (`eed8a3f`) |
 
 ## Status
 
@@ -151,8 +197,43 @@ Closed:
 - The reset-window bench (`make reset-window`, `make reset-window-eco3`)
   and its overlap test, which passes on release 1.3 with no listed miss
   and on releases 1.0 to 1.2 only on their five listed misses.
+- Release 2.0, first part: the derivative's sources, synthesis (R27, cell
+  counts by unit with `make bu2-unit-counts`), the outline from its own
+  synthesis, the floorplan with the two butterfly units and their trackers
+  side by side in the eastern spine (R28, R29), the grid with two via4 cuts
+  under a met5 widening at every ring crossing, diodes at the SRAM inputs
+  shared by two macros, the planned clock trunk (R31), and the first full
+  pass (R33): GDS, the whole sign-off run (one failing item, listed) and
+  the own checks. Its function checks pass with the cycle figure at 7,445;
+  its model tests, the reset-window bench (told the unit count) and the
+  overlap test with no listed miss pass on its copy. The placed and routed
+  slack of the same 20 worst endpoints stand side by side in the record of
+  R30 to R36 (design review, DV-02). RTL frozen at `7d470d2a0c`.
 
 Open and weaknesses:
+- Release 2.0: the clock-pin slew at the typical corner is 176.71 ps
+  against 150 ps at 249 pins (R33, listed). The capture branch buffers
+  drive their 32 flops alone under the trunk, and the riser from the clock
+  pin is one 850 um net. A first fix made it worse (R35). The trunk's skew
+  at the flops (0.46 ns at the slow corner) is above release 1.3's 0.30 ns.
+- Release 2.0: a new mutant survives the draw, the level-0 compare of the
+  peak unit's lane 0 merge stuck at 1. The equivalence tool proves it equal
+  within the peak unit (`make proof-peak-merge-bu2`, in CI), and the same
+  change on lane 2 is a difference. The proof covers lane 0's compare, the
+  one that the netlist shows to carry the mutant, not a compare shared
+  between lanes. The four survivors of releases 1.0 to 1.3 survive too,
+  with the same arguments.
+- CI took 25 minutes 28 seconds (R36), above the 20 minutes it aims at:
+  the derivative's bench and mutants run in one sign-off call of about 24
+  minutes, and its mutants cannot start before its bench.
+- Release 2.0: the driver shell of the five-configuration `make signoff` of
+  R32 was stopped by mistake after its sign-off runs had started; they ran
+  to their end, and the own checks and proofs that would have followed were
+  run by hand with the same targets.
+- Release 2.0: a gate of the placed netlist changed from AND to OR ended
+  without an answer within the 600 s budget on three gates tried (R34), so
+  the placed-netlist proof is seen to fail on release 1.3's one-unit RTL
+  instead.
 - Releases 1.0 and 1.1, current density: one via4, the single cut that
   joins the VSS stripe at y 378.08 um to the `vssd1` ring of
   `u_capture_a0`, carries 2.55 mA against 2.49 mA (1.025 of its limit) in
@@ -211,7 +292,8 @@ Open and weaknesses:
   comes on top.
 - The sign-off limits give a planned size of 76,000 cells, twice the
   specification's estimate of about 38,000. The design's 40,014 to 40,160
-  would also pass at 1.5 times 38,000.
+  would also pass at 1.5 times 38,000, and so would the derivative's
+  50,696, which is 1.33 times the estimate (design review, DV-01).
 
 ## Building and testing
 
@@ -219,20 +301,26 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the I/O unit testbench against its known misses,
-the reset-window bench with its mutant copies, the overlap test and the bad
-inputs of the reset proofs, the sign-off command's function checks
-(`lock,design,bench,coverage,mutants`), the patched copy of release 1.1 with
-its model tests, the I/O bench and the function checks of its configuration
-(`lock,design,bench`), the lock of release 1.2's configuration, the patched
-copy of release 1.3 with its overlap test (no listed miss) and the function
-checks of its configuration (`lock,design,bench`), synthesis, the flow
-through placement with its placed-design checks, equivalence of the placed
-netlist with the RTL, the early sign-off on the placed DEF, and the
-project's own checks (floorplan and scan targets, reset domains, four-state
-run, scan shift, capture-flop distance, and SRAM pin slews on the placed
-layout). It took 21 minutes 39 seconds on a clean clone with an empty HOME
-at commit `14775c8`, with two sign-off runs sharing the machine.
+It runs three parts side by side. The first runs release 1.0's model
+tests, the I/O unit testbench against its known misses, the reset-window
+bench with its mutant copies, the overlap test and the bad inputs of the
+reset proofs, and the sign-off command's `lock,design,bench`. The second
+runs the patched copy of release 1.1 with its model tests, the I/O bench
+and the function checks of its configuration (`lock,design,bench`), the lock
+of release 1.2's configuration, and the patched copy of release 1.3 with its
+overlap test (no listed miss) and its `lock,design,bench`. The third runs
+the derivative of release 2.0, the design under work: its patched copy with
+its model tests, the overlap test and the proof of its surviving mutant,
+the function checks of its configuration with coverage and mutants, its
+synthesis, the flow through placement with its placed-design checks, the
+proof of the placed netlist with its bad input, the early sign-off on the
+placed DEF, and the project's own checks (floorplan and scan targets, reset
+domains, four-state run, scan shift, capture-flop distance, SRAM pin slews
+and the grid's ring crossings on the placed layout). It took 25 minutes 28
+seconds on a clean clone with an empty HOME at commit `1e2f0d3` (R36), on
+an otherwise idle machine. The derivative's function checks set that time
+(its bench alone takes about 12 minutes), so CI is above the 20 minutes it
+aims at.
 
 `make signoff` rebuilds release 1.0 to GDS, applies the functional ECO of
 release 1.1 (`make eco`: patched copy, synthesis and the ECO stage), the
@@ -240,11 +328,14 @@ metal-only ECO of release 1.2 (`make eco2-layout`) and the functional ECO of
 release 1.3 (`make eco3`), writes the hand-off views of the four releases
 (`build/handoff/`, `build/handoff_eco/`, `build/handoff_eco2/`,
 `build/handoff_eco3/`, after comparing each abstract with the one before),
-then runs the whole sign-off on the four configurations
-(`signoff/hongze_caf.toml` and `signoff/hongze_caf_eco1.toml` to
-`signoff/hongze_caf_eco3.toml`), two side by side, the own checks on the
-four final layouts and the proof of each routed netlist against its RTL
-(`make equiv-final`). It fails if any of them fails. A new checkout over a
+lays out the derivative of release 2.0 to GDS (`make bu2-layout`),
+then runs the whole sign-off on the five configurations
+(`signoff/hongze_caf.toml`, `signoff/hongze_caf_eco1.toml` to
+`signoff/hongze_caf_eco3.toml` and `signoff/hongze_caf_bu2.toml`), two side
+by side, the own checks on the five final layouts (`make signoff-own-bu2`
+for the derivative) and the proof of each routed netlist against its RTL
+(`make equiv-final`, and `make bu2-equiv-final-base` among the derivative's
+own checks). It fails if any of them fails. A new checkout over a
 finished build redoes no stage, because each stage depends on stamps of its
 sources' content under `build/content/`; `make adopt-build` takes over a
 build made without them. `make reset-proofs` and `make reset-proofs-eco3`
@@ -255,7 +346,10 @@ run the mutant proofs. Other targets: `make synth`, `make place`,
 `make eco2-picture`, `make layout-picture`, `make clock-trees`,
 `make check-capture-hold`, `make check-sram-drivers`,
 `make check-current-density`, `make check-supply-eco`,
-`make check-supply-equal`.
+`make check-supply-equal`, and for release 2.0 `make bu2-source`,
+`make bu2-synth`, `make bu2-place`, `make bu2-final`, `make bu2-layout`,
+`make bu2-unit-counts`, `make bu2-path-slack`, `make bu2-check-supply-grid`,
+`make bu2-power-sources-bu2` and any other target as `make bu2-TARGET`.
 
 The project needs the `signoff` command, the sky130A PDK in `$PDK_ROOT`,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout with its Python
@@ -269,13 +363,13 @@ names with their versions and the step each one runs.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
 | `tb/` | top-level testbench and quiet SRAM models for simulation (release 1.0) |
-| `eco/` | the patches of releases 1.1 and 1.3 to RTL, testbench, model and unit bench (release 1.2 changes only the layout) |
+| `eco/` | the patches of releases 1.1 and 1.3 to RTL, testbench, model and unit bench (release 1.2 changes only the layout), and release 2.0's size patch |
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | generated cases, unit testbenches, proof wrappers, own checks' bad inputs |
 | `constraints/` | the SDC for both modes |
-| `flow/` | flow settings, hook scripts, the ECO stages of releases 1.1 to 1.3 and the make includes |
+| `flow/` | flow settings, hook scripts, the ECO stages of releases 1.1 to 1.3, release 2.0's settings, grid step and clock trunk (`flow/bu2/`), and the make includes |
 | `scripts/` | floorplan generator, approved cell list, own checks |
-| `signoff/` | sign-off configurations of the four releases, locked limits, pending list |
+| `signoff/` | sign-off configurations of the four releases and of release 2.0, locked limits, feed points, pending list |
 | `doc/` | specification, interface, design review, implementation, integration |
 | `runs/` | run table and records |
 | `tools/` | everything that names the team's tools |
