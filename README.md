@@ -54,8 +54,8 @@ release 1.3 come from R22, a fresh clone of commit `4f58be9` that rebuilt
 all four releases with one `make signoff`, and R32, a fresh clone of
 `4f6df80`, signed them off again. Release 2.0's figures come from R33 at
 commit `eed8a3f`, whose layout the RTL freeze `7d470d2a0c` keeps; the
-commits after it change only documents, records and the layout
-picture.
+commits after it change only documents, records, the layout picture and
+how CI runs its parts.
 
 ## Targets and results, release 1.3
 
