@@ -62,3 +62,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_cycles_per_hypothesis"
 max = 7600
+
+# outline fixed at RTL freeze: 2,781.62 x 1,988.32 um, 45% starting utilization on 1.4 : 1
+[[goal]]
+figure = "die_area_um2"
+min = 5530650
+max = 5530850
