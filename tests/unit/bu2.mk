@@ -1,6 +1,6 @@
 # Function checks of the derivative with two butterfly units
-# The including Makefile gives the derivative's source copy (flow/bu2.mk) and the reset-window bench
-# (tests/unit/reset_window.mk).
+# The including Makefile gives the derivative's source copy (flow/bu2.mk), the I/O unit bench
+# (tests/unit/io_bench.mk) and the reset-window bench (tests/unit/reset_window.mk).
 
 # Model tests on the derivative's copy
 .PHONY: bu2-model-tests
@@ -98,3 +98,45 @@ proof-peak-merge-bu2: $(BU2_DESIGN)
 	if test $$result -eq $(EQUIV_DIFFERENT_STATUS); then echo "bad input peak_merge_lane2: difference found, exit $$result"; \
 	else echo "bad input peak_merge_lane2: no difference found (exit $$result)"; status=1; fi; \
 	exit $$status
+
+# Reset proofs of the sequencer and the bridge on the derivative's copy, beside its reset-window bench.
+# The sequencer's wrapper hands its unit count to the sequencer, so only the parameter changes. The
+# bridge is release 1.3's, and so are its patches.
+RESET_PROOF_BU2_SETTINGS = $(RESET_WINDOW_BU2_SETTINGS) RESET_PROOF_SEQUENCER_PARAMETERS=BUTTERFLY_UNITS=2
+
+.PHONY: reset-proofs-bu2 test-reset-proofs-bu2
+
+reset-proofs-bu2 test-reset-proofs-bu2: $(BU2_DESIGN)
+	$(MAKE) $(@:-bu2=) $(RESET_PROOF_BU2_SETTINGS)
+
+# I/O unit bench on the derivative's copy. The bench reads none of the units that the two-unit patch
+# changes, and it builds its register unit with two butterfly units whatever the release, so its misses
+# are those of release 1.1.
+IO_BENCH_BU2_DIR = $(BUILD)/io_bench/bu2
+IO_BENCH_BU2_MISSES := tests/unit/io_bench_known_misses_bu2.txt
+IO_BENCH_BU2_SETTINGS = IO_BENCH_ROOT=$(BU2_SRC) IO_BENCH_DIR=$(IO_BENCH_BU2_DIR) IO_BENCH_MISSES=$(IO_BENCH_BU2_MISSES)
+
+.PHONY: io-bench-bu2 test-io-bench-bu2
+
+io-bench-bu2: $(BU2_DESIGN)
+	$(MAKE) io-bench $(IO_BENCH_BU2_SETTINGS)
+
+# Bad inputs of release 1.0, and a copy of the bench whose register unit has one butterfly unit, which
+# must fail on the unlisted CONFIG read.
+IO_BENCH_BU2_ONE_UNIT_SRC = $(IO_BENCH_BU2_DIR)/one_unit_src
+IO_BENCH_BU2_ONE_UNIT_EDIT := s/^    \.BUTTERFLY_UNITS (2)$$/    .BUTTERFLY_UNITS (1)/
+IO_BENCH_BU2_ONE_UNIT_CHECK := registers: read 2 of 004: 01080201 err 0, expected 01080202 err 0
+
+test-io-bench-bu2: $(BU2_DESIGN)
+	$(MAKE) test-io-bench $(IO_BENCH_BU2_SETTINGS)
+	rm -rf $(IO_BENCH_BU2_ONE_UNIT_SRC)
+	mkdir -p $(IO_BENCH_BU2_ONE_UNIT_SRC)/tests/unit
+	cp -r $(BU2_SRC)/rtl $(IO_BENCH_BU2_ONE_UNIT_SRC)/
+	cp $(BU2_SRC)/tests/unit/io_tb.f $(IO_BENCH_BU2_ONE_UNIT_SRC)/tests/unit/
+	sed '$(IO_BENCH_BU2_ONE_UNIT_EDIT)' $(BU2_SRC)/tests/unit/io_tb.sv > $(IO_BENCH_BU2_ONE_UNIT_SRC)/tests/unit/io_tb.sv
+	diff $(BU2_SRC)/tests/unit/io_tb.sv $(IO_BENCH_BU2_ONE_UNIT_SRC)/tests/unit/io_tb.sv \
+		> $(IO_BENCH_BU2_DIR)/one_unit.diff; cat $(IO_BENCH_BU2_DIR)/one_unit.diff
+	test $$(grep -c '^>' $(IO_BENCH_BU2_DIR)/one_unit.diff) -eq 1
+	! $(call io_bench_run,$(IO_BENCH_BU2_ONE_UNIT_SRC),$(IO_BENCH_BU2_DIR)/one_unit,$(IO_BENCH_BU2_MISSES))
+	grep -qF "UNLISTED    $(IO_BENCH_BU2_ONE_UNIT_CHECK) (" $(IO_BENCH_BU2_DIR)/one_unit/verdict.txt
+	@echo "bad input one_unit: rejected"
