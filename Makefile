@@ -143,6 +143,7 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/eco3.mk
 include flow/bu2.mk
+include flow/bu2_views.mk
 include flow/bu2_grid.mk
 include flow/unit_counts.mk
 include flow/equiv_final.mk
