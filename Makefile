@@ -264,7 +264,7 @@ PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SR
 # first, so they run side by side, each in a make of its own, and each part's log is printed when all
 # have ended. ci fails if any part fails.
 CI_LOGS = $(BUILD)/ci_logs
-CI_PARTS = ci-function ci-eco ci-bu2-function ci-bu2-flow
+CI_PARTS = ci-function ci-eco ci-bu2-function ci-bu2-flow ci-bu2-proofs
 
 ci: cells
 	mkdir -p $(CI_LOGS)
@@ -346,6 +346,8 @@ CURRENT_OPEN = ^FAIL current density: 1 over the limit, 0 other problems, worst 
 SIGNOFF_CONFIGS := hongze_caf_bu2 hongze_caf hongze_caf_eco1 hongze_caf_eco2 hongze_caf_eco3
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
+# SIGNOFF_ARGS=--record appends each run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 
 .PHONY: signoff signoff-own
@@ -358,7 +360,7 @@ SIGNOFF_MAKE = $(MAKE)
 signoff: final layout-picture eco3 views bu2-layout
 	mkdir -p $(SIGNOFF_LOGS)
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
-		sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/CONFIG.log 2>&1'; \
+		sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/CONFIG.log 2>&1'; \
 		status=$$?; test $$status -eq 0 || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
 	$(SIGNOFF_MAKE) signoff-own || status=1; \

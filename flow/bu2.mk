@@ -40,11 +40,12 @@ $(BU2_DESIGN): $(BU2_SOURCE_CONTENT)
 BU2_MAKE = $(MAKE) --no-print-directory BU2_INNER=1 BUILD=$(BU2_BUILD) BUTTERFLY_UNITS=2 \
 	SYNTH_DIR=$(BU2_BUILD)/synth RTL_DIR=$(BU2_SRC)/rtl FLOW_BUILD=$(BU2_BUILD)/flow \
 	FLOW_CONFIG=flow/bu2/config.mk FLOW_EXTRA_SOURCES="flow/bu2/config.mk $(BU2_FLOW_HOOKS)" \
-	FLOW_CTS_EXTRA_SOURCES="flow/bu2/pre_cts.tcl flow/bu2/post_cts.tcl" \
+	FLOW_CTS_EXTRA_SOURCES="flow/bu2/pre_cts.tcl flow/bu2/post_cts.tcl flow/bu2/clock_delays.tcl" \
 	FLOORPLAN_SCRIPT=scripts/floorplan_bu2.py FLOORPLAN_SOURCES="scripts/floorplan.py scripts/floorplan_bu2.py scripts/pdn_plan.py" \
 	FLOORPLAN_DIE="$(BU2_DIE)" FLOORPLAN_ARGS="$(if $(BU2_CORE),--core $(BU2_CORE))" \
 	FLOORPLAN_SETTINGS="die $(or $(BU2_DIE),derived) core $(or $(BU2_CORE),derived)"
-BU2_FLOW_HOOKS := flow/pdn_macro_vias.tcl flow/bu2/sram_pin_diodes.tcl
+BU2_FLOW_HOOKS := flow/pdn_macro_vias.tcl flow/bu2/sram_pin_diodes.tcl flow/bu2/global_route.tcl \
+	flow/bu2/post_global_route.tcl flow/bu2/clock_delays.tcl
 
 ifndef BU2_INNER
 bu2-%: $(BU2_DESIGN)
@@ -59,13 +60,19 @@ BU2_PLACED_DEF := $(BU2_RESULTS)/3_5_place_dp.def
 # tests and the overlap test, the function checks of its configuration with coverage and mutants, and
 # the flow through placement with the early sign-off, the proof of the placed netlist and the placed
 # checks.
-.PHONY: ci-bu2 ci-bu2-function ci-bu2-flow
+.PHONY: ci-bu2 ci-bu2-function ci-bu2-flow ci-bu2-proofs
 
-ci-bu2: ci-bu2-function ci-bu2-flow
+ci-bu2: ci-bu2-function ci-bu2-flow ci-bu2-proofs
+
+# The sequencer's and the bridge's reset proofs take some 3.5 minutes on two threads, beside the rest.
+ci-bu2-proofs:
+	$(MAKE) bu2-source
+	$(MAKE) reset-proofs-bu2
 
 ci-bu2-function: cells
 	$(MAKE) bu2-source
 	$(MAKE) bu2-model-tests reset-overlap-bu2 test-reset-overlap-bu2 proof-peak-merge-bu2
+	$(MAKE) io-bench-bu2 test-io-bench-bu2 test-reset-proofs-bu2
 	signoff run signoff/hongze_caf_bu2.toml --only lock,design,bench,coverage,mutants -j 8 \
 		--out $(BUILD)/signoff/ci_bu2_function
 
@@ -114,6 +121,10 @@ signoff-own-bu2: $(BU2_DESIGN)
 		CURRENT_SOURCES=signoff/power_sources_bu2.toml,^FAIL current density) \
 	$(call BU2_OWN,check-supply-grid-bu2,bu2-check-supply-grid bu2-test-check-supply-grid,FAIL) \
 	$(call BU2_OWN,equiv-final-bu2,bu2-equiv-final-base,Verdict) \
+	$(call BU2_OWN,io-bench-bu2,io-bench-bu2 test-io-bench-bu2,^io bench: FAIL) \
+	$(call BU2_OWN,reset-proofs-bu2,reset-proofs-bu2 test-reset-proofs-bu2,no proof) \
+	$(call BU2_OWN,test-views-checks-bu2,test-views-checks-bu2,FAIL) \
+	$(call BU2_OWN,clock-slew-bu2,bu2-clock-slew,FAIL) \
 	exit $$status
 
 # Placed and routed setup slack of the routed layout's worst endpoints, side by side: placement times

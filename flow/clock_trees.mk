@@ -9,7 +9,7 @@ CLOCK_TREE_CORNERS := slow typical fast
 clock_tree_report = CLOCK_TREE_CORNER=$(1) CLOCK_TREE_OUT=$(3) LAYOUT_IN=$(CLOCK_TREE_LAYOUT) CAF_SDC=$(2) \
 	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/report_clock_trees.tcl > $(3)/clock_trees_$(1).log 2>&1
 
-.PHONY: clock-trees test-clock-trees clock-trace
+.PHONY: clock-trees test-clock-trees clock-trace clock-slew
 
 clock-trees: $(CLOCK_TREE_LAYOUT)
 	mkdir -p $(CLOCK_TREE_DIR)
@@ -37,3 +37,21 @@ clock-trace: clock-trees
 		VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/trace_clock_path.tcl > $(CLOCK_TREE_DIR)/trace_slow.txt 2>&1 \
 		|| { tail -5 $(CLOCK_TREE_DIR)/trace_slow.txt; exit 1; }
 	grep -E "^(latest|earliest|total|The two)" $(CLOCK_TREE_DIR)/trace_slow.txt
+
+# Clock-pin slew on the routed layout, extracted here, at the typical corner where the sign-off run
+# bounds it to 150 ps, and at the slow corner where the tree is built: a clock-tree trial is judged
+# in minutes, ahead of the sign-off run.
+CLOCK_SLEW_LIMIT_NS := 0.150
+
+clock_slew_report = CLOCK_SLEW_CORNER=$(1) CLOCK_SLEW_LIMIT_NS=$(CLOCK_SLEW_LIMIT_NS) CLOCK_SLEW_OUT=$(CLOCK_TREE_DIR) \
+	LAYOUT_IN=$(CLOCK_TREE_LAYOUT) CAF_SDC=constraints/hongze_caf.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	$(PNR_RUN) flow/report_clock_slew.tcl > $(CLOCK_TREE_DIR)/clock_slew_$(1).log 2>&1 \
+	|| { tail -3 $(CLOCK_TREE_DIR)/clock_slew_$(1).log; exit 1; }
+
+clock-slew: $(CLOCK_TREE_LAYOUT)
+	mkdir -p $(CLOCK_TREE_DIR)
+	$(call clock_slew_report,typical)
+	$(call clock_slew_report,slow)
+	for corner in typical slow; do sed -n '/^clock-slew /,$$p' $(CLOCK_TREE_DIR)/clock_slew_$$corner.log; done \
+		> $(CLOCK_TREE_DIR)/clock_slew.txt
+	cat $(CLOCK_TREE_DIR)/clock_slew.txt

@@ -14,6 +14,7 @@ import pdn_plan
 UNITS = 2
 LANES = 2 * UNITS
 REGION_MARGIN = 60.0
+CHANNEL_WIDEST = 100.0
 
 original_write_macros = floorplan.write_macros
 
@@ -143,6 +144,32 @@ def write_macros(path, outline, macros):
         "    }",
         "    puts \"floorplan: butterfly unit $unit, $registers registers and $logic logic cells in $x0 $y0 $x1 $y1\"",
         "}",
+        "",
+        "# Channels between the macros of a row",
+        "# The placer filled the 60 um channels between neighbouring macros with logic, and global",
+        "# routing then overflowed where the upper banks' channel opens into the spine, on the wires",
+        "# to the pins inside it. Soft blockages keep global placement out of each channel. The SRAM",
+        "# pin drivers, repair and the tree may still place cells there.",
+        "set macros {}",
+        "foreach inst [$block getInsts] {",
+        "    if {[[$inst getMaster] isBlock]} {",
+        "        lappend macros [$inst getBBox]",
+        "    }",
+        "}",
+        f"set widest_channel [expr {{round({floorplan.tcl_number(CHANNEL_WIDEST)} * $dbu)}}]",
+        "set channels 0",
+        "foreach west $macros {",
+        "    foreach east $macros {",
+        "        set gap [expr {[$east xMin] - [$west xMax]}]",
+        "        set y0 [expr {max([$west yMin], [$east yMin])}]",
+        "        set y1 [expr {min([$west yMax], [$east yMax])}]",
+        "        if {$gap > 0 && $gap <= $widest_channel && $y1 > $y0} {",
+        "            [odb::dbBlockage_create $block [$west xMax] $y0 [$east xMin] $y1] setSoft",
+        "            incr channels",
+        "        }",
+        "    }",
+        "}",
+        "puts \"floorplan: $channels channels between macros kept free of global placement\"",
         "",
     ]
     with open(path, "a") as stream:

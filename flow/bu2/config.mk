@@ -18,3 +18,7 @@ export PLACE_DENSITY = 0.65
 # its taps; the branches are evened out after the tree, ahead of the release's timing repair.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/bu2/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/bu2/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bu2/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bu2/post_global_route.tcl

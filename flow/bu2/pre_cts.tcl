@@ -48,10 +48,13 @@ foreach name $::env(CTS_BUF_LIST) {
 # Spacing
 # Each trunk is one net driven from the column, up to 1.6 mm long. A 1.4 mm run on met3 or met4 has
 # about 220 ohm and 0.2 to 0.3 pF, some 25 to 35 ps from end to end, so one clkbuf_16 (1.0 pF limit)
-# drives a whole trunk. Repeaters would add some 0.3 ns each and part the near taps from the far.
-# A spine tap every 400 um, with groups of at most 512 sinks within 400 um, gave the least latency
-# in trials of pitches from 250 to 500 um and groups from 64 to 1024 sinks, at equal skew once the
-# branches were evened out after the tree.
+# drives a whole trunk. Repeaters along it (R37, trial C) added 0.35 ns of latency and 170 delay
+# buffers and left the skew where it was. A spine tap every 400 um, with groups of at most 512 sinks
+# within 400 um, gave the least latency in trials of pitches from 250 to 500 um and groups from 64 to
+# 1024 sinks. One group for each slot made trees of 5.3 ns (R37, trial J). A spine tap drives at
+# most four group taps: with eight its nets reached 3.4 mm and edges of 0.6 ns at the typical
+# corner, and with two the trunks carried twice the taps and 90 more delay buffers for less skew
+# that the branch balancing on the global routes then took away (R37, trials A and B).
 
 # Hooks run inside a procedure, so the procedures below share this by name.
 global clock_trunk
@@ -59,7 +62,8 @@ set clock_trunk [dict create \
     center_x [expr {([lindex $column 0] + [lindex $column 1]) / 2}] \
     y [expr {($spine_bottom + $spine_top) / 2}] \
     x_min [$core xMin] x_max [$core xMax] \
-    pitch [expr {400 * $dbu}] group_size 512 group_span [expr {400 * $dbu}] groups_per_tap 8 \
+    pitch [expr {400 * $dbu}] group_size 512 group_span [expr {400 * $dbu}] groups_per_tap 4 \
+    riser_length [expr {400 * $dbu}] capture_cluster 9 capture_span [expr {150 * $dbu}] \
     master $master rows [site_rows $block] taken [site_taken $block] cells {}]
 
 # A cell on the free site nearest a point, fixed there
@@ -210,12 +214,73 @@ proc build_trunk {prefix source sinks} {
 }
 
 # Root buffer at the port and riser up the column
+# One clkbuf_16 gives a 0.12 ns edge at the typical corner into about 0.1 pF, some 500 um of clock
+# wire at the 0.18 fF/um that the routed trunks of R33 show, where the unbroken riser of 1,000 um
+# and 0.18 pF gave 0.22 ns at the clock gates. Repeaters part it into lengths of at most
+# riser_length, the last of which ends at the gates.
 set port [$block findBTerm clk_core]
 set port_box [$port getBBox]
 set core_net [$port getNet]
 set sinks [$core_net getITerms]
-set riser [trunk_net clk_core_riser]
-trunk_buffer root clk_core_root [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$core yMin] $core_net $riser
+set riser_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set riser_y [$core yMin]
+set riser_top_x [dict get $clock_trunk center_x]
+set riser_top_y [dict get $clock_trunk y]
+set riser_run [expr {abs($riser_top_x - $riser_x) + abs($riser_top_y - $riser_y)}]
+set riser_parts [expr {max(1, int(ceil(double($riser_run) / [dict get $clock_trunk riser_length])))}]
+set input $core_net
+for {set part 0} {$part < $riser_parts} {incr part} {
+    # Along the column's axis first, then up it
+    set along [expr {double($riser_run) * $part / $riser_parts}]
+    set dx [expr {abs($riser_top_x - $riser_x)}]
+    if {$along <= $dx} {
+        set x [expr {round($riser_x + ($riser_top_x >= $riser_x ? $along : -$along))}]
+        set y $riser_y
+    } else {
+        set x $riser_top_x
+        set y [expr {round($riser_y + ($along - $dx))}]
+    }
+    set last [expr {$part == $riser_parts - 1}]
+    set output [trunk_net [expr {$last ? "clk_core_riser" : "clk_core_riser_$part"}]]
+    trunk_buffer riser [expr {$part == 0 ? "clk_core_root" : "clk_core_repeater_$part"}] $x $y $input $output
+    set input $output
+}
+set riser $output
+
+# Capture branches
+# capture_clock.tcl gives each SRAM read port one buffer for its macro clock pin and its 32 capture
+# flops, a net of up to 640 um across the macro, whose flops saw 0.15 to 0.18 ns at the typical
+# corner in R33. Below that buffer the sinks now part into clusters of at most capture_cluster pins
+# within capture_span, each with a buffer at its middle. The macro pin joins the cluster nearest
+# it, so that the macro and its flops still part only below the branch buffer, one cell each.
+foreach branch_buffer [$block getInsts] {
+    if {![string match capture_clock_buffer_* [$branch_buffer getName]]} {
+        continue
+    }
+    set branch_net [[$branch_buffer findITerm X] getNet]
+    set points {}
+    foreach iterm [$branch_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set number 0
+    set clusters [split_sinks $points [dict get $clock_trunk capture_cluster] [dict get $clock_trunk capture_span]]
+    foreach cluster $clusters {
+        lassign [middle $cluster] x y
+        set name [string map {capture_clock_buffer_ capture_clock_leaf_} [$branch_buffer getName]]_$number
+        set leaf_net [trunk_net $name]
+        trunk_buffer capture $name $x $y $branch_net $leaf_net
+        foreach point $cluster {
+            [lindex $point 2] disconnect
+            [lindex $point 2] connect $leaf_net
+        }
+        incr number
+    }
+    utl::info FLW 936 "[$branch_buffer getName]: [llength $points] clock pins in $number clusters"
+}
 
 # Gated and free trunks
 # The tree builder balances each net that it is given on its own, never against the others, so a
@@ -270,11 +335,17 @@ set build_nets $group_nets
 foreach name {clk_sample clk_apb} {
     lappend build_nets [[[$block findBTerm $name] getNet] getName]
 }
-set cts_args [list -clk_nets $build_nets -sink_clustering_enable -repair_clock_nets]
+# Sign-off bounds the slew at clock pins to 150 ps at the typical corner, and the tree is built at
+# the slow corner, where the leaf nets of R33 showed 1.57 times their typical slew (514 nets, 1.51
+# to 1.75). Routed leaf slews came within 2% of the tree's own estimate on average and up to 17%
+# over it, so the leaves aim at 150 ps x 1.57 / 1.3, 0.18 ns, at the slow corner. clkbuf_4 is
+# left out of the tree: it reaches 150 ps at the typical corner with 0.05 pF.
+set_max_transition -clock_path 0.18 [all_clocks]
+set cts_args [list -clk_nets $build_nets -sink_clustering_enable -repair_clock_nets \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}]
 append_env_var cts_args CTS_BUF_DISTANCE -distance_between_buffers 1
 append_env_var cts_args CTS_CLUSTER_SIZE -sink_clustering_size 1
 append_env_var cts_args CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter 1
-append_env_var cts_args CTS_BUF_LIST -buf_list 1
 append_env_var cts_args CTS_LIB_NAME -library 1
 set ::env(CTS_ARGS) $cts_args
 utl::info FLW 933 "clk_core trunks at y [expr {$trunk_y / double($dbu)}] um from x [expr {$center_x / double($dbu)}] um,\
