@@ -20,19 +20,19 @@ hongze_caf_bu2,bench_cycles_per_hypothesis,7445
 hongze_caf_bu2,bench_last_cycles,7438
 hongze_caf_bu2,bench_workload_end_ns,1.82939e+06
 hongze_caf_bu2,bench_workload_start_ns,311122
-hongze_caf_bu2,cell_area_um2,655402
+hongze_caf_bu2,cell_area_um2,663636
 hongze_caf_bu2,core_area_um2,5.43042e+06
 hongze_caf_bu2,die_area_um2,5.53075e+06
 hongze_caf_bu2,excepted_endpoints,2062
 hongze_caf_bu2,exceptions,14
-hongze_caf_bu2,hold_slack_ns,0.091817
+hongze_caf_bu2,hold_slack_ns,0.085811
 hongze_caf_bu2,max_delays_ns,12
 hongze_caf_bu2,period_ns,12
-hongze_caf_bu2,power_mw,133.013
-hongze_caf_bu2,setup_slack_ns,0.484309
+hongze_caf_bu2,power_mw,137.588
+hongze_caf_bu2,setup_slack_ns,0.403737
 hongze_caf_bu2,synth_cells,50696
 hongze_caf_bu2,timed_endpoints,36503
-hongze_caf_bu2,wire_length_um,3.57434e+06
+hongze_caf_bu2,wire_length_um,3.64434e+06
 hongze_caf_eco1,bench_cycles_per_hypothesis,12557
 hongze_caf_eco1,bench_last_cycles,12550
 hongze_caf_eco1,bench_workload_end_ns,3.05631e+06
@@ -79,7 +79,7 @@ hongze_caf_eco3,exceptions,14
 hongze_caf_eco3,hold_slack_ns,0.070112
 hongze_caf_eco3,max_delays_ns,12
 hongze_caf_eco3,period_ns,12
-hongze_caf_eco3,power_mw,112.305
+hongze_caf_eco3,power_mw,112.297
 hongze_caf_eco3,setup_slack_ns,0.487175
 hongze_caf_eco3,synth_cells,40014
 hongze_caf_eco3,timed_endpoints,31263
