@@ -544,7 +544,9 @@ will be among the release 2.0 rows of the runs table.
        run to the next.
      - The synthesized cell count in every run record and in the README's
        targets table. R27: 50,696 standard cells, 1.33 times the estimate,
-       against 50,745 in R01.
+       against 50,745 in R01. The release run R39 synthesized the same
+       50,696 from a fresh clone, and the final layout holds 57,433 cells
+       with the tree, repair, taps and diodes. Closed.
    * - DV-02
      - Placement times the block with ideal clocks. Once the tree exists, a
        path between two flops whose clocks share only the trunk of a tree
@@ -561,7 +563,9 @@ will be among the release 2.0 rows of the runs table.
        the first full pass, R33). The 20 worst routed endpoints lost 0.18
        ns on average and 0.43 ns at most from placement (+0.51 to +1.04 ns)
        to routing (+0.49 to +0.63 ns). The sign-off run R33 met setup with
-       +0.484 ns, so the RTL was frozen after it with no change.
+       +0.484 ns, so the RTL was frozen after it with no change. The
+       release run R39, with the tree that closed the clock slew, met setup
+       with +0.404 ns on the frozen RTL. Closed.
    * - DV-03
      - The outline follows from the synthesized area, and every clean build
        synthesizes again. A later synthesis setting that grows the area
@@ -576,8 +580,9 @@ will be among the release 2.0 rows of the runs table.
        placement with ``SYNTH_EFFORT=high`` showed synthesis, the floorplan
        script with ``--die 2781.62 1988.32 --core 10.12 10.88 2771.50
        1977.44`` and the layout run again. Sign-off reports
-       ``die_area_um2`` as 5,530,750.68 (R33); the goal on it joins the
-       locked limits after the freeze and is judged in the second part.
+       ``die_area_um2`` as 5,530,750.68 (R33). The goal of 5,530,650 to
+       5,530,850 um2 then joined the locked limits, and the release run R39
+       met it with 5,530,750.68 on a fresh clone. Closed.
    * - DV-04
      - The lock now holds ``tb/``. A miss of the derivative's bench or gate
        simulation would then have no pending list to be listed on, and
@@ -590,4 +595,7 @@ will be among the release 2.0 rows of the runs table.
      - ``signoff lock`` with the present ``signoff/pending`` passed
        (``LOCK PASS``, 0 pending rows not on the locked list). On a copy of
        the tree it passed with a ``hongze_caf_bu2`` row added, and stopped
-       with an error once a ``tb/pending`` stood beside the list.
+       with an error once a ``tb/pending`` stood beside the list. The
+       derivative's one row, the clock-pin slew, stood there from R33 until
+       R38's clock check passed it, and the release run R39 passed the lock
+       with the list holding only the rows of releases 1.0 and 1.1. Closed.

@@ -1077,40 +1077,121 @@ The core clock runs on a planned trunk (``flow/bu2/pre_cts.tcl``). A root
 buffer at the south pin drives a riser up the front-end column to the
 spine's middle, where the four clock gates sit. Each gate, and a centre
 buffer for the ungated flops, drives its own trunk along the spine with
-spine taps every 400 um, and below each spine tap a group tap serves at
-most 512 sinks within 400 um. Each macro clock pin and each capture branch
-buffer gets a group tap of its own. The tree builder then builds only below
-the group taps. It builds each group net on its own, so the branches ended
-up to 1.3 ns apart. After the tree, ``flow/bu2/post_cts.tcl`` puts delay
-buffers in front of the early spine and group taps until each branch's
-mean arrival is within half a buffer of the latest (176 buffers in R33),
-and the release's timing repair follows.
+spine taps every 400 um. Each spine tap drives at most four group taps, and
+each group tap serves at most 512 sinks within 400 um. Each macro clock pin
+and each capture branch buffer gets a group tap of its own. The tree
+builder then builds only below the group taps, each group net on its own,
+so the branches end at different latencies. After the tree,
+``flow/bu2/post_cts.tcl`` puts delay buffers in front of the early spine
+and group taps until each branch's mean arrival is within half a buffer of
+the latest on the placement's estimate, and the release's timing repair
+follows.
+
+R33 failed sign-off's clock-pin slew at the typical corner (176.71 ps
+against 150 ps, 249 of 8,532 pins) for three causes, and each is now fixed
+where it arose.
+
+* The riser was one net of about 1,000 um and 0.18 pF from the root
+  buffer, and ``clkbuf_16`` gives a 0.12 ns edge into only about 0.1 pF at
+  the typical corner. Two repeaters now part it into three lengths of some
+  330 um, the last ending at the gates.
+* Each SRAM read port's branch buffer (``flow/capture_clock.tcl``) drove
+  its macro clock pin and 32 capture flops across the macro, up to 640 um
+  of wire. Below the branch buffer the pins now part into clusters of at
+  most nine within 150 um, each driven by a ``clkbuf_16`` at its middle.
+  The macro pin joins the cluster nearest it, so the macro and its flops
+  still part only below the branch buffer, one cell each.
+* The tree builder aimed its leaves at a slew from the libraries. The leaf
+  nets of R33 showed 1.57 times their typical slew at the slow corner,
+  where the tree is built (514 nets, 1.51 to 1.75), and their routed slews
+  came within 2% of the builder's estimate on average and 17% above it at
+  worst. The builder now aims at 150 ps x 1.57 / 1.3 = 0.18 ns at the slow
+  corner (``set_max_transition -clock_path``) and builds with
+  ``clkbuf_8`` and ``clkbuf_16`` only, since ``clkbuf_4`` reaches 150 ps at
+  the typical corner with 0.05 pF.
+
+``make bu2-clock-slew`` extracts the routed layout at the typical and the
+slow corner and gives the worst clock pin by class and by the kind of cell
+that drives it, in about a minute. Its worst pin on R38's layout is
+130.6 ps, against sign-off's 131.31 ps for the same pin (R33: 185.6 against
+176.71 ps).
+
+==================================  =============  =============
+Worst clock pin (ns), tt / ss       R33            R38
+==================================  =============  =============
+Flops behind the capture branches   0.186 / 0.290  0.064 / 0.104
+Clock gates on the riser            0.207 / 0.332  0.102 / 0.162
+Flops on the tree builder's leaves  0.149 / 0.235  0.131 / 0.208
+Flops on the trunk's taps           n/a            0.092 / 0.142
+SRAM clock pins                     0.248 / 0.388  0.086 / 0.139
+Sign-off, typical corner            176.71 ps      131.31 ps
+==================================  =============  =============
+
+The routed skew followed the placement's estimate poorly. In R37 the group
+taps' mean arrivals spread by 0.24 ns after the tree on that estimate and
+by 0.38 ns once routed. The routed arrivals were later than the estimate by
+0.00 to 0.28 ns, most on the trunks with the longest nets and the largest
+trees below them, and the estimate from the global routes followed them
+better. A step after global routing (``flow/bu2/post_global_route.tcl``)
+therefore evens the group taps out again on that estimate, with clock
+delay cells in front of the early ones, each judged with its nets routed,
+in two passes. It then repairs hold and routes the new nets. In R38 it put
+135 cells in front of 122 group taps and brought their spread on the
+estimate from 0.52 to 0.20 ns. The rest of the skew comes from what the
+global routes still miss against the detailed ones.
 
 =====================================  ============  ============  ============
-Core tree at the slow corner (ns)      Release 1.3   R30, stock    R33, trunk
+Core tree at the slow corner (ns)      Release 1.3   R33           R38
 =====================================  ============  ============  ============
-Flops                                  6,510         7,824         7,824
-Latency, least / mean / most           3.97 / 4.16   3.90 / 4.12   3.10 / 3.34
-                                       / 4.27        / 4.55        / 3.56
-Skew at the flops                      0.298         0.645         0.461
-SRAM clock pins, least to most         4.03 to 4.22  3.98 to 4.43  3.20 to 3.51
-Levels from the port                   10 to 12      9 to 12       7 to 11
-Clock buffers                          661           908           846
+Latency, least / mean / most           3.97 / 4.16   3.10 / 3.34   3.76 / 4.01
+                                       / 4.27        / 3.56        / 4.15
+Skew at the flops                      0.298         0.461         0.394
+SRAM clock pins, least to most         4.03 to 4.22  3.20 to 3.51  3.90 to 4.10
+Levels from the port                   10 to 12      7 to 11       10 to 15
+Clock buffers                          661           846           1,230
+Delay cells among them                 none          176           314
+Clock-tree power (mW, typical corner)  11.6          17.5          21.9
 =====================================  ============  ============  ============
 
-Release 1.3's tree is release 1.0's, which its ECOs kept. All figures come
-from ``make clock-trees`` on the routed layouts with extracted parasitics.
-R33's clock-pin slew at the typical corner reached 176.71 ps against
-sign-off's 150 ps, at the capture branch buffers, which the tree builder no
-longer buffers below, at the root buffer's 850 um riser, and at two leaves
-of 28 sinks (run record of R30 to R36). A first fix did not hold (R35), and
-the miss stands in ``signoff/pending``.
+Release 1.3's tree is release 1.0's, which its ECOs kept. The figures come
+from ``make clock-trees`` on the routed layouts with extracted parasitics,
+the power from sign-off on each release's workload (release 1.3's from R08,
+R38's from R39, the same layout). The skew stays 0.10 ns above release 1.3's. The riser's repeaters, the
+capture leaves and the delay cells cost 0.67 ns of mean latency against
+R33. Hold at the fast corner is +0.086 ns (sign-off's clock and slack
+checks on R38's layout), and the capture flops' read-hold margin is
++0.174 ns at the fast corner (``make bu2-check-capture-hold``, R38).
 
-The trunk takes 0.8 ns off the mean latency and one level off the deepest
-branch against the stock tree on the same placement, and its skew is 0.18
-ns lower. Its skew is still 0.16 ns over release 1.3's. The SRAM clock
-pins lie within the flops' range, and the capture flops' read-hold margin
-is +0.184 ns at the fast corner (``make bu2-check-capture-hold``, R33).
+Routing
+~~~~~~~
+
+R33's global routing ended with 36 tracks over, one or two tracks at a
+time, and R37's trials with the new tree with 62 to 100. The congestion map
+and the nets through it show three places. Horizontally, both butterfly
+units' buses cross the western edge of their regions on the way to the
+crossbar. Vertically, the wires to the far edges of the upper macros pass
+the upper mouth of the front-end column and the channel between the upper
+banks, where the banks' side pins face each other. Every such edge still
+had tracks that the layer derating held back. Soft blockages keep global
+placement out of the 60 um channels between neighbouring macros, which left
+the channel's overflow as it was, and the derivative's hook
+(``flow/bu2/global_route.tcl``) derates met1 and met3 by 0.1, as release
+1.0 derates the vertical layers, and met2 not at all.
+
+=====================================  ============  ============
+Global routing                         R33           R38
+=====================================  ============  ============
+Overflow (tracks)                      36            0
+Wire length (m)                        4.69          4.78
+Placed setup at ss, ideal clocks (ns)  +0.517        +0.392
+Detailed-routing violations            0             0
+=====================================  ============  ============
+
+The placed figures come from ``make bu2-place-report``. R33's column gives
+the report on R30's placement (trial G of R29), which R33 kept but for the
+diodes at the SRAM inputs. The blockages moved logic out of the channels,
+and placed setup lost 0.13 ns with it, while the routed setup stayed
+positive.
 
 Timing from placement to sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1159,6 +1240,22 @@ crossings and the proof of the routed netlist against the RTL (578 of 578
 points). The RTL was then frozen with the outline above (commit
 ``7d470d2a0c``), since no path called for an RTL change.
 
+Sign-off and release
+~~~~~~~~~~~~~~~~~~~~
+
+R38 (commit ``e0b943e``) laid the derivative out again with the clock tree
+and routing above, and sign-off's clock check passed its clock-pin slew
+(131.31 ps against 150 ps at the typical corner). R39, a fresh clone of the
+release commit ``f087267`` with an empty build folder, rebuilt the same
+layout (the same final DEF, byte for byte) and ran the whole sign-off with
+``--record``. It ended ``SIGNOFF PASS`` with 28 checks passed, the outline
+goal included (``die_area_um2`` 5,530,750.68). Setup was +0.404 ns at the
+slow corner and hold +0.086 ns at the fast corner, 7,445 cycles per
+hypothesis, 137.6 mW on the two-unit workload (71.3 mW in the macros, 21.9
+mW in the clock trees), 0.36% of IR drop, and DRC, LVS and the antenna
+check clean. The tree's additions cost 4.4 mW of clock power and 0.08 ns of
+setup against R33.
+
 Open items
 ----------
 
@@ -1181,6 +1278,6 @@ These items remain open.
 * The global-route fix is proved on this netlist only.
 * The sign-off DRC did not check metal density, and DRC and LVS take the
   SRAMs as the kit's black boxes (R08).
-* Release 2.0's clock-pin slew at the typical corner (176.71 ps against
-  150 ps, R33) is listed in the pending list for the second part of its
-  work, which closes and releases it.
+* Release 2.0's core skew at the slow corner is 0.394 ns against release
+  1.3's 0.298 ns. The branches are evened out on the global routes, and
+  what those still miss against the detailed routes (R37) sets the rest.

@@ -20,7 +20,11 @@ adds met5 shapes to the supply pins and changes nothing else at the
 boundary (section Release 1.2 below). Release 1.3 is release 1.2 with one
 functional ECO of the APB bridge, which waits for the core's reset level
 after an APB reset (section Release 1.3 below). Its pins, abstract, grid and
-timing views are release 1.2's but for the bridge's paths.
+timing views are release 1.2's but for the bridge's paths. Release 2.0 is
+release 1.3 built with two butterfly units on a new layout and a larger
+outline, so a chip needs a new place, new supply joins and a new clock
+balance for it, and it hands off views of its own (section Release 2.0
+below).
 
 Coordinates are in um in the frame of the block, with the origin at its
 south-west corner. The figures below come from the whole sign-off run R08
@@ -122,6 +126,265 @@ What changes for the chip:
   implementation, section Functional ECO of release 1.3).
 * Scan. Chain 7 (``clk_apb``) is two flops longer (92). The other seven
   chains are unchanged.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3 built with two butterfly units
+(``BUTTERFLY_UNITS = 2``) on a layout and an outline of its own. Its RTL is
+release 1.3's with only the default of that parameter changed, so the
+function, ports, register map, result words, resets and scan ports are
+release 1.3's, and a search gives the same records at either size
+(Hongze-CAF specification, section Sizes and releases). Release 1.3's
+testbench, with the same cases and expected records, passed on it in R39.
+
+The final layout was made by R38 at commit ``e0b943e``. R39, the release
+run, is a fresh clone of commit ``f087267`` in which ``make signoff``
+rebuilt all five configurations, and its final DEF of release 2.0 is R38's,
+byte for byte. Its whole sign-off of release 2.0 ended ``SIGNOFF PASS`` with
+28 checks passed. The figures of this section come from R39 unless another
+source is named. The project's own reports on the main build come from R38
+and describe the same layout. The known risks at the end of this document
+hold for release 2.0 as well, except the single via4 cut, because every
+crossing of its grid has two.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,781.62 by 1,988.32 um, 59.80 um wider and 43.52 um higher than
+that of releases 1.0 to 1.3, so a chip planned for them needs a new place
+for the block. The core runs from (10.12, 10.88) to (2,771.50, 1,977.44).
+The keep-out for the process monitor is derived by the same rule and covers
+(2,363.02, 1,588.48) to the north-east corner, 418.60 by 399.84 um
+(Hongze-CAF implementation, section Release 2.0: the derivative with two
+butterfly units). R38's final DEF has no cell, pin, wire or via of the block
+below met5 in it, and 14 supply stripes of each net cross it on met5
+(``VDD`` from y 1,610.55 and ``VSS`` from y 1,596.95 upward). As before, the
+block's wiring stays on li1 to met4 and has no pin on the north edge.
+
+Ports, pin shapes, layers, pin order and the edge of each group are those of
+release 1.3, but every pin has moved. The allowed ranges follow the spine
+and the front-end column of the new floorplan. They are y 594.20 to 1,107.50
+on the west and east edges (release 1.3: y 587.30 to 1,073.00) and
+x 1,343.90 to 1,843.90 on the south edge (release 1.3: x 1,314.00 to
+1,814.00). The placer picks the positions inside them, so the table holds
+for the final layout of R38 only. Positions are pin centres, and release
+1.3's come from its final DEF.
+
+=================  =====  =====  ======================  ======================
+Interface          Edge   Count  R38                     Release 1.3
+=================  =====  =====  ======================  ======================
+Sample port        west   70     y 594.66 to 693.94      y 693.94 to 994.50
+Result port        east   66     y 594.66 to 683.06      y 587.86 to 676.26
+APB                south  84     x 1,439.11 to 1,525.59  x 1,423.47 to 1,552.27
+``clk_core``       south  1      x 1,694.87              x 1,442.79
+``rst_core_n``     south  1      x 1,517.31              x 1,316.75
+Scan               south  18     x 1,344.35 to 1,842.99  x 1,314.91 to 1,813.55
+=================  =====  =====  ======================  ======================
+
+The sample port includes ``clk_sample``, now at y 666.74 (release 1.3:
+y 839.46), and ``rst_sample_n``. The APB group includes ``clk_apb``, now at
+x 1,459.35 (release 1.3: x 1,478.67), and ``rst_apb_n``.
+
+Throughput and CONFIG
+~~~~~~~~~~~~~~~~~~~~~
+
+With two units the block completes 1.69 times as many hypotheses each second
+as release 1.3. The cycle counts come from the testbench's sustained
+workload in R39, release 1.3's from R22.
+
+==========================================  ===============  ===============
+Figure                                      Release 1.3      Release 2.0
+==========================================  ===============  ===============
+``CONFIG[1:0]``, butterfly units            1                2
+``CONFIG``                                  0x0108_0201      0x0108_0202
+Cycles per hypothesis                       12,557           7,445
+Limit of the specification                  about 12,600     7,600
+``LAST_CYCLES`` after each hypothesis       12,550           7,438
+Hypotheses per second at 83.3 MHz           6,636            11,193
+==========================================  ===============  ===============
+
+Software tells release 2.0 from release 1.3 by ``CONFIG[1:0]``, which reads
+the number of butterfly units (Hongze-CAF interface, section Register map).
+The revision field ``CONFIG[27:24]`` reads 1 in both, so it cannot tell them
+apart. R39's register test read ``CONFIG`` as 0x0108_0202. Software that
+waits for a search with a time-out, or estimates its duration, should scale
+it by the unit count or take the cycle count from ``LAST_CYCLES``.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+The power is taken as in section Power below, over the same sustained
+workload, in the functional mode at the typical corner and with 5 mW added
+for each of the eight macros. The workload runs in 1.52 ms rather than
+2.56 ms, so it takes 0.209 mJ against release 1.3's 0.288 mJ, although the
+block draws more power while it runs.
+
+=========================================  ===========  ===========
+Part (mW)                                  Release 1.3  R39
+=========================================  ===========  ===========
+Clock network                              11.6         21.9
+Registers                                  20.2         26.6
+Other logic                                9.2          17.7
+Macros, from their Liberty view            31.3         31.3
+Macros, 5 mW added for each of eight       40.0         40.0
+Total                                      112.3        137.6
+=========================================  ===========  ===========
+
+The release 1.3 column is R08's, whose total R22 repeats. The supply pins
+are again the horizontal met5 stripes, 1.6 um wide, alternating every
+13.6 um and ending 10.12 um inside the west and east edges. The stripe plan
+puts them 5.13 um lower against the south edge than in release 1.3, so that
+no stripe lies on the end of a macro's supply ring. Every one of the 472
+crossings with a ring therefore has two via4 cuts under a met5 widening,
+which is part of the pin (232 on ``VDD`` and 240 on ``VSS``, where release
+1.3 has 228 and 236).
+
+=======  =======  ======================  ==========  ====================
+Net      Stripes  Centre lines, y (um)    Pitch (um)  Ends, x (um)
+=======  =======  ======================  ==========  ====================
+``VSS``  72       19.35 to 1,950.55       27.2        10.12 and 2,771.50
+``VDD``  72       32.95 to 1,964.15       27.2        10.12 and 2,771.50
+=======  =======  ======================  ==========  ====================
+
+As in release 1.3, the chip's grid must join both ends of every stripe on
+met5, which now makes 144 joins for each net, 288 in all, where release 1.3
+has 142 for ``VSS`` and 140 for ``VDD``. Sign-off fed the block at these
+points, the centre of each stripe's end square (x 10.92 and 2,770.70), and
+none of them lies where a feed point of release 1.3 does. In R39 the static
+drop was 6.44 mV (0.36%) on ``VDD`` and 6.29 mV (0.35%) on ``VSS``, where
+release 1.3 had 0.28% and 0.26%. Both are worst in the middle of the spine,
+at the buffer that drives the FFT engine's clock trunk
+(``u_fft_clock_gate_u_cell_driver``, at (1,602.18, 862.24)) and at a full
+adder beside it. Every met4 and met5 segment, feed point and via4 is within
+its current limit (``make bu2-check-current-density`` on R39's IR-drop
+results), and each rail carries 76.4 mA in all.
+
+==============================  ==========================  ==========================
+Worst item (ratio to limit)     Release 1.3                 R39
+==============================  ==========================  ==========================
+via4, ``VSS``                   0.595 (1.48 mA a cut)       0.554 (1.38 mA a cut)
+via4, ``VDD``                   0.512 (1.27 mA a cut)       0.657 (1.64 mA a cut)
+met5 segment                    0.186                       0.206
+met4 segment (macro ring)       0.332                       0.366
+Feed point, ``VSS``             0.164 (2.66 mA)             0.140 (2.28 mA)
+Feed point, ``VDD``             0.142 (2.31 mA)             0.169 (2.75 mA)
+==============================  ==========================  ==========================
+
+The worst via4 of R39 joins the ``VDD`` stripe at y 386.55 to the ``vccd1``
+ring of ``u_capture_a0`` (x 55.31), and the worst feed point is the west end
+of that stripe.
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains keep their clocks, ports and budgets. The core chains share
+the 1,311 flops that the second unit adds and grow by 216 to 220 flops each.
+All 8,532 flops of the block are on a chain, and none of them takes the
+falling edge or is inverted. In R38 each chain delivered its pattern after
+as many clocks as the trace of the final netlist gives, and the longest
+chain loads in 52.2 us. The hand-off lists every chain flop by flop
+(section Views below).
+
+=====  ==============  ===========  ======
+Chain  Clock           Release 1.3  R38
+=====  ==============  ===========  ======
+0      ``clk_core``    1,087        1,305
+1      ``clk_core``    1,083        1,303
+2      ``clk_core``    1,088        1,304
+3      ``clk_core``    1,085        1,304
+4      ``clk_core``    1,085        1,304
+5      ``clk_core``    1,085        1,304
+6      ``clk_sample``  616          616
+7      ``clk_apb``     92           92
+=====  ==============  ===========  ======
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, their periods and the shift mode are those of release 1.3. The
+core tree is new. A riser in three repeated parts takes the clock up the
+front-end column to the clock gates in the middle of the spine, trunks run
+from there along the spine, and the tree builder builds only below their
+group taps, whose arrivals are evened out again after global routing
+(Hongze-CAF implementation, section Release 2.0: the derivative with two
+butterfly units). The core tree is 10 to 15 levels deep, the sample tree 4
+and the APB tree 2. The worst clock pin has a slew of 131.31 ps at the
+typical corner against sign-off's limit of 150 ps, and
+``make bu2-clock-slew`` gives 130.6 ps for the same pin on R38's layout.
+The table gives the earliest and the latest sink of each group from R38's
+clock-tree report (``make bu2-clock-trees``), as late arrivals in ns with
+derates, and the skew in parentheses.
+
+==============================  =====  ======================  ======================  ======================
+Sinks                           Count  slow                    typical                 fast
+==============================  =====  ======================  ======================  ======================
+``clk_core``, flops             7,824  3.759 to 4.153 (0.394)  2.050 to 2.294 (0.244)  1.360 to 1.535 (0.175)
+``clk_core``, SRAM clock pins   16     3.900 to 4.098 (0.198)  2.119 to 2.265 (0.146)  1.383 to 1.513 (0.130)
+``clk_sample``, flops           616    1.286 to 1.310 (0.024)  0.722 to 0.737 (0.015)  0.490 to 0.501 (0.010)
+``clk_apb``, flops              92     0.655 to 0.663 (0.008)  0.371 to 0.377 (0.006)  0.255 to 0.260 (0.005)
+==============================  =====  ======================  ======================  ======================
+
+Sign-off measured the mean arrival at the port registers, and their largest
+distance from it, as follows.
+
+==============  ===============  ==============  ==============  ==============
+Clock           Port registers   slow            typical         fast
+==============  ===============  ==============  ==============  ==============
+``clk_core``    531              3.860 (0.108)   2.133 (0.073)   1.418 (0.063)
+``clk_sample``  70               1.238 (0.007)   0.700 (0.005)   0.477 (0.003)
+``clk_apb``     83               0.639 (0.004)   0.367 (0.003)   0.252 (0.002)
+==============  ===============  ==============  ==============  ==============
+
+The core's port registers see the edge 0.22 ns earlier than in release 1.3
+at the slow corner (0.13 ns at typical, 0.09 ns at fast), and the farthest
+of them lies 0.108 ns from that mean, where release 1.3 has 0.110 ns. The
+sample and APB registers see it later, by 0.25 and 0.10 ns at the slow
+corner (0.14 and 0.06 ns at typical, 0.10 and 0.04 ns at fast), and their
+trees have 4 and 2 levels where release 1.3's have 2 and 1. A chip tree
+balanced for release 1.3 must therefore be balanced again for all three
+clocks, and any difference that remains comes off the budgets as described
+in section Clocks.
+
+The port budgets are those of release 1.3. Both releases take their
+constraints from the same file, and the port entries of their sign-off
+configurations are equal, so the budgets, drivers, loads, uncertainties and
+derates of section Pins and port timing hold unchanged. They still count
+from the reference pin, which now arrives at the times of the table above.
+Sign-off met every budget in R39. Its worst setup slack was +0.404 ns
+(functional mode, slow corner, inside the second butterfly unit) and its
+worst hold slack +0.086 ns (fast corner, both modes), on the scan path from
+``u_peak_unit.square_cross[19]`` to the scan input of
+``u_peak_unit.square_cross[2]``. The worst output paths had +1.882 ns of
+setup (``result_data[10]``, slow), where release 1.3 has +3.719 ns
+(``result_valid``, R32), and +0.286 ns of hold (``apb_pready``, fast).
+
+Views
+~~~~~
+
+``make views`` writes the hand-off views of release 2.0 from its final
+layout into ``build/handoff_bu2/``. They are the 14 files of section
+Hand-off views, with the abstract on the new outline, and three files that
+releases 1.0 to 1.3 do not hand off. ``manifest.tsv`` lists all 17 with the
+columns given there. The views of R39 were written at commit ``f087267``
+from a clean tree.
+
+=================================  ========  ==================================================
+File                               Estimate  Content
+=================================  ========  ==================================================
+``hongze_caf.def``                 no        final DEF with placement, routing, supply nets and
+                                             the keep-out
+``hongze_caf_scan_chains.json``    no        each chain from ``scan_in`` to ``scan_out``,
+                                             traced on the logic netlist, with its clock, length,
+                                             shift latency and flops in order
+``hongze_caf_power_sources.toml``  no        the IR-drop feed points at both ends of every met5
+                                             stripe, as sign-off used them
+=================================  ========  ==================================================
+
+``make views`` hands off the feed points only if they equal those derived
+afresh from the final DEF, and it writes no manifest if any view is missing
+or empty. The abstract is compared with the final DEF as in section
+Hand-off views, and all items passed on the views of R38 and of R39.
 
 Hand-off views
 --------------

@@ -381,3 +381,53 @@ table give the cause and the fix.
      - n/a
      - CI 25 min 28 s at ``1e2f0d3``
      - ``r30_r36_bu2_first_pass.rst``
+   * - R37
+     - release 2.0 frozen, clock and routing trials A to P
+     - GDS in scratch builds, clock-pin slew and clock-tree reports
+     - +0.26 to +0.53 (flow)
+     - 0
+     - n/a
+     - 0 to 166
+     - 0 (router)
+     - n/a
+     - ``r37_r41_bu2_closure.rst``
+   * - R38
+     - release 2.0, ``e0b943e``
+     - release candidate: GDS, own reports, sign-off ``clocks,slack,electrical``, own checks
+     - +0.404 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (router)
+     - 57,433 placed cells
+     - ``r37_r41_bu2_closure.rst``
+   * - R39
+     - fresh clone of ``f087267``, five configurations
+     - ``make signoff SIGNOFF_ARGS=--record``: five ``SIGNOFF PASS``, own checks and proofs passed, status 0 in 169 min 53 s
+     - +0.404 (2.0)
+     - 0
+     - +0.086 (2.0)
+     - 0
+     - 0 (router and DRC)
+     - 57,433 placed cells, 663,636 um2 (2.0)
+     - ``r37_r41_bu2_closure.rst``
+   * - R40
+     - release 2.0 on R39's build
+     - ``signoff run --release``: ``SIGNOFF PASS``, 29 passed, 57 min 27 s
+     - +0.404
+     - 0
+     - +0.086
+     - n/a
+     - 0
+     - n/a
+     - ``r37_r41_bu2_closure.rst``
+   * - R41
+     - CI dry run of ``f087267``
+     - ``make ci`` on a clean clone with an empty HOME: passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 min 36 s
+     - ``r37_r41_bu2_closure.rst``

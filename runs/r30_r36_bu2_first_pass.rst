@@ -120,7 +120,8 @@ flops in each core chain, 616 in ``clk_sample``, 92 in ``clk_apb``); the
 capture flops beside their pins; the SRAM pin slews (0.0378 ns); the read
 hold window (+0.184 ns, fast corner); the clock trees; the feed points (144
 a rail); the current density (worst 0.647 of the limit, a VDD via4 of two
-cuts at ``u_fft_engine.u_bank3``); the grid's ring crossings with its three
+cuts at ``u_capture_a0``, and 0.544 for VSS at ``u_fft_engine.u_bank3``;
+the location first written here named the VSS one); the grid's ring crossings with its three
 bad inputs; and the routed netlist against the RTL (578 of 578 points in
 19 s).
 

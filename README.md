@@ -16,9 +16,9 @@ and a revision field, made as a functional ECO on the routed release 1.0.
 Release 1.2 gives every macro supply connection two via4 cuts under a met5
 patch, made as a metal-only ECO on the routed release 1.1. Release 1.3 makes
 the APB bridge wait, after an APB reset, for a sample of the core's reset
-level, made as a functional ECO on the routed release 1.2. Release 2.0, in
-progress, is release 1.3's function with two butterfly units, laid out anew
-on an outline of its own.
+level, made as a functional ECO on the routed release 1.2. Release 2.0 is
+release 1.3's function with two butterfly units, laid out anew on an
+outline of its own.
 
 ![Routed layout](doc/layout.png)
 
@@ -34,11 +34,11 @@ the south edge; none shows at this scale.
 
 | Release | Commit | Design | Verdict | Runs |
 |---|---|---|---|---|
-| 1.0 | `7d470d5` | RTL freeze `fdb5859`, one butterfly unit, layout of R08 | signed off: `SIGNOFF PASS` in the release runs R10, R13, R17 and R23; the own current density check is open (listed) | R08, R09, R10, R12, R13, R16, R17, R22, R23, R32 |
-| 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release runs R14, R18 and R24; the own current density check is open (listed) | R11, R12, R14, R16, R18, R22, R24, R32 |
-| 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25, R32 |
-| 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26, R32 |
-| 2.0 | in progress | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), a new layout | not signed off: first full pass R33, `SIGNOFF FAIL` with its one failing item (clock-pin slew) listed | R27 to R36 |
+| 1.0 | `7d470d5` | RTL freeze `fdb5859`, one butterfly unit, layout of R08 | signed off: `SIGNOFF PASS` in the release runs R10, R13, R17 and R23; the own current density check is open (listed) | R08, R09, R10, R12, R13, R16, R17, R22, R23, R32, R39 |
+| 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release runs R14, R18 and R24; the own current density check is open (listed) | R11, R12, R14, R16, R18, R22, R24, R32, R39 |
+| 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25, R32, R39 |
+| 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26, R32, R39 |
+| 2.0 | `f087267` | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), RTL freeze `7d470d2a0c`, layout of R38 | signed off: `SIGNOFF PASS` in R39 (`--record`, fresh clone) and the release run R40, every own check passing, nothing listed | R27 to R41 |
 
 All five configurations rebuild from this repository: `make signoff` builds
 release 1.0 to GDS, applies the functional ECO of release 1.1 to a copy of
@@ -51,11 +51,15 @@ of the APB bridge described below, and stay as released. Every layout stage
 depends on the content of its sources rather than their dates, so a new
 checkout over a finished build redoes nothing. The README's figures for
 release 1.3 come from R22, a fresh clone of commit `4f58be9` that rebuilt
-all four releases with one `make signoff`, and R32, a fresh clone of
-`4f6df80`, signed them off again. Release 2.0's figures come from R33 at
-commit `eed8a3f`, whose layout the RTL freeze `7d470d2a0c` keeps; the
-commits after it change only documents, records, the layout picture and
-how CI runs its parts.
+all four releases with one `make signoff`, R32, a fresh clone of
+`4f6df80`, signed them off again, and R39 once more. Release 2.0's figures
+come from R39, a fresh clone of its release commit `f087267` with an empty
+build folder and an empty HOME that rebuilt and signed off all five
+configurations with one `make signoff` (status 0 in 2 hours 50 minutes,
+every own check and routed-netlist proof passing), and from
+R38, the main build's layout of the same commit, whose final DEF R39
+reproduced byte for byte. The commits after `f087267` change only
+documents, records and the layout picture.
 
 ## Targets and results, release 1.3
 
@@ -95,45 +99,48 @@ wherever the ECOs do not reach. Release 1.0 has 40,010 synthesized cells and
 release 1.1 40,160. Chain 2 has 1,088 flops from release 1.1 on, and chain 7
 92 in release 1.3.
 
-## Release 2.0, in progress
+## Targets and results, release 2.0
 
 Release 2.0 is release 1.3's function built with two butterfly units
 (`make bu2-source`: the committed sources, the patches of releases 1.1 and
 1.3, then `eco/bu2_units.patch`), synthesized, floorplanned and laid out
 anew by `make bu2-TARGET`, which runs any target in the derivative's own
-build folder. Its first full pass is R33: the layout to GDS on the outline
-derived from its own synthesis, the whole sign-off run of
-`signoff/hongze_caf_bu2.toml` and the own checks. It is not signed off. The
-sign-off ended `SIGNOFF FAIL` with 28 checks passed and one failed, the
-clock-pin slew at the typical corner, which stands in `signoff/pending`
-with its cause. Its RTL is frozen at commit `7d470d2a0c`, after R33, with the
-outline written into `flow/bu2.mk` as numbers. The layout is shown in
-[doc/layout_bu2.png](doc/layout_bu2.png). R32, a fresh clone with an empty
-build folder, ran `make signoff` over all five configurations: releases 1.0
-to 1.3 signed off again, and the derivative's run, on a layout from before
-R33's two fixes (a clock net named as its driver, two antenna nets),
-failed.
+build folder. Its RTL is frozen at commit `7d470d2a0c` and its outline is
+written into `flow/bu2.mk` as numbers. It is signed off: the whole sign-off
+run of `signoff/hongze_caf_bu2.toml` with `--record` ended `SIGNOFF PASS` in
+R39, a fresh clone of the release commit `f087267` with an empty build
+folder and an empty HOME, and the release run R40 on R39's build ended
+`SIGNOFF PASS` with nothing open or not run. Every own check passed on the
+layout, and `signoff/pending` holds no row for it. The layout is shown in
+[doc/layout_bu2.png](doc/layout_bu2.png), and the figures of its first
+full pass R33 stand in the record of R30 to R36.
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
-| Cycles per hypothesis, two butterfly units | 7,600 | 7,445 | sign-off bench, R33 (`eed8a3f`) |
-| Cells, estimate | about 38,000 | 50,696 synthesized (R01: 50,745) | synthesis, R27 (`209a956`) |
-| Outline at 45% starting utilization, 1.4 : 1, fixed at RTL freeze | | die 2,781.62 x 1,988.32 um, `die_area_um2` 5,530,750.68; core (10.12, 10.88) to (2,771.50, 1,977.44) um | sign-off, R33 (`eed8a3f`) |
-| Placed setup at ss before routing, ideal clocks, scan, gates, OCV, uncertainty | within 5% of 12 ns (-0.60 ns) | +0.367 ns | flow, R29 (`04355d8`) |
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +0.484 ns | sign-off, R33 (`eed8a3f`) |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.092 ns | sign-off, R33 (`eed8a3f`) |
-| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes at every corner | sign-off, R33 (`eed8a3f`) |
-| Port budgets, registers on port paths near the mean clock arrival | | met, port skew 0.237 ns | sign-off, R33 (`eed8a3f`) |
-| Clock-pin slew at the typical corner | 150 ps | 176.71 ps, 249 of 8,532 pins over (listed) | sign-off, R33 (`eed8a3f`) |
-| Static IR drop per rail, 5 mW per macro, fed at the met5 stripe ends | 3% of 1.8 V | 0.34% at 133.0 mW | sign-off, R33 (`eed8a3f`) |
-| DC current density of met4, met5, feed points and via4 | 1.0 of the LEF limit | worst 0.647 (VDD via4), two cuts at every ring crossing | `make bu2-check-current-density`, R33 (`eed8a3f`) |
-| Grid: two via4 cuts at every stripe/ring crossing, no stripe on a ring end | every crossing | 472 crossings, 944 cuts, no ring end | grid step and `make bu2-check-supply-grid`, R33 (`eed8a3f`) |
-| DRC, LVS, antennas, router | clean | clean, 0 router violations | sign-off, R33 (`eed8a3f`) |
-| Line and branch coverage, mutants | the command's bars | 99.82%, 99.10%; 28 of 30 and 17 of 20 killed | sign-off, R33 (`eed8a3f`) |
-| Routed netlist against the RTL, equivalence tool | every point proved | 578 of 578 | `make bu2-equiv-final-base`, R33 (`eed8a3f`) |
-| Cells outside the approved list (synthesis, placed, tree, routed, final, GDS) | 0 | 0 | `make bu2-check-cells`, R33 (`eed8a3f`) |
-| Scan: eight chains in their domains, shift through every chain | all | 1,303 to 1,305 flops in each core chain, 616 and 92; every chain shifts | `make bu2-scan-shift`, R33 (`eed8a3f`) |
-| Core clock tree at ss: mean latency, skew, depth | | 3.34 ns, 0.461 ns, 7 to 11 levels (release 1.3: 4.16 ns, 0.298 ns, 10 to 12) | `make bu2-clock-trees`, R33 (`eed8a3f`) |
+| Cycles per hypothesis, two butterfly units | 7,600 | 7,445 | sign-off bench, R39 (`f087267`) |
+| Cells, estimate | about 38,000 | 50,696 synthesized, 57,433 placed | sign-off, R39 (`f087267`) |
+| Die fixed at RTL freeze | 5,530,650 to 5,530,850 um2 | 5,530,750.68 um2 (2,781.62 x 1,988.32 um) | sign-off goal, R39 (`f087267`) |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | 12.0 ns, slack >= 0 | +0.404 ns | sign-off, R39 (`f087267`) |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.086 ns | sign-off, R39 (`f087267`) |
+| Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes at every corner | sign-off, R39 (`f087267`) |
+| Port budgets, registers on port paths near the mean clock arrival | 0.5 ns (core) | met, port skew 0.108 ns | sign-off, R39 (`f087267`) |
+| Clock-pin slew at the typical corner | 150 ps | 131.31 ps, 0 of 8,532 pins over (R33: 176.71 ps, 249 over) | sign-off, R39 (`f087267`) |
+| Clock-pin slew, own report on the same layout | 150 ps | 130.6 ps at typical, 0.208 ns at slow | `make bu2-clock-slew`, R38 (`e0b943e`) |
+| Core clock tree at ss: mean latency, skew, depth | | 4.01 ns, 0.394 ns, 10 to 15 levels (R33: 3.34, 0.461, 7 to 11; release 1.3: 4.16, 0.298, 10 to 12) | `make bu2-clock-trees`, R38 (`e0b943e`) |
+| Global routing | no overflow | 0 tracks over (R33: 36), 4.78 m | flow, R38 (`e0b943e`) |
+| Static IR drop per rail, 5 mW per macro, fed at the met5 stripe ends | 3% of 1.8 V | 0.36% at 137.6 mW (clock trees 21.9 mW) | sign-off, R39 (`f087267`) |
+| DC current density of met4, met5, feed points and via4 | 1.0 of the LEF limit | worst 0.657 (VDD via4), two cuts at every ring crossing | `make bu2-check-current-density`, R39 (`f087267`) |
+| Grid: two via4 cuts at every stripe/ring crossing, no stripe on a ring end | every crossing | 472 crossings, 944 cuts, no ring end | grid step and `make bu2-check-supply-grid`, R39 (`f087267`) |
+| DRC, LVS, antennas, router | clean | clean, 0 router violations | sign-off, R39 (`f087267`) |
+| Line and branch coverage, mutants | the command's bars | 99.82%, 99.10%; 28 of 30 and 17 of 20 killed | sign-off, R39 (`f087267`) |
+| Routed netlist against the RTL, equivalence tool | every point proved | 578 of 578 | `make bu2-equiv-final-base`, R39 (`f087267`) |
+| Reset proofs of the sequencer and the bridge, two units | exit 0, bad inputs a difference | both proved, both bad inputs a difference | `make reset-proofs-bu2`, R39 (`f087267`) |
+| I/O unit testbench | only the listed misses | release 1.1's eleven listed misses, no other | `make io-bench-bu2`, R39 (`f087267`) |
+| Cells outside the approved list (synthesis, placed, tree, routed, final, GDS) | 0 | 0 | `make bu2-check-cells`, R39 (`f087267`) |
+| Scan: eight chains in their domains, shift through every chain | all | 1,303 to 1,305 flops in each core chain, 616 and 92; every chain shifts | `make bu2-scan-shift`, R39 (`f087267`) |
+| SRAM address and mask pin slew, slow corner | 0.040 ns | 0.0373 ns | sign-off, R39 (`f087267`) |
+| Read data held 0.20 ns after the macro's clock edge, all corners | margin >= 0 | +0.174 ns (fast corner) | `make bu2-check-capture-hold`, R39 (`f087267`) |
+| Hand-off views and their checks | all written and checked | 17 files in the manifest; release 1.0's view checks pass | `make bu2-views`, `make test-views-checks-bu2`, R39 (`f087267`) |
 
 ## Status
 
@@ -142,11 +149,11 @@ Closed:
   reference model (`model/`) and the top-level testbench (`tb/`, described
   in [tb/README.rst](tb/README.rst)), each with the additions of releases
   1.1 and 1.3, and the design-review tables of releases 1.2 (MR-01 to
-  MR-05) and 1.3 (BR-01 to BR-03).
+  MR-05), 1.3 (BR-01 to BR-03) and 2.0 (DV-01 to DV-04).
 - Full RTL at the chosen size, frozen at commit `fdb5859` (release 1.0).
   The outline is fixed at 2,721.82 x 1,944.80 um.
 - Flow from synthesis to GDS with scan, three clock trees, zero router and
-  DRC violations, and the hand-off views of all four releases with their
+  DRC violations, and the hand-off views of all five releases with their
   manifests (`make views`).
 - Release 1.0: signed off (R08, R09, R10).
 - Release 1.1: the patch (`eco/search_idle.patch`), its synthesis, the
@@ -197,25 +204,35 @@ Closed:
 - The reset-window bench (`make reset-window`, `make reset-window-eco3`)
   and its overlap test, which passes on release 1.3 with no listed miss
   and on releases 1.0 to 1.2 only on their five listed misses.
-- Release 2.0, first part: the derivative's sources, synthesis (R27, cell
-  counts by unit with `make bu2-unit-counts`), the outline from its own
-  synthesis, the floorplan with the two butterfly units and their trackers
-  side by side in the eastern spine (R28, R29), the grid with two via4 cuts
-  under a met5 widening at every ring crossing, diodes at the SRAM inputs
-  shared by two macros, the planned clock trunk (R31), and the first full
-  pass (R33): GDS, the whole sign-off run (one failing item, listed) and
-  the own checks. Its function checks pass with the cycle figure at 7,445;
-  its model tests, the reset-window bench (told the unit count) and the
-  overlap test with no listed miss pass on its copy. The placed and routed
-  slack of the same 20 worst endpoints stand side by side in the record of
-  R30 to R36 (design review, DV-02). RTL frozen at `7d470d2a0c`.
+- Release 2.0: the derivative's sources, synthesis (R27, cell counts by
+  unit with `make bu2-unit-counts`), the outline from its own synthesis,
+  fixed at the RTL freeze `7d470d2a0c`, the floorplan with the two
+  butterfly units and their trackers side by side in the eastern spine
+  (R28, R29), the grid with two via4 cuts under a met5 widening at every
+  ring crossing, diodes at the SRAM inputs shared by two macros, the
+  planned clock trunk (R31) with the riser in three repeated parts, the
+  capture branches on leaves near their flops and the tree builder's slew
+  target taken from the sign-off limit (R37), the branches evened out again
+  on the global routes, and global routing without overflow (R37, R38).
+  Signed off in R39 and the release run R40. Its function checks pass with
+  the cycle figure at 7,445; its model tests, the reset-window bench (told
+  the unit count), the overlap test with no listed miss, the I/O unit
+  bench and the sequencer's and bridge's reset proofs pass on its copy. Its
+  hand-off views are written by `make views` beside those of releases 1.0
+  to 1.3. The placed and routed slack of the same 20 worst endpoints stand
+  side by side in the record of R30 to R36 (design review, DV-02), and the
+  design-review rows DV-01 to DV-04 are closed.
 
 Open and weaknesses:
-- Release 2.0: the clock-pin slew at the typical corner is 176.71 ps
-  against 150 ps at 249 pins (R33, listed). The capture branch buffers
-  drive their 32 flops alone under the trunk, and the riser from the clock
-  pin is one 850 um net. A first fix made it worse (R35). The trunk's skew
-  at the flops (0.46 ns at the slow corner) is above release 1.3's 0.30 ns.
+- Release 2.0: the core clock's skew at the slow corner is 0.394 ns (R38),
+  above release 1.3's 0.298 ns and the 0.30 ns aimed at. The tree builder
+  builds each of the 122 group nets of the trunk on its own, and the step
+  after global routing evens them out on the global routes' estimate; what
+  that estimate still misses against the detailed routes, up to 0.28 ns on
+  the trunks with the longest nets, sets the rest (record of R37 to R41).
+  Hold at the fast corner keeps +0.086 ns, and the mean latency rose from
+  3.34 to 4.01 ns with the repeaters, the capture leaves and the delay
+  cells.
 - Release 2.0: a new mutant survives the draw, the level-0 compare of the
   peak unit's lane 0 merge stuck at 1. The equivalence tool proves it equal
   within the peak unit (`make proof-peak-merge-bu2`, in CI), and the same
@@ -223,13 +240,9 @@ Open and weaknesses:
   one that the netlist shows to carry the mutant, not a compare shared
   between lanes. The four survivors of releases 1.0 to 1.3 survive too,
   with the same arguments.
-- CI took 25 minutes 28 seconds (R36), above the 20 minutes it aims at:
-  the derivative's bench and mutants run in one sign-off call of about 24
-  minutes, and its mutants cannot start before its bench.
-- Release 2.0: the driver shell of the five-configuration `make signoff` of
-  R32 was stopped by mistake after its sign-off runs had started; they ran
-  to their end, and the own checks and proofs that would have followed were
-  run by hand with the same targets.
+- CI took 27 minutes 36 seconds (R41), above the 20 minutes it aims at: the
+  derivative's bench and mutants run in one sign-off call, and its mutants
+  cannot start before its bench.
 - Release 2.0: a gate of the placed netlist changed from AND to OR ended
   without an answer within the 600 s budget on three gates tried (R34), so
   the placed-netlist proof is seen to fail on release 1.3's one-unit RTL
@@ -301,45 +314,52 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs three parts side by side. The first runs release 1.0's model
+It runs five parts side by side. The first runs release 1.0's model
 tests, the I/O unit testbench against its known misses, the reset-window
 bench with its mutant copies, the overlap test and the bad inputs of the
 reset proofs, and the sign-off command's `lock,design,bench`. The second
 runs the patched copy of release 1.1 with its model tests, the I/O bench
 and the function checks of its configuration (`lock,design,bench`), the lock
 of release 1.2's configuration, and the patched copy of release 1.3 with its
-overlap test (no listed miss) and its `lock,design,bench`. The third runs
-the derivative of release 2.0, the design under work: its patched copy with
-its model tests, the overlap test and the proof of its surviving mutant,
-the function checks of its configuration with coverage and mutants, its
-synthesis, the flow through placement with its placed-design checks, the
-proof of the placed netlist with its bad input, the early sign-off on the
-placed DEF, and the project's own checks (floorplan and scan targets, reset
-domains, four-state run, scan shift, capture-flop distance, SRAM pin slews
-and the grid's ring crossings on the placed layout). It took 25 minutes 28
-seconds on a clean clone with an empty HOME at commit `1e2f0d3` (R36), on
-an otherwise idle machine. The derivative's function checks set that time
-(its bench alone takes about 12 minutes), so CI is above the 20 minutes it
-aims at.
+overlap test (no listed miss) and its `lock,design,bench`. The other three
+run the derivative of release 2.0. The third takes its patched copy with
+its model tests, the overlap test, the proof of its surviving mutant, the
+I/O bench against its known misses and the bad inputs of its reset proofs,
+and the function checks of its configuration with coverage and mutants.
+The fourth runs its synthesis, the flow through placement with its
+placed-design checks, the proof of the placed netlist with its bad input,
+the early sign-off on the placed DEF, and the project's own checks
+(floorplan and scan targets, reset domains, four-state run, scan shift,
+capture-flop distance, SRAM pin slews and the grid's ring crossings on the
+placed layout). The fifth runs its reset proofs. CI passed in
+27 minutes 36 seconds on a clean clone with an empty HOME at commit
+`f087267` (R41), while two sign-off runs of R39 shared the machine; R36
+took 25 minutes 28 seconds on an otherwise idle machine before the I/O
+bench and the reset proofs joined. The derivative's function checks set
+that time (its bench alone takes about 12 minutes), so CI is above the 20
+minutes it aims at.
 
 `make signoff` rebuilds release 1.0 to GDS, applies the functional ECO of
 release 1.1 (`make eco`: patched copy, synthesis and the ECO stage), the
 metal-only ECO of release 1.2 (`make eco2-layout`) and the functional ECO of
-release 1.3 (`make eco3`), writes the hand-off views of the four releases
+release 1.3 (`make eco3`), lays out the derivative of release 2.0 to GDS
+(`make bu2-layout`), writes the hand-off views of the five releases
 (`build/handoff/`, `build/handoff_eco/`, `build/handoff_eco2/`,
-`build/handoff_eco3/`, after comparing each abstract with the one before),
-lays out the derivative of release 2.0 to GDS (`make bu2-layout`),
-then runs the whole sign-off on the five configurations
+`build/handoff_eco3/`, after comparing each abstract with the one before,
+and `build/handoff_bu2/`, which also holds the final DEF, the scan chains
+and the feed points), then runs the whole sign-off on the five configurations
 (`signoff/hongze_caf.toml`, `signoff/hongze_caf_eco1.toml` to
 `signoff/hongze_caf_eco3.toml` and `signoff/hongze_caf_bu2.toml`), two side
 by side, the own checks on the five final layouts (`make signoff-own-bu2`
-for the derivative) and the proof of each routed netlist against its RTL
+for the derivative, with its I/O bench, reset proofs, view checks and
+clock-pin slew report) and the proof of each routed netlist against its RTL
 (`make equiv-final`, and `make bu2-equiv-final-base` among the derivative's
 own checks). It fails if any of them fails. A new checkout over a
 finished build redoes no stage, because each stage depends on stamps of its
 sources' content under `build/content/`; `make adopt-build` takes over a
-build made without them. `make reset-proofs` and `make reset-proofs-eco3`
-run the mutant proofs. Other targets: `make synth`, `make place`,
+build made without them. `make signoff SIGNOFF_ARGS=--record` also
+records each run's figures in `runs/signoff.csv`. `make reset-proofs`,
+`make reset-proofs-eco3` and `make reset-proofs-bu2` run the mutant proofs. Other targets: `make synth`, `make place`,
 `make route`, `make final`, `make views`, `make eco-source`,
 `make eco-synth`, `make eco-layout`, `make eco2-layout`, `make eco3-source`,
 `make eco3-synth`, `make eco3-layout`, `make eco-paths`, `make eco3-paths`,
@@ -349,6 +369,8 @@ run the mutant proofs. Other targets: `make synth`, `make place`,
 `make check-supply-equal`, and for release 2.0 `make bu2-source`,
 `make bu2-synth`, `make bu2-place`, `make bu2-final`, `make bu2-layout`,
 `make bu2-unit-counts`, `make bu2-path-slack`, `make bu2-check-supply-grid`,
+`make bu2-clock-slew`, `make bu2-clock-trees`, `make bu2-views`,
+`make io-bench-bu2`,
 `make bu2-power-sources-bu2` and any other target as `make bu2-TARGET`.
 
 The project needs the `signoff` command, the sky130A PDK in `$PDK_ROOT`,
@@ -367,7 +389,7 @@ names with their versions and the step each one runs.
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | generated cases, unit testbenches, proof wrappers, own checks' bad inputs |
 | `constraints/` | the SDC for both modes |
-| `flow/` | flow settings, hook scripts, the ECO stages of releases 1.1 to 1.3, release 2.0's settings, grid step and clock trunk (`flow/bu2/`), and the make includes |
+| `flow/` | flow settings, hook scripts, the ECO stages of releases 1.1 to 1.3, release 2.0's settings, grid step, clock trunk and branch balancing (`flow/bu2/`), and the make includes |
 | `scripts/` | floorplan generator, approved cell list, own checks |
 | `signoff/` | sign-off configurations of the four releases and of release 2.0, locked limits, feed points, pending list |
 | `doc/` | specification, interface, design review, implementation, integration |
