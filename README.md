@@ -233,6 +233,26 @@ Open and weaknesses:
   Hold at the fast corner keeps +0.086 ns, and the mean latency rose from
   3.34 to 4.01 ns with the repeaters, the capture leaves and the delay
   cells.
+- Release 2.0: the unit I/O bench builds its register unit with two
+  butterfly units in every release, so on releases 1.0 to 1.3 its `CONFIG`
+  check holds the two-unit value; the released one-unit value is read only
+  by the reset-window bench at the top level. On the derivative the bench
+  reads exactly release 1.3's files but the top, so it adds no check of
+  its own for two units. The sequencer's `transform_done` proof ended with
+  exit 0 in all three runs on the derivative, where it gave no answer in
+  five runs on the one-unit releases; three runs do not show it repeatable.
+- Release 2.0: the clock-pin slew report of `make bu2-clock-slew` is a
+  report for judging trials, not a check, and fails only when it cannot
+  read a slew; the sign-off command judges the limit.
+- Release 2.0: global routing derates met2 not at all and met1 and met3 by
+  0.1 (release 1.0: 0.1 on the vertical layers, 0.2 on the horizontal), so
+  the detailed router, which ended without violations, carries the margin
+  that the derating held back. The soft blockages in the macro channels
+  did not clear the channel's overflow on their own (R37).
+- Release 2.0 against release 1.3 at the chip: the sample and APB port
+  registers see their clocks later, by up to 0.25 ns at the slow corner,
+  and the core's 0.22 ns earlier, so a chip tree balanced for release 1.3
+  must be balanced again (integration notes, section Release 2.0).
 - Release 2.0: a new mutant survives the draw, the level-0 compare of the
   peak unit's lane 0 merge stuck at 1. The equivalence tool proves it equal
   within the peak unit (`make proof-peak-merge-bu2`, in CI), and the same
