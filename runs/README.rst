@@ -431,3 +431,13 @@ table give the cause and the fix.
      - n/a
      - 27 min 36 s
      - ``r37_r41_bu2_closure.rst``
+   * - R42
+     - CI dry run of ``075ffcd``
+     - ``make ci`` on a clean clone with an empty HOME, idle machine: passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 min 25 s
+     - ``r37_r41_bu2_closure.rst``

@@ -1,11 +1,11 @@
-R37 to R41: the derivative closed and released
+R37 to R42: the derivative closed and released
 ==============================================
 
 R37 was a series of clock-tree and routing trials in scratch builds, R38
 the layout of the release candidate in the main build with the checks that
 judge a tree in minutes, R39 a fresh clone that rebuilt and signed off all
 five configurations with one ``make signoff``, R40 the release run of the
-derivative on R39's build, and R41 the CI dry run.
+derivative on R39's build, and R41 and R42 the CI dry runs.
 
 R37: clock and routing trials
 -----------------------------
@@ -192,10 +192,14 @@ with exit 0::
 Nothing was open or not run. The record check compared R39's recorded
 figures with the release run's, all 19 equal.
 
-R41: CI dry run
----------------
+R41 and R42: CI dry runs
+------------------------
 
 ``bash .ci/run`` on a clean clone of ``f087267`` with an empty HOME passed
 in 27 min 36 s, while two of R39's sign-off runs shared the machine. Its
 five parts all ended with exit 0. The derivative's bench took 804 s of the
 function part, and the reset-proof part ended first.
+
+R42 ran the same at commit ``075ffcd``, which changes only documents,
+records and the layout picture, on an otherwise idle machine: it passed in
+27 min 25 s, the derivative's function part setting the time again.

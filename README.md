@@ -38,7 +38,7 @@ the south edge; none shows at this scale.
 | 1.1 | `50a6901` | release 1.0 with the search-idle ECO (`eco/search_idle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in the release runs R14, R18 and R24; the own current density check is open (listed) | R11, R12, R14, R16, R18, R22, R24, R32, R39 |
 | 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25, R32, R39 |
 | 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26, R32, R39 |
-| 2.0 | `f087267` | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), RTL freeze `7d470d2a0c`, layout of R38 | signed off: `SIGNOFF PASS` in R39 (`--record`, fresh clone) and the release run R40, every own check passing, nothing listed | R27 to R41 |
+| 2.0 | `f087267` | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), RTL freeze `7d470d2a0c`, layout of R38 | signed off: `SIGNOFF PASS` in R39 (`--record`, fresh clone) and the release run R40, every own check passing, nothing listed | R27 to R42 |
 
 All five configurations rebuild from this repository: `make signoff` builds
 release 1.0 to GDS, applies the functional ECO of release 1.1 to a copy of
@@ -229,7 +229,7 @@ Open and weaknesses:
   builds each of the 122 group nets of the trunk on its own, and the step
   after global routing evens them out on the global routes' estimate; what
   that estimate still misses against the detailed routes, up to 0.28 ns on
-  the trunks with the longest nets, sets the rest (record of R37 to R41).
+  the trunks with the longest nets, sets the rest (record of R37 to R42).
   Hold at the fast corner keeps +0.086 ns, and the mean latency rose from
   3.34 to 4.01 ns with the repeaters, the capture leaves and the delay
   cells.
@@ -260,7 +260,7 @@ Open and weaknesses:
   one that the netlist shows to carry the mutant, not a compare shared
   between lanes. The four survivors of releases 1.0 to 1.3 survive too,
   with the same arguments.
-- CI took 27 minutes 36 seconds (R41), above the 20 minutes it aims at: the
+- CI took 27 minutes 25 seconds (R42), above the 20 minutes it aims at: the
   derivative's bench and mutants run in one sign-off call, and its mutants
   cannot start before its bench.
 - Release 2.0: a gate of the placed netlist changed from AND to OR ended
@@ -352,9 +352,10 @@ the early sign-off on the placed DEF, and the project's own checks
 (floorplan and scan targets, reset domains, four-state run, scan shift,
 capture-flop distance, SRAM pin slews and the grid's ring crossings on the
 placed layout). The fifth runs its reset proofs. CI passed in
-27 minutes 36 seconds on a clean clone with an empty HOME at commit
-`f087267` (R41), while two sign-off runs of R39 shared the machine; R36
-took 25 minutes 28 seconds on an otherwise idle machine before the I/O
+27 minutes 25 seconds on a clean clone with an empty HOME at commit
+`075ffcd` (R42), on an otherwise idle machine, and in 27 minutes 36
+seconds at the release commit `f087267` (R41) while two sign-off runs of
+R39 shared the machine. R36 took 25 minutes 28 seconds before the I/O
 bench and the reset proofs joined. The derivative's function checks set
 that time (its bench alone takes about 12 minutes), so CI is above the 20
 minutes it aims at.
