@@ -1,0 +1,81 @@
+# Hongze-CAF sign-off limits for the derivative's power recovery (release 2.1), from the specification
+kind = "block"
+kit = "sky130hd"
+cells = 76000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+
+# functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 12.0
+uncertainty_ns = [0.05, 0.36]
+
+[[timing.clock]]
+name = "clk_sample"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "clk_apb"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# scan shift, every clock at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# functional ports
+[[timing.port]]
+name = "sample_*"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# sustained workload, two butterfly units, no slower than release 2.0's limit
+[[goal]]
+figure = "bench_cycles_per_hypothesis"
+max = 7600
+
+# outline of release 2.0, kept: 2,781.62 x 1,988.32 um, 45% starting utilization on 1.4 : 1
+[[goal]]
+figure = "die_area_um2"
+min = 5530650
+max = 5530850
+
+# power on the sustained workload, at most 118.0 mW (release 2.0: 137.588 mW in R39)
+[[goal]]
+figure = "power_mw"
+max = 118.0
+
+# energy per hypothesis in nJ at 12 ns a cycle, so that no power is bought with throughput (release 2.0: 12,292 nJ)
+[[goal]]
+figure = "energy_per_hypothesis_nj"
+value = "power_mw * bench_cycles_per_hypothesis * 0.012"
+max = 10543
