@@ -124,7 +124,7 @@ signoff-own-bu2: $(BU2_DESIGN)
 	$(call BU2_OWN,io-bench-bu2,io-bench-bu2 test-io-bench-bu2,^io bench: FAIL) \
 	$(call BU2_OWN,reset-proofs-bu2,reset-proofs-bu2 test-reset-proofs-bu2,no proof) \
 	$(call BU2_OWN,test-views-checks-bu2,test-views-checks-bu2,FAIL) \
-	$(call BU2_OWN,clock-slew-bu2,bu2-clock-slew,FAIL) \
+	$(call BU2_OWN,clock-slew-bu2,bu2-test-clock-slew bu2-clock-slew,^FAIL clock slew: [0-9]* pins over the limit at slow func. slow shift. typical func. typical shift. fast func and fast shift. 0 reports missing or unparsed. worst 0.7[0-9]* ns) \
 	exit $$status
 
 # Placed and routed setup slack of the routed layout's worst endpoints, side by side: placement times
