@@ -109,34 +109,32 @@ RESET_PROOF_BU2_SETTINGS = $(RESET_WINDOW_BU2_SETTINGS) RESET_PROOF_SEQUENCER_PA
 reset-proofs-bu2 test-reset-proofs-bu2: $(BU2_DESIGN)
 	$(MAKE) $(@:-bu2=) $(RESET_PROOF_BU2_SETTINGS)
 
-# I/O unit bench on the derivative's copy. The bench reads none of the units that the two-unit patch
-# changes, and it builds its register unit with two butterfly units whatever the release, so its misses
-# are those of release 1.1.
+# I/O unit bench on the derivative's copy, its register unit built with two butterfly units. The bench
+# reads none of the units that the two-unit patch changes, so its misses are those of release 1.1.
 IO_BENCH_BU2_DIR = $(BUILD)/io_bench/bu2
 IO_BENCH_BU2_MISSES := tests/unit/io_bench_known_misses_bu2.txt
-IO_BENCH_BU2_SETTINGS = IO_BENCH_ROOT=$(BU2_SRC) IO_BENCH_DIR=$(IO_BENCH_BU2_DIR) IO_BENCH_MISSES=$(IO_BENCH_BU2_MISSES)
+IO_BENCH_BU2_SETTINGS = IO_BENCH_ROOT=$(BU2_SRC) IO_BENCH_DIR=$(IO_BENCH_BU2_DIR) IO_BENCH_MISSES=$(IO_BENCH_BU2_MISSES) \
+	IO_BENCH_UNITS=2
 
 .PHONY: io-bench-bu2 test-io-bench-bu2
 
 io-bench-bu2: $(BU2_DESIGN)
 	$(MAKE) io-bench $(IO_BENCH_BU2_SETTINGS)
 
-# Bad inputs of release 1.0, and a copy of the bench whose register unit has one butterfly unit, which
-# must fail on the unlisted CONFIG read.
-IO_BENCH_BU2_ONE_UNIT_SRC = $(IO_BENCH_BU2_DIR)/one_unit_src
-IO_BENCH_BU2_ONE_UNIT_EDIT := s/^    \.BUTTERFLY_UNITS (2)$$/    .BUTTERFLY_UNITS (1)/
-IO_BENCH_BU2_ONE_UNIT_CHECK := registers: read 2 of 004: 01080201 err 0, expected 01080202 err 0
+# Bad inputs of release 1.0, and a copy of the bench whose register unit is built with one butterfly
+# unit while the run gives two, which must fail on the unlisted CONFIG read: sources under $(1), run
+# folder $(2), known misses $(3)
+IO_BENCH_ONE_UNIT_EDIT := s/^    \.BUTTERFLY_UNITS (BUTTERFLY_UNITS)$$/    .BUTTERFLY_UNITS (1)/
+IO_BENCH_ONE_UNIT_CHECK := registers: read 2 of 004: 01080201 err 0, expected 01080202 err 0
+
+io_bench_one_unit = rm -rf $(2)_src && mkdir -p $(2)_src/tests/unit && cp -r $(1)/rtl $(2)_src/ && \
+	cp $(1)/tests/unit/io_tb.f $(2)_src/tests/unit/ && \
+	sed '$(IO_BENCH_ONE_UNIT_EDIT)' $(1)/tests/unit/io_tb.sv > $(2)_src/tests/unit/io_tb.sv && \
+	{ diff $(1)/tests/unit/io_tb.sv $(2)_src/tests/unit/io_tb.sv > $(2).diff; cat $(2).diff; } && \
+	test $$(grep -c '^>' $(2).diff) -eq 1 && \
+	! $(call io_bench_run,$(2)_src,$(2),$(3),2) && \
+	grep -qF "UNLISTED    $(IO_BENCH_ONE_UNIT_CHECK) (" $(2)/verdict.txt && echo "bad input one_unit: rejected"
 
 test-io-bench-bu2: $(BU2_DESIGN)
 	$(MAKE) test-io-bench $(IO_BENCH_BU2_SETTINGS)
-	rm -rf $(IO_BENCH_BU2_ONE_UNIT_SRC)
-	mkdir -p $(IO_BENCH_BU2_ONE_UNIT_SRC)/tests/unit
-	cp -r $(BU2_SRC)/rtl $(IO_BENCH_BU2_ONE_UNIT_SRC)/
-	cp $(BU2_SRC)/tests/unit/io_tb.f $(IO_BENCH_BU2_ONE_UNIT_SRC)/tests/unit/
-	sed '$(IO_BENCH_BU2_ONE_UNIT_EDIT)' $(BU2_SRC)/tests/unit/io_tb.sv > $(IO_BENCH_BU2_ONE_UNIT_SRC)/tests/unit/io_tb.sv
-	diff $(BU2_SRC)/tests/unit/io_tb.sv $(IO_BENCH_BU2_ONE_UNIT_SRC)/tests/unit/io_tb.sv \
-		> $(IO_BENCH_BU2_DIR)/one_unit.diff; cat $(IO_BENCH_BU2_DIR)/one_unit.diff
-	test $$(grep -c '^>' $(IO_BENCH_BU2_DIR)/one_unit.diff) -eq 1
-	! $(call io_bench_run,$(IO_BENCH_BU2_ONE_UNIT_SRC),$(IO_BENCH_BU2_DIR)/one_unit,$(IO_BENCH_BU2_MISSES))
-	grep -qF "UNLISTED    $(IO_BENCH_BU2_ONE_UNIT_CHECK) (" $(IO_BENCH_BU2_DIR)/one_unit/verdict.txt
-	@echo "bad input one_unit: rejected"
+	$(call io_bench_one_unit,$(BU2_SRC),$(IO_BENCH_BU2_DIR)/one_unit,$(IO_BENCH_BU2_MISSES))

@@ -7,10 +7,15 @@ IO_BENCH_SEED ?= 1
 IO_BENCH_TIMEOUT_S ?= 120
 IO_BENCH_CHECK = python3 tests/unit/check_io_bench.py --spec doc/specification.rst
 
-# Sources under $(1), run folder $(2), known misses $(3). The file list is rewritten with
-# absolute paths because the simulator runs in the run folder.
+# Butterfly units of the release, with which the bench builds its register unit: 1 for releases 1.0 to
+# 1.3, 2 for the derivatives
+IO_BENCH_UNITS ?= 1
+
+# Sources under $(1), run folder $(2), known misses $(3), unit count $(4). The file list is rewritten
+# with absolute paths because the simulator runs in the run folder.
 io_bench_run = ( rm -rf $(2) && mkdir -p $(2) && \
-	sed '/^[^/+-]/s|^|$(abspath $(1))/|' $(1)/tests/unit/io_tb.f > $(2)/io_tb.f || exit 1; \
+	sed '/^[^/+-]/s|^|$(abspath $(1))/|' $(1)/tests/unit/io_tb.f > $(2)/io_tb.f && \
+	echo '-GBUTTERFLY_UNITS=$(strip $(4))' >> $(2)/io_tb.f || exit 1; \
 	( cd $(2) && timeout $(IO_BENCH_TIMEOUT_S) $(call simulate_rtl,io_tb.f,io_tb,sim.log,$(IO_BENCH_SEED)) ); \
 	status=$$?; \
 	$(call simulation_lines,$(2)/sim.log) > $(2)/bench.log; \
@@ -20,7 +25,7 @@ io_bench_run = ( rm -rf $(2) && mkdir -p $(2) && \
 .PHONY: io-bench test-io-bench
 
 io-bench:
-	$(call io_bench_run,$(IO_BENCH_ROOT),$(IO_BENCH_DIR)/run,$(IO_BENCH_MISSES))
+	$(call io_bench_run,$(IO_BENCH_ROOT),$(IO_BENCH_DIR)/run,$(IO_BENCH_MISSES),$(IO_BENCH_UNITS))
 
 # Bad inputs. A copy of the sources whose reset synchronizer ignores scan_mode must fail on the
 # unlisted bypass check. A list with one more miss, on a check that passes, must fail too, and so
@@ -41,12 +46,12 @@ test-io-bench:
 	diff $(IO_BENCH_ROOT)/$(IO_BENCH_MUTANT_FILE) $(IO_BENCH_MUTANT_SRC)/$(IO_BENCH_MUTANT_FILE) \
 		> $(IO_BENCH_DIR)/mutant.diff; cat $(IO_BENCH_DIR)/mutant.diff
 	test $$(grep -c '^>' $(IO_BENCH_DIR)/mutant.diff) -eq 1
-	! $(call io_bench_run,$(IO_BENCH_MUTANT_SRC),$(IO_BENCH_DIR)/mutant,$(IO_BENCH_MISSES))
+	! $(call io_bench_run,$(IO_BENCH_MUTANT_SRC),$(IO_BENCH_DIR)/mutant,$(IO_BENCH_MISSES),$(IO_BENCH_UNITS))
 	grep -qF "UNLISTED    $(IO_BENCH_MUTANT_CHECK) (" $(IO_BENCH_DIR)/mutant/verdict.txt
 
 	cp $(IO_BENCH_MISSES) $(IO_BENCH_DIR)/extra_miss.txt
 	echo '$(IO_BENCH_EXTRA_MISS)' >> $(IO_BENCH_DIR)/extra_miss.txt
-	! $(call io_bench_run,$(IO_BENCH_ROOT),$(IO_BENCH_DIR)/extra_miss,$(IO_BENCH_DIR)/extra_miss.txt)
+	! $(call io_bench_run,$(IO_BENCH_ROOT),$(IO_BENCH_DIR)/extra_miss,$(IO_BENCH_DIR)/extra_miss.txt,$(IO_BENCH_UNITS))
 	grep -qF "NOW PASSES  $(IO_BENCH_EXTRA_CHECK)" $(IO_BENCH_DIR)/extra_miss/verdict.txt
 
 	grep -v '^BENCH' $(IO_BENCH_DIR)/extra_miss/bench.log > $(IO_BENCH_DIR)/no_summary.log

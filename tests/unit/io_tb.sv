@@ -1,7 +1,10 @@
 // Unit testbench for the clock-crossing and I/O units
 `timescale 1ns / 1ps
 
-module io_tb;
+module io_tb #(
+  // Butterfly units of the release under test, given by each run
+  parameter int BUTTERFLY_UNITS = 0
+);
 
   // Clocks at unrelated periods near 12, 40 and 20 ns
   logic clk_core = 1'b0;
@@ -238,7 +241,7 @@ module io_tb;
   logic [63:0] result_data;
 
   caf_registers #(
-    .BUTTERFLY_UNITS (2)
+    .BUTTERFLY_UNITS (BUTTERFLY_UNITS)
   ) u_registers (
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
@@ -513,6 +516,11 @@ module io_tb;
     int number;
     test_reads++;
     number = test_reads;
+    // CONFIG[1:0] reads the release's own butterfly units. The expected words of the tests give two,
+    // because a release patch edits the CONFIG line of the registers test.
+    if (address == 12'h004) begin
+      expected[1:0] = BUTTERFLY_UNITS[1:0];
+    end
     apb_read(address, read_data, error);
     if (error !== expect_error || read_data !== expected) begin
       fail($sformatf("read %0d of %h: %h err %0d, expected %h err %0d", number, address, read_data, error,
@@ -1102,6 +1110,10 @@ module io_tb;
   endtask
 
   initial begin
+    if (BUTTERFLY_UNITS != 1 && BUTTERFLY_UNITS != 2) begin
+      $display("BENCH FAIL: BUTTERFLY_UNITS is %0d, the run must give 1 or 2", BUTTERFLY_UNITS);
+      $finish;
+    end
     #205;
     rst_core_port_n = 1'b1;
     rst_sample_port_n = 1'b1;
