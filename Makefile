@@ -143,6 +143,7 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/eco3.mk
 include flow/bu2.mk
+include flow/bu2_power.mk
 include flow/bu2_views.mk
 include flow/bu2_grid.mk
 include flow/unit_counts.mk
@@ -151,6 +152,7 @@ include flow/supply_eco.mk
 include tests/unit/io_bench.mk
 include tests/unit/reset_window.mk
 include tests/unit/bu2.mk
+include tests/unit/bu2_power.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan
