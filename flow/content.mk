@@ -11,8 +11,11 @@ CONTENT_DIR = $(BUILD)/content
 # A missing stamp gets the present date, so every stage after it runs again: a build without stamps
 # cannot show which sources it was made from. make adopt-build takes such a build over.
 #
-# stamp of a group: $(1) name, $(2) files, $(3) settings, if any, which are written to a file of the group
-content_stamp = $(if $(3),$(shell mkdir -p $(CONTENT_DIR))$(file >$(CONTENT_DIR)/$(1).settings,$(3)))$(shell \
+# stamp of a group: $(1) name, $(2) files, $(3) settings, if any, which are written to a file of the group.
+# The settings file is written only when its text changes: makes that start together, as the parts of
+# CI do, would otherwise read it half written and move each other's stamps.
+content_stamp = $(if $(3),$(shell mkdir -p $(CONTENT_DIR))$(if $(subst x$(3)x,,x$(file <$(CONTENT_DIR)/$(1).settings)x),$(file \
+	>$(CONTENT_DIR)/$(1).settings,$(3))))$(shell \
 	sh scripts/content_stamp.sh $(CONTENT_DIR)/$(1).sha256 $(BUILD) $(2) $(if $(3),$(CONTENT_DIR)/$(1).settings))$(if \
 	$(filter 0,$(.SHELLSTATUS)),$(CONTENT_DIR)/$(1).sha256,$(error no content stamp $(1)))
 
