@@ -60,6 +60,131 @@
      .port0_enable     (bank_write_enable[3]),
      .port0_write      (1'b1),
      .port0_byte_mask  (4'hf),
+--- a/rtl/caf_result_fifo.sv
++++ b/rtl/caf_result_fifo.sv
+@@ -5,6 +5,7 @@
+ module caf_result_fifo (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        test_enable,
+ 
+   input  logic        push,
+   input  logic [63:0] push_data,
+@@ -55,7 +56,18 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // The 512 entry flops change only on a push or a pop, a few cycles in each search, so their clock
++  // is gated by the two.
++  logic entry_clk;
++
++  caf_clock_gate u_entry_clock_gate (
++    .clk         (clk),
++    .enable      (accept | pop),
++    .test_enable (test_enable),
++    .gated_clk   (entry_clk)
++  );
++
++  always_ff @(posedge entry_clk) begin
+     for (int i = 0; i < DEPTH - 1; i++) begin
+       if (slot[i]) begin
+         entry[i] <= push_data;
+--- a/rtl/caf_search_controller.sv
++++ b/rtl/caf_search_controller.sv
+@@ -6,6 +6,7 @@
+ module caf_search_controller (
+   input  logic         clk,
+   input  logic         rst_n,
++  input  logic         test_enable,
+ 
+   // commands from the register file
+   input  logic         command_push,
+@@ -364,10 +365,54 @@
+ 
+   assign queue_full = queue_level[1];
+ 
++  // Clocks of the command values
++  // The queue entries, the running values, the best copy and the score pipeline hold their values for
++  // thousands of cycles at a time, so each group's clock is gated by the strobes that load it.
++  logic [1:0] entry_write;
++  logic [1:0] entry_clk;
++  logic       running_clk;
++  logic       best_load;
++  logic       best_clk;
++  logic       score_clk;
++
++  for (genvar index = 0; index < 2; index++) begin : g_entry_clock
++    assign entry_write[index] = command_push && !queue_full && (write_pointer == 1'(index));
++
++    caf_clock_gate u_entry_clock_gate (
++      .clk         (clk),
++      .enable      (entry_write[index]),
++      .test_enable (test_enable),
++      .gated_clk   (entry_clk[index])
++    );
++  end
++
++  caf_clock_gate u_running_clock_gate (
++    .clk         (clk),
++    .enable      (pop || continue_search || coarse_merged),
++    .test_enable (test_enable),
++    .gated_clk   (running_clk)
++  );
++
++  assign best_load = pop || ((state == DECIDE) && score_better);
++
++  caf_clock_gate u_best_clock_gate (
++    .clk         (clk),
++    .enable      (best_load),
++    .test_enable (test_enable),
++    .gated_clk   (best_clk)
++  );
++
++  caf_clock_gate u_score_clock_gate (
++    .clk         (clk),
++    .enable      (zoom_merged),
++    .test_enable (test_enable),
++    .gated_clk   (score_clk)
++  );
++
+   // queue entries
+-  always_ff @(posedge clk) begin
+-    for (int index = 0; index < 2; index++) begin
+-      if (command_push && !queue_full && (write_pointer == 1'(index))) begin
++  for (genvar index = 0; index < 2; index++) begin : g_entry
++    always_ff @(posedge entry_clk[index]) begin
++      if (entry_write[index]) begin
+         entry_tag[index] <= command_tag;
+         entry_delay[index] <= command_delay;
+         entry_delay_rate[index] <= command_delay_rate;
+@@ -381,7 +426,7 @@
+   end
+ 
+   // running command and hypothesis values
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge running_clk) begin
+     if (pop) begin
+       active_tag <= entry_tag[read_pointer];
+       active_delay_accel <= entry_delay_accel[read_pointer];
+@@ -406,7 +451,7 @@
+   end
+ 
+   // best copy
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge best_clk) begin
+     if (pop) begin
+       best_step <= 8'd0;
+       best_doppler <= entry_doppler_rate[read_pointer];
+@@ -422,7 +467,7 @@
+   end
+ 
+   // score pipeline
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge score_clk) begin
+     if (zoom_merged) begin
+       score_swap <= exponent_difference[5];
+       score_shifted <= {40'd0, shift_source} << shift_amount;
 --- a/rtl/caf_sram_256x32.sv
 +++ b/rtl/caf_sram_256x32.sv
 @@ -1,6 +1,9 @@
@@ -324,3 +449,19 @@
      .load_start      (fft_load_start),
      .load_zoom       (pass_zoom),
      .load_valid      (load_valid),
+@@ -439,6 +448,7 @@
+   caf_search_controller u_search_controller (
+     .clk                    (clk_core),
+     .rst_n                  (core_rst_n),
++    .test_enable            (scan_en),
+     .command_push           (command_push),
+     .command_arm            (command_arm),
+     .command_tag            (command_tag),
+@@ -490,6 +500,7 @@
+   caf_result_fifo u_result_fifo (
+     .clk          (clk_core),
+     .rst_n        (core_rst_n),
++    .test_enable  (scan_en),
+     .push         (result_push),
+     .push_data    (result_push_data),
+     .full         (result_full),

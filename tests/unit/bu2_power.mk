@@ -106,9 +106,10 @@ sram-port-clocks-bu2p: $(BU2P_DESIGN)
 	grep -q "^PASS" $(SRAM_PORT_CLOCK_DIR)/run/sim.log
 
 # Bad copies of one wrapper, each of which must fail on its named assertion: port 0's gate always
-# enabled, one nibble gate of port 0's capture on the undelayed select, and port 1's capture gates on
-# port 0's delayed select
-SRAM_PORT_CLOCK_BAD := port_gate_on nibble_gate_undelayed capture_gate_port0
+# enabled, one nibble gate of port 0's capture on the undelayed select, port 1's capture gates on
+# port 0's delayed select, and port 1's capture gates with their test enable held high, which is
+# survivor 12 of the sign-off draw (a change that the locked bench cannot see)
+SRAM_PORT_CLOCK_BAD := port_gate_on nibble_gate_undelayed capture_gate_port0 capture_gate_test_on
 SRAM_PORT_CLOCK_FILE_port_gate_on := caf_sram_512x32.sv
 SRAM_PORT_CLOCK_EDIT_port_gate_on := /u_port0_clock_gate (/,/);/ s/(port0_enable)/(1'b1)/
 SRAM_PORT_CLOCK_CHECK_port_gate_on := port0_clock_edges
@@ -118,6 +119,9 @@ SRAM_PORT_CLOCK_CHECK_nibble_gate_undelayed := port0_capture_edges
 SRAM_PORT_CLOCK_FILE_capture_gate_port0 := caf_sram_512x32.sv
 SRAM_PORT_CLOCK_EDIT_capture_gate_port0 := /u_port1_capture_gate (/,/);/ s/(port1_read_last)/(port0_read_last)/
 SRAM_PORT_CLOCK_CHECK_capture_gate_port0 := port1_capture_edges
+SRAM_PORT_CLOCK_FILE_capture_gate_test_on := caf_sram_256x32.sv
+SRAM_PORT_CLOCK_EDIT_capture_gate_test_on := /u_port1_capture_gate (/,/);/ s/(test_enable)/(1'b1)/
+SRAM_PORT_CLOCK_CHECK_capture_gate_test_on := port1_capture_edges
 
 sram_port_clock_copy = $(SRAM_PORT_CLOCK_DIR)/$(1)/rtl/$(SRAM_PORT_CLOCK_FILE_$(1))
 
