@@ -145,6 +145,7 @@ include flow/eco3.mk
 include flow/bu2.mk
 include flow/bu2_power.mk
 include flow/bu2_views.mk
+include flow/bu2_power_views.mk
 include flow/bu2_grid.mk
 include flow/unit_counts.mk
 include flow/equiv_final.mk
@@ -254,23 +255,25 @@ test-check-placed: $(FLOW_RESULTS)/3_place.odb
 	grep "FAIL constraints: .* unconstrained" $(CHECKS_DIR)/placed_bad/check.log
 
 # Continuous integration: the function checks of every release (lock, design and bench, and the
-# overlap tests), and for the derivative under work (flow/bu2.mk) coverage, mutants, the flow through
-# placement and the project's own checks on its result. ci-flow and ci-checks run the same on release
-# 1.0's flow. The SRAM pin slews are estimated from the placement.
+# overlap tests), and for the release under work (release 2.1, flow/bu2_power.mk) coverage, mutants,
+# the flow through placement and the project's own checks on its result. ci-flow and ci-checks run the
+# same on release 1.0's flow. The SRAM pin slews are estimated from the placement.
 PLACED_DEF := $(FLOW_RESULTS)/3_5_place_dp.def
 PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SRAM_PIN_CORNERS=slow
 
-.PHONY: ci ci-function ci-eco ci-flow ci-checks
+.PHONY: ci ci-function ci-eco ci-eco3 ci-flow ci-checks
 
-# The parts share only the cell list and the source copies of releases 1.3 and 2.0, which are made
-# first, so they run side by side, each in a make of its own, and each part's log is printed when all
-# have ended. ci fails if any part fails.
+# The parts share only the cell list and the source copies of releases 1.3, 2.0 and 2.1, which are
+# made first, so they run side by side, each in a make of its own, and each part's log is printed when
+# all have ended. ci fails if any part fails. The benches of releases 1.3 and 2.1 take some 12 minutes
+# each to compile, so their sign-off calls start in parts of their own.
 CI_LOGS = $(BUILD)/ci_logs
-CI_PARTS = ci-function ci-eco ci-bu2-function ci-bu2-flow ci-bu2-proofs
+CI_PARTS = ci-function ci-eco ci-eco3 ci-bu2-function ci-bu2p-function ci-bu2p-mutants ci-bu2p-flow \
+	ci-bu2p-proofs
 
 ci: cells
 	mkdir -p $(CI_LOGS)
-	$(MAKE) bu2-source eco3-source
+	$(MAKE) bu2-source bu2p-source eco3-source
 	status=0; \
 	for part in $(CI_PARTS); do \
 		{ $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; echo $$? > $(CI_LOGS)/$$part.status; } & \
@@ -287,22 +290,26 @@ ci-function: cells
 	python3 -m pytest -q model/test_model.py
 	$(MAKE) io-bench test-io-bench
 	$(MAKE) reset-window test-reset-window test-reset-proofs reset-overlap test-reset-overlap
-	signoff run signoff/hongze_caf.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_function
+	signoff run signoff/hongze_caf.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_function
 
 # Release 1.1: the patched copy, its model tests and the function checks of its configuration.
 # Release 1.2 takes release 1.1's design and bench, so only its lock and design are read here: a run
 # of the lock alone judges nothing where no lock folder is at hand, and fails. Release 1.3: its patched
-# copy, the overlap test with no listed miss, and the function checks of its configuration.
+# copy and the overlap test with no listed miss here, and the function checks of its configuration in
+# ci-eco3.
 ci-eco: cells
 	$(MAKE) eco-source
 	cd $(ECO_SRC) && PYTHONPATH=$(abspath scripts) python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	$(MAKE) io-bench IO_BENCH_ROOT=$(ECO_SRC) IO_BENCH_DIR=$(BUILD)/io_bench/eco1 \
 		IO_BENCH_MISSES=tests/unit/io_bench_known_misses_eco1.txt
-	signoff run signoff/hongze_caf_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
+	signoff run signoff/hongze_caf_eco1.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_eco
 	signoff run signoff/hongze_caf_eco2.toml --only lock,design --out $(BUILD)/signoff/ci_eco2
 	$(MAKE) eco3-source
 	$(MAKE) reset-overlap-eco3 test-reset-overlap-eco3
-	signoff run signoff/hongze_caf_eco3.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco3
+
+ci-eco3:
+	$(MAKE) eco3-source
+	signoff run signoff/hongze_caf_eco3.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_eco3
 
 ci-flow: cells
 	$(MAKE) synth
@@ -323,8 +330,8 @@ ci-checks: ci-flow
 
 # Sign-off from a clean checkout: the whole flow to GDS of release 1.0, the functional ECO of release
 # 1.1 on that layout, the metal-only ECO of release 1.2 on release 1.1, the functional ECO of release
-# 1.3 on release 1.2, the hand-off views of all four, the derivative of release 2.0 to GDS, the
-# sign-off command on the five configurations, the project's own checks on the five final layouts,
+# 1.3 on release 1.2, the derivatives of releases 2.0 and 2.1 to GDS, the hand-off views of all six,
+# the sign-off command on the six configurations, the project's own checks on the six final layouts,
 # and the proof of each release's routed netlist against its own RTL. Misses listed in signoff/pending leave the command's verdict open. An own check
 # whose key stands in signoff/pending (a key without a colon) is still run and printed, and a failure
 # with the verdict that the row describes is reported as open rather than fatal. Any other failure, a
@@ -344,8 +351,9 @@ own_check = mkdir -p $(OWN_LOGS); $(MAKE) --no-print-directory $(2) > $(OWN_LOGS
 CURRENT_OPEN = ^FAIL current density: 1 over the limit, 0 other problems, worst ratio 1.02[0-9] (VSS via4)
 
 # Two runs go side by side, which the cores and memory allow (three at once ran out of memory in a
-# routing check), and the next starts when one ends. Each prints its report when all have ended.
-SIGNOFF_CONFIGS := hongze_caf_bu2 hongze_caf hongze_caf_eco1 hongze_caf_eco2 hongze_caf_eco3
+# routing check), and the next starts when one ends. Each prints its report when all have ended. The
+# runs of the two derivatives take some 60 minutes each, so they start first.
+SIGNOFF_CONFIGS := hongze_caf_bu2 hongze_caf_bu2_power hongze_caf hongze_caf_eco1 hongze_caf_eco2 hongze_caf_eco3
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
 # SIGNOFF_ARGS=--record appends each run's figures to runs/signoff.csv.
@@ -359,7 +367,7 @@ SIGNOFF_LOGS = $(BUILD)/signoff_logs
 # and this one would start the sign-off runs.
 SIGNOFF_MAKE = $(MAKE)
 
-signoff: final layout-picture eco3 views bu2-layout
+signoff: final layout-picture eco3 views bu2-layout bu2p-layout
 	mkdir -p $(SIGNOFF_LOGS)
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
 		sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/CONFIG.log 2>&1'; \
@@ -370,6 +378,7 @@ signoff: final layout-picture eco3 views bu2-layout
 	$(SIGNOFF_MAKE) signoff-own-eco2 || status=1; \
 	$(SIGNOFF_MAKE) signoff-own-eco3 || status=1; \
 	$(SIGNOFF_MAKE) signoff-own-bu2 || status=1; \
+	$(SIGNOFF_MAKE) signoff-own-bu2p || status=1; \
 	$(SIGNOFF_MAKE) equiv-final test-equiv-final || status=1; exit $$status
 
 signoff-own:

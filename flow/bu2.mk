@@ -56,10 +56,11 @@ endif
 BU2_RESULTS := $(BU2_BUILD)/flow/work/results/sky130hd/hongze_caf/base
 BU2_PLACED_DEF := $(BU2_RESULTS)/3_5_place_dp.def
 
-# Continuous integration of the derivative, the design under work: its patched copy with the model's
-# tests and the overlap test, the function checks of its configuration with coverage and mutants, and
-# the flow through placement with the early sign-off, the proof of the placed netlist and the placed
-# checks.
+# Continuous integration of release 2.0, whose RTL and bench are frozen: its patched copy with the
+# model's tests, the overlap test, the proof of its surviving mutant, the I/O bench and the bad inputs
+# of its reset proofs, and the lock and design of its configuration. Its bench, coverage and mutants run
+# in make signoff. ci-bu2-flow (the flow through placement with the early sign-off, the proof of the
+# placed netlist and the placed checks) and ci-bu2-proofs left CI with release 2.1 and run by hand.
 .PHONY: ci-bu2 ci-bu2-function ci-bu2-flow ci-bu2-proofs
 
 ci-bu2: ci-bu2-function ci-bu2-flow ci-bu2-proofs
@@ -73,8 +74,7 @@ ci-bu2-function: cells
 	$(MAKE) bu2-source
 	$(MAKE) bu2-model-tests reset-overlap-bu2 test-reset-overlap-bu2 proof-peak-merge-bu2
 	$(MAKE) io-bench-bu2 test-io-bench-bu2 test-reset-proofs-bu2
-	signoff run signoff/hongze_caf_bu2.toml --only lock,design,bench,coverage,mutants -j 8 \
-		--out $(BUILD)/signoff/ci_bu2_function
+	signoff run signoff/hongze_caf_bu2.toml --only lock,design --out $(BUILD)/signoff/ci_bu2_function
 
 ci-bu2-flow: cells
 	$(MAKE) bu2-source
