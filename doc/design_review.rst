@@ -599,3 +599,100 @@ will be among the release 2.0 rows of the runs table.
        derivative's one row, the clock-pin slew, stood there from R33 until
        R38's clock check passed it, and the release run R39 passed the lock
        with the list holding only the rows of releases 1.0 and 1.1. Closed.
+
+Release 2.1: power recovery on the derivative
+---------------------------------------------
+
+Release 2.1 is release 2.0 with every SRAM port clocked only when it is
+selected and a core clock tree balanced by construction, laid out anew from
+synthesis to GDS on release 2.0's outline (Hongze-CAF specification, section
+Release 2.1: power recovery). Its plan was worked through the cases below.
+The last column names the check that covers each row. No run of release
+2.1 has been made yet, so every row stays open until its run is recorded
+among the release 2.1 rows of the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-01
+     - With the port gates as sinks of the trunk and the capture flops on
+       the ungated clock, each macro clock pin and its 32 capture flops
+       would part at the trunk, about 2.7 ns above the pins at the slow
+       corner. The 5% derates on two such paths add about 0.27 ns to the
+       flops' lag, so release 1.0's read-hold margin of +0.226 ns at the
+       slow corner (R08) would fall below zero with no skew at all, and to
+       about -0.2 ns with the spread of R38's branches. Without padding,
+       the macro pins would also arrive about 1.5 ns early, and the capture
+       B address loop would lose as much. The step that gives each read
+       port its clock branch would stop as well, because the flops' clock
+       root would no longer be their macro's.
+     - high
+     - Each port's gate sits between that port's branch buffer and its
+       macro clock pin, and the port's capture flops hang on the same
+       branch through their capture gates, one for every four bits. The port gates stay out of the
+       move of the unit gates to the trunk, and the branch step takes the
+       port's own gate as the root of the macro pin's clock. The gate
+       makes the macro pin about 0.1 ns later than the leaf buffer it
+       replaces, which widens the hold margin and costs the half-cycle
+       read about 0.1 ns.
+     - The read-hold check at the slow, typical and fast corners after the
+       tree is built and on the routed layout (``make
+       bu2p-check-capture-hold``), and the capture B address loop in placed
+       timing. Open: its run is still to come.
+   * - PR-02
+     - A unit gate used as one tap puts the tree builder under it across
+       four 400 um slots. The front-end gate clocks 2,114 flops over about
+       1,500 by 500 um. R37's trials with one group a slot built trees of
+       5.3 ns against 3.8 to 4.0 ns, so the gate's branch would end about
+       1.3 ns after its neighbours. Evening it out would put about 1.3 ns
+       of delay in front of every other tap, for a mean latency near 5 ns
+       and more clock power.
+     - medium
+     - Each unit gate drives a matched sub-trunk with taps of the common
+       size.
+     - A clock-tree trial before routing, with the tree report giving each
+       tap's mean latency at the slow corner. Open: its run is still to
+       come.
+   * - PR-03
+     - Built to the slew limit at the slow corner, the tree would fail a
+       check at that corner, because routed leaf slews came out up to 17%
+       above the tree builder's estimate (R37). R38 read 0.208 ns at the
+       slow corner against release 2.0's aim of 0.18 ns, and only the
+       typical and slow corners had been read.
+     - medium
+     - The specification (section Clock slew) states the limit at every
+       corner, and the builder aims below it at the slow corner by the
+       measured margin. The project's own check reads every clock-tree pin
+       at the three corners in both modes and fails ``make signoff`` where
+       one is over.
+     - The slew check on the first routed layout of release 2.1, its run
+       on a bad input, which must fail, and sign-off's electrical group.
+       Open: its run is still to come.
+   * - PR-04
+     - CI cannot come below 25 minutes by moving the derivative's part to
+       release 2.1, because that part runs its bench (about 12 minutes) and
+       its mutants one after the other in one call, and release 2.0's lock,
+       design and bench would add a second bench of 12 minutes.
+     - low
+     - Coverage and mutants run in a sign-off call of their own, beside
+       lock, design and bench. Release 2.0, whose RTL and bench are
+       frozen, keeps lock and design in CI and runs its bench in ``make
+       signoff``.
+     - A timed CI dry run on a clean clone with an empty HOME. Open: its
+       run is still to come.
+   * - PR-05
+     - Is the power goal reachable, and does it ask for both changes?
+     - not a fault
+     - None. By the sizing of the goal (Hongze-CAF specification, section
+       Power goals), the port gates alone leave the block above 118.0 mW
+       (10,543 nJ a hypothesis), so the tree or the capture flops must add
+       to the saving. The capture flops' gates are that second part.
+     - Sign-off's ``power_mw`` and the energy goal, and the table of power
+       by part for releases 2.0 and 2.1 on the same workload. Open: its run
+       is still to come.

@@ -361,7 +361,7 @@ of its own. Software tells it from release 1.3 by ``CONFIG[1:0]``.
 ================================================  ==============  ==============
 Size                                              One unit        Two units
 ================================================  ==============  ==============
-Releases                                          1.0 to 1.3      2.0
+Releases                                          1.0 to 1.3      2.0, 2.1
 ``CONFIG[1:0]``                                   1               2
 Cycles per hypothesis, limit                      about 12,600    7,600
 Hypotheses per second at 83.3 MHz, at the limit   about 6,600     about 11,000
@@ -385,6 +385,153 @@ register map and result words are those of release 1.3.
   more logic and completes more hypotheses each second. The same section of
   the implementation notes gives the figure measured on the two-unit
   workload.
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 does the work of release 2.0 on less power. It has release
+2.0's function with two butterfly units, and its size, outline, pins,
+supply pins and keep-out, so a chip built for release 2.0 takes release 2.1
+in its place. Only the power, the clock latencies and the timing model
+change. The ports, the register map (``CONFIG`` reads 0x0108_0202 in both),
+the records and the cycle counts are release 2.0's, and release 2.0's
+testbench, reference model and cases apply unchanged. The RTL differs from
+release 2.0's in the clocks of the SRAM wrappers, the search controller and
+the result FIFO, and in the test enables that reach them.
+
+Two changes save the power. Both reach the clock tree, so release 2.1 is a
+new implementation from synthesis to GDS and not an ECO of release 2.0's
+layout. Releases 1.0 to 2.0 stay as released.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+The macros' Liberty view charges every clock edge at every port alike,
+whether the port is selected or not. Each SRAM wrapper (``caf_sram_512x32``,
+``caf_sram_256x32``) therefore clocks each port of its macro through a clock
+gate of its own (``caf_clock_gate``), enabled by the port's select, the same
+signal that drives its ``csb`` pin. A port's clock pin sees a rising edge
+only at the end of a cycle in which the port is selected, and stays low in
+every other cycle. Every select is formed from registers in the cycle
+before the edge, as the macro's ``csb`` setup requires, so it also meets
+the gate's enable setup. The gates take ``scan_en`` as their test enable
+through the wrappers' new input ``test_enable``, so in the ``shift`` mode
+every port sees every edge, as in release 2.0.
+
+The capture flops of a read port load ``dout`` on the rising edge after each
+read, as in release 2.0, and on no other edge. They are clocked through eight
+gates, one for every four bits, enabled by the port's read select delayed by one
+cycle. For port 0 of capture B that read select is the port's select while
+it does not write, so a capture write loads nothing. Between reads the
+capture flops keep the word of the last read, and the units use a word only
+in the cycle after its capture edge, as before, so the records do not
+change. Port 0 of capture A's two macros and of the four banks only writes
+(wrapper parameter ``PORT0_READ = 0``). It has no capture flops, and the
+wrapper ties its read data output to 0.
+
+When the cycle after a read selects the port again, the macro and its
+capture flops see the same edge, and the read-hold window of section Memory
+read timing applies as before, with the macro's clock taken at its gated
+clock pin and each flop's behind its capture gate. When it does not, the macro
+sees no edge and keeps ``dout``.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+The free-running core registers that draw the most power hold their values
+for thousands of cycles at a time, and each group now takes a gated clock,
+enabled by the strobes that load it. A register loads exactly as before,
+because its own load condition is still decoded behind the gate.
+
+================================ =====  ==========================================
+Group                            Flops  Gate enable
+================================ =====  ==========================================
+Result FIFO entries              512    a push accepted or a word taken
+Each of two search queue entries 219    a command pushed into that entry
+Running command values           301    a command started, the next hypothesis,
+                                        or the coarse peak merged
+Best copy                        223    a command started, or a better score
+Score pipeline                   73     the zoom peak merged
+================================ =====  ==========================================
+
+The gates take ``scan_en`` as their test enable, as the unit gates do.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The second change is in the layout only. The core tree is balanced by
+construction. A trunk of equal lengths and stages leads to taps that each
+serve a similar number of sinks, each unit clock gate (front end, FFT
+engine, peak unit and capture writer) drives a matched sub-trunk of taps of
+the common size, and delay cells make up only what that leaves. The
+implementation aims at a core skew of at most 0.30 ns and a mean latency of
+at most 3.5 ns at the slow corner on the routed layout, and at a
+clock-network power of at most 14 mW on the sustained workload. Release 2.0
+has 0.394 ns and 4.01 ns (R38) and 21.9 mW (R39). These are aims of the
+implementation and not limits of sign-off.
+
+Clock slew
+~~~~~~~~~~
+
+In release 2.1 the slew at every pin of each clock tree (the inputs of its
+buffers, delay cells and clock gates, and the register and SRAM clock pins)
+must be at most 0.150 ns at the slow, typical and fast corners in both
+modes. The constraints give the clock path one slew limit
+(``set_max_transition -clock_path``), which holds at every corner, and
+sign-off bounds the clock-pin slew to 150 ps at the typical corner, so the
+limit can be no looser than 150 ps at any corner. The tree is built at the
+slow corner to 0.128 ns (150 ps divided by 1.17), because the routed leaf
+slews of release 2.0 came out up to 17% above the tree builder's estimate
+(R37). The project's own check reads every clock-tree pin at the three
+corners in both modes and fails ``make signoff`` where one is over. The
+limit is release 2.1's. Release 2.0's tree was built to 0.18 ns at the slow
+corner and stays as released.
+
+Power goals
+~~~~~~~~~~~
+
+The goals of release 2.1 are set in its sign-off limits. Energy per
+hypothesis is the power times the cycles per hypothesis times 12 ns. Its
+goal is that of 118.0 mW at release 2.0's 7,445 cycles, rounded up, so no
+power can be bought with throughput.
+
+===========================================  ===============  ===========================
+Figure                                       Release 2.0      Release 2.1, limit
+===========================================  ===============  ===========================
+Power on the sustained workload (mW)         137.588 (R39)    at most 118.0
+Energy per hypothesis (nJ)                   12,292           at most 10,543
+Cycles per hypothesis                        7,445 (R39)      at most 7,600
+Die area (um2)                               5,530,750.68     5,530,650 to 5,530,850
+===========================================  ===============  ===========================
+
+Of release 2.0's 137.6 mW, 31.3 mW come from the macros' Liberty view and
+21.9 mW from the clock network. The 40.0 mW that the limits add for the
+eight macros (5 mW each) are fixed, and the rest is registers and other
+logic (Hongze-CAF integration, section Release 2.0). Each port of a 512 x 32
+macro costs 27.62 pJ a clock edge (2.30 mW at 83.3 MHz) and each port of a
+256 x 32 macro 19.18 pJ (1.60 mW). The table counts the cycles in which each
+port is selected in a hypothesis of 7,472 scheduled cycles (section Cycle
+budget).
+
+===============================  =====  ==========  =================  ==========  ==========
+Ports                            Count  pJ an edge  Cycles selected    Every edge  Gated
+                                                    of 7,472           (mW)        (mW)
+===============================  =====  ==========  =================  ==========  ==========
+Capture A, port 1                2      27.62       1,024              4.60        0.63
+Capture A, port 0                2      27.62       0                  4.60        0
+Capture B, ports 0 and 1         4      27.62       2,048              9.21        2.52
+Banks, port 1 (read)             4      19.18       5,120              6.39        4.38
+Banks, port 0 (write)            4      19.18       5,632              6.39        4.82
+Total                            16                                    31.20       12.35
+===============================  =====  ==========  =================  ==========  ==========
+
+The sum with every edge is R39's 31.3 mW within the rounding of the
+energies, and gating every port by its select leaves about 12.4 mW of it.
+With the rest unchanged the block would draw about 118.7 mW, and about
+110.8 mW with the tree at 14 mW. The port gates alone therefore do not reach
+the goal, and the rest of the saving must come from the capture flops'
+gates, which clock the 320 capture flops only after a read, from the gated
+register groups and from the tree.
 
 Clocks
 ------
