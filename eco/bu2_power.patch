@@ -70,18 +70,19 @@
  
    input  logic        push,
    input  logic [63:0] push_data,
-@@ -55,7 +56,18 @@
+@@ -55,7 +56,19 @@
      end
    end
  
 -  always_ff @(posedge clk) begin
 +  // The 512 entry flops change only on a push or a pop, a few cycles in each search, so their clock
-+  // is gated by the two.
++  // is gated. The enable leaves out result_ready, which comes from the port late in the cycle, and
++  // opens the gate while a word waits, taken or not.
 +  logic entry_clk;
 +
 +  caf_clock_gate u_entry_clock_gate (
 +    .clk         (clk),
-+    .enable      (accept | pop),
++    .enable      (accept | occupied[0]),
 +    .test_enable (test_enable),
 +    .gated_clk   (entry_clk)
 +  );
@@ -100,7 +101,31 @@
  
    // commands from the register file
    input  logic         command_push,
-@@ -364,10 +365,54 @@
+@@ -90,14 +91,15 @@
+   logic         write_pointer;
+   logic         read_pointer;
+   logic [1:0]   entry_arm;
+-  logic [7:0]   entry_tag          [2];
+-  logic [43:0]  entry_delay        [2];
+-  logic [31:0]  entry_delay_rate   [2];
+-  logic [31:0]  entry_delay_accel  [2];
+-  logic [31:0]  entry_doppler_rate [2];
+-  logic [31:0]  entry_doppler_step [2];
+-  logic [31:0]  entry_accel_step   [2];
+-  logic [6:0]   entry_max_steps    [2];
++  // Packed, because each entry is written on a clock of its own
++  logic [1:0][7:0]  entry_tag;
++  logic [1:0][43:0] entry_delay;
++  logic [1:0][31:0] entry_delay_rate;
++  logic [1:0][31:0] entry_delay_accel;
++  logic [1:0][31:0] entry_doppler_rate;
++  logic [1:0][31:0] entry_doppler_step;
++  logic [1:0][31:0] entry_accel_step;
++  logic [1:0][6:0]  entry_max_steps;
+ 
+   // running command
+   logic [7:0]   active_tag;
+@@ -364,10 +366,54 @@
  
    assign queue_full = queue_level[1];
  
@@ -158,7 +183,7 @@
          entry_tag[index] <= command_tag;
          entry_delay[index] <= command_delay;
          entry_delay_rate[index] <= command_delay_rate;
-@@ -381,7 +426,7 @@
+@@ -381,7 +427,7 @@
    end
  
    // running command and hypothesis values
@@ -167,7 +192,7 @@
      if (pop) begin
        active_tag <= entry_tag[read_pointer];
        active_delay_accel <= entry_delay_accel[read_pointer];
-@@ -406,7 +451,7 @@
+@@ -406,7 +452,7 @@
    end
  
    // best copy
@@ -176,7 +201,7 @@
      if (pop) begin
        best_step <= 8'd0;
        best_doppler <= entry_doppler_rate[read_pointer];
-@@ -422,7 +467,7 @@
+@@ -422,7 +468,7 @@
    end
  
    // score pipeline
