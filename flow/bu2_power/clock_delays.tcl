@@ -1,6 +1,7 @@
 # Delay buffers on clk_core's branches, for the steps that even the branches out
-# The including hook sets delay_rows, delay_taken, delay_serial, delay_name, delay_master and
-# delay_estimate (the parasitics: -placement or -global_routing), which
+# The including hook sets delay_rows, delay_taken, delay_serial, delay_name, delay_master,
+# delay_slew (the largest slew that a delay cell may leave at its load) and delay_estimate (the
+# parasitics: -placement or -global_routing), which
 # the procedures share by name, since hooks run inside a procedure.
 
 proc is_buffer {inst} {
@@ -24,6 +25,20 @@ proc sink_pins {net} {
         }
     }
     return $pins
+}
+
+# Slew at a pin, the largest over the corners loaded
+proc iterm_slew {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+
+# Slew at a buffer's or gate's clock input
+proc input_slew {inst} {
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm CLK]
+    }
+    return [iterm_slew $iterm]
 }
 
 proc mean_arrival {pins} {
@@ -89,7 +104,7 @@ proc remove_delay {inst buffer} {
 # Buffers in front of inst while the mean of every pin set it carries stays at or below the target,
 # and the last one is kept only if it brings the latest of them nearer the target than it was
 proc delay_to {inst pin_sets target} {
-    global delay_estimate
+    global delay_estimate delay_slew
     set added 0
     while {1} {
         set latest [tcl::mathfunc::max {*}[lmap pins $pin_sets {mean_arrival $pins}]]
@@ -99,7 +114,7 @@ proc delay_to {inst pin_sets target} {
         set buffer [add_delay $inst]
         estimate_parasitics $delay_estimate
         set later [tcl::mathfunc::max {*}[lmap pins $pin_sets {mean_arrival $pins}]]
-        if {$later - $target > $target - $latest} {
+        if {$later - $target > $target - $latest || [input_slew $inst] > $delay_slew} {
             remove_delay $inst $buffer
             estimate_parasitics $delay_estimate
             return $added

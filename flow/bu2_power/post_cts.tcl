@@ -10,8 +10,9 @@ source $::env(FLOW_SCRIPTS)/site_search.tcl
 set block [ord::get_db_block]
 
 # Hooks run inside a procedure, so the procedures below share these by name.
-global delay_rows delay_taken delay_serial delay_master delay_name delay_estimate
+global delay_rows delay_taken delay_serial delay_master delay_name delay_estimate delay_slew
 set delay_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set delay_slew 0.12
 set delay_name delay
 set delay_estimate -placement
 source $::env(FLOW_SCRIPTS)/bu2_power/clock_delays.tcl
