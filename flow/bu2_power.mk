@@ -125,11 +125,12 @@ test-equiv-place-bu2p: $(BU2P_DESIGN) $(BU2_DESIGN)
 bu2p-layout: $(BU2P_DESIGN)
 	$(BU2P_MAKE) final layout-picture
 
-# Integrated clock gates of the final netlist by kind: the four unit gates, the 16 SRAM port gates and
-# the 80 capture gates. The bad input is a copy without its first capture gate.
+# Integrated clock gates of the final netlist by kind: the four unit gates, the six gates of the
+# search controller's and the result FIFO's register groups, the 16 SRAM port gates and the 80
+# capture gates. The bad input is a copy without its first capture gate.
 CLOCK_GATE_NETLIST ?= $(BU2P_RESULTS)/6_final.v
 CLOCK_GATE_DIR ?= $(BU2P_BUILD)/checks/clock_gates
-count_clock_gates = python3 scripts/count_clock_gates.py $(1) --expect unit=4 port=16 capture=80
+count_clock_gates = python3 scripts/count_clock_gates.py $(1) --expect unit=4 register=6 port=16 capture=80
 
 .PHONY: clock-gates-bu2p test-clock-gates-bu2p
 

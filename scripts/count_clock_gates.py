@@ -8,10 +8,11 @@ import sys
 GATE_CELL = "sky130_fd_sc_hd__sdlclkp"
 INSTANCE = re.compile(r"^\s*(" + GATE_CELL + r"_\w+)\s+(\\\S+|[\w$]+)\s*\(", re.M)
 
-# Kinds by the name of the gate's own instance. A port gate's name also fits a unit gate's pattern, so
-# the kinds are tried from the last one up.
+# Kinds by the name of the gate's own instance. A port or register-group gate's name also fits a unit
+# gate's pattern, so the kinds are tried from the last one up.
 KINDS = [
     ("unit", "unit gates", re.compile(r"^u_\w+_clock_gate$")),
+    ("register", "register-group gates", re.compile(r"^u_(entry|running|best|score)_clock_gate$")),
     ("port", "SRAM port gates", re.compile(r"^u_port\d+_clock_gate$")),
     ("capture", "capture gates", re.compile(r"^u_\w+_capture_gate$")),
 ]
