@@ -1256,6 +1256,88 @@ mW in the clock trees), 0.36% of IR drop, and DRC, LVS and the antenna
 check clean. The tree's additions cost 4.4 mW of clock power and 0.08 ns of
 setup against R33.
 
+Release 2.1: power recovery on the derivative
+---------------------------------------------
+
+Release 2.1 is release 2.0's copy with ``eco/bu2_power.patch`` after it
+(``make bu2p-source``), laid out anew by ``make bu2p-TARGET`` on release
+2.0's outline, pins and grid with its own clock and routing hooks
+(``flow/bu2_power/``). Its sign-off configuration is
+``signoff/hongze_caf_bu2_power.toml``, whose limits add a power goal of
+118.0 mW and an energy goal of 10,543 nJ a hypothesis to release 2.0's. The
+copy's build refuses a patch that changes any file outside ``rtl/``
+(``scripts/check_patch_files.py``).
+
+RTL
+~~~
+
+Every SRAM port is clocked through a gate enabled by its select, and the
+320 capture flops through 80 gates of four flops each, enabled by the read
+select a cycle late (specification, section Release 2.1: power recovery).
+A gate of eight flops left 0.177 ns at their clock pins on the placement's
+estimate at the slow corner, over the limit, so each gate takes four. The
+first routed layout with these gates alone drew 123.6 mW (R43), its clock
+network 28.9 mW of it, so the five largest free-running register groups
+that the power report named got gates of their own: the result FIFO's 512
+entry flops and the search controller's two queue entries, running values,
+best copy and score pipeline, about 1,000 flops. That took the power to
+117.5 mW (R44). The first full pass R45 asked for two RTL changes, and the
+RTL was frozen with them (commit ``73a4de7``): the result FIFO's gate had
+taken ``result_ready`` from the port into its enable, and the two queue
+entries, written on two gated clocks, had become a memory that sign-off's
+``rtl`` check cannot read.
+
+Clocks
+~~~~~~
+
+The tree follows release 2.0's plan with four changes
+(``flow/bu2_power/pre_cts.tcl``).
+
+* Each SRAM read port gets a branch buffer behind which its port gate and
+  its eight capture gates hang, each gate placed at the middle of the pins
+  that it clocks (``flow/bu2_power/port_clocks.tcl``). The macro pin and
+  its flops part one cell above their pins, and the read-hold margin is
+  +0.161 ns at the fast corner, +0.227 ns at the slow corner (R47 layout).
+* Every gate on ``clk_core``, the four unit gates and the six of the
+  register groups, moves to the top of the riser and drives a trunk of its
+  own, fed by two hubs that share the riser's end.
+* Groups hold at most 256 sinks within 400 um, and a group of fewer than 32
+  joins its nearest within 300 um. Spine taps sit at the middle of clusters
+  of at most four groups.
+* The clock-path limit is 0.150 ns at every corner, and the builder aims at
+  0.12 ns at the slow corner. A clkbuf_16 keeps its edge within that over
+  about 300 um, so every planned net (trunk, spine tap, capture branch) is
+  split by repeaters until its loads lie within 300 um of its driver.
+
+The limit costs latency and power. The farthest groups, single flops and
+port gates at the macro edges, lie 1.1 to 1.5 mm from the top of the
+column, seven or eight cells of about 0.3 ns each, and the branches are
+evened out to them: the mean latency at the slow corner is 6.44 ns and the
+skew 0.526 ns (``make bu2p-clock-trees``, R47 layout), against 4.01 ns and
+0.394 ns in release 2.0, with 2,580 clock buffers. A leaf within 0.12 ns
+drives about ten flops where one within 0.18 ns drove seventeen, so the
+builder's leaves alone draw 14 mW. The trials that led here are in the
+record of R43 to R46.
+
+The own slew check (``make bu2p-clock-slew``) finds 207 of 14,197 pins
+over the limit at the slow corner (worst 0.328 ns), 4 at the typical corner
+and none at the fast corner. 170 of them lie on the builder's own nets in
+groups along macro edges, which it aims at 0.12 ns and routing makes up to
+0.238 ns, and the rest on split nets whose repeaters found no free site
+beside a macro. Three tries did not close it (record of R43 to R46), and it
+stands in ``signoff/pending``.
+
+Routing
+~~~~~~~
+
+``flow/bu2_power/post_global_route.tcl`` evens the group taps out on the
+global routes as release 2.0's does, takes a delay cell only where it
+leaves its load within 0.125 ns at the slow corner, follows hold repair
+with ``repair_design`` (two ``clkbuf_1`` hold cells had driven
+``result_data`` wires at 2.8 ns in R45), and repairs antennas with a
+margin of 50% (five capture B ``din0`` nets broke the rule by up to 13% at
+30% in R45).
+
 Open items
 ----------
 

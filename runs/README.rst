@@ -441,3 +441,63 @@ table give the cause and the fix.
      - n/a
      - 27 min 25 s
      - ``r37_r41_bu2_closure.rst``
+   * - R43
+     - release 2.1, clock-tree trials L to R7
+     - clock tree in scratch builds; R4 to GDS, sign-off ``--only power``
+     - n/a
+     - n/a
+     - n/a
+     - 0 (R4)
+     - n/a
+     - R4: 123.57 mW
+     - ``r43_r48_bu2p_first_pass.rst``
+   * - R44
+     - release 2.1, ``b784a2f`` (RTL ``40b6185``)
+     - GDS, own reports, sign-off ``--only power``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 117.49 mW, 2,466 clock buffers
+     - ``r43_r48_bu2p_first_pass.rst``
+   * - R45
+     - R44's layout
+     - whole sign-off ``--record``: ``SIGNOFF FAIL``, 25 passed (rtl, antenna, slack, electrical failed)
+     - -0.513 (sign-off)
+     - n/a
+     - +0.088 (sign-off)
+     - 0
+     - 0
+     - 714,612 um2, 63,821 placed cells
+     - ``r43_r48_bu2p_first_pass.rst``
+   * - R46
+     - RTL freeze ``73a4de7``, slew tries
+     - GDS in scratch builds and the main build, own slew check
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 107 to 207 clock pins over at slow
+     - ``r43_r48_bu2p_first_pass.rst``
+   * - R47
+     - release 2.1, ``0349c92``
+     - GDS, own checks, whole sign-off ``--record``: ``SIGNOFF FAIL``, 28 passed, the power goals missed (120.21 mW)
+     - +0.204 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0 (router and DRC)
+     - 737,890 um2, 67,072 cells, 2,580 clock buffers
+     - ``r43_r48_bu2p_first_pass.rst``
+   * - R48
+     - CI dry run of ``0349c92``
+     - ``make ci`` on a clean clone with an empty HOME: passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15 min 22 s
+     - ``r43_r48_bu2p_first_pass.rst``

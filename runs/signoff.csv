@@ -33,6 +33,24 @@ hongze_caf_bu2,setup_slack_ns,0.403737
 hongze_caf_bu2,synth_cells,50696
 hongze_caf_bu2,timed_endpoints,36503
 hongze_caf_bu2,wire_length_um,3.64434e+06
+hongze_caf_bu2_power,bench_cycles_per_hypothesis,7445
+hongze_caf_bu2_power,bench_last_cycles,7438
+hongze_caf_bu2_power,bench_workload_end_ns,1.82939e+06
+hongze_caf_bu2_power,bench_workload_start_ns,311122
+hongze_caf_bu2_power,cell_area_um2,737890
+hongze_caf_bu2_power,core_area_um2,5.43042e+06
+hongze_caf_bu2_power,die_area_um2,5.53075e+06
+hongze_caf_bu2_power,energy_per_hypothesis_nj,10739.9
+hongze_caf_bu2_power,excepted_endpoints,2062
+hongze_caf_bu2_power,exceptions,14
+hongze_caf_bu2_power,hold_slack_ns,0.082535
+hongze_caf_bu2_power,max_delays_ns,12
+hongze_caf_bu2_power,period_ns,12
+hongze_caf_bu2_power,power_mw,120.213
+hongze_caf_bu2_power,setup_slack_ns,0.204096
+hongze_caf_bu2_power,synth_cells,51258
+hongze_caf_bu2_power,timed_endpoints,36747
+hongze_caf_bu2_power,wire_length_um,3.7515e+06
 hongze_caf_eco1,bench_cycles_per_hypothesis,12557
 hongze_caf_eco1,bench_last_cycles,12550
 hongze_caf_eco1,bench_workload_end_ns,3.05631e+06
