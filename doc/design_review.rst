@@ -607,9 +607,8 @@ Release 2.1 is release 2.0 with every SRAM port clocked only when it is
 selected and a core clock tree balanced by construction, laid out anew from
 synthesis to GDS on release 2.0's outline (Hongze-CAF specification, section
 Release 2.1: power recovery). Its plan was worked through the cases below.
-The last column names the check that covers each row. No run of release
-2.1 has been made yet, so every row stays open until its run is recorded
-among the release 2.1 rows of the runs table.
+The last column names the check that covers each row and ends with its
+state, from the runs R43 to R48.
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +643,10 @@ among the release 2.1 rows of the runs table.
      - The read-hold check at the slow, typical and fast corners after the
        tree is built and on the routed layout (``make
        bu2p-check-capture-hold``), and the capture B address loop in placed
-       timing. Open: its run is still to come.
+       timing. On R47's layout the margin is +0.221 ns at the slow corner,
+       +0.170 ns at the typical and +0.161 ns at the fast, for all 320
+       capture flops, and placed setup at the slow corner was -0.567 ns,
+       within 5% of the period; the routed setup is +0.204 ns. Closed.
    * - PR-02
      - A unit gate used as one tap puts the tree builder under it across
        four 400 um slots. The front-end gate clocks 2,114 flops over about
@@ -657,8 +659,10 @@ among the release 2.1 rows of the runs table.
      - Each unit gate drives a matched sub-trunk with taps of the common
        size.
      - A clock-tree trial before routing, with the tree report giving each
-       tap's mean latency at the slow corner. Open: its run is still to
-       come.
+       tap's mean latency at the slow corner. R43's trials and R47 built
+       each gate's trunk with taps of at most 256 sinks; the clock-path
+       limit of 0.150 ns sets the latency instead (6.44 ns mean, 0.526 ns
+       skew at the slow corner in R47), and the aims are missed. Open.
    * - PR-03
      - Built to the slew limit at the slow corner, the tree would fail a
        check at that corner, because routed leaf slews came out up to 17%
@@ -673,7 +677,10 @@ among the release 2.1 rows of the runs table.
        one is over.
      - The slew check on the first routed layout of release 2.1, its run
        on a bad input, which must fail, and sign-off's electrical group.
-       Open: its run is still to come.
+       The check fails its three bad inputs, and sign-off's electrical
+       group passed in R47, but the check finds 207 pins over the limit at
+       the slow corner on R47's layout after three tries. Listed in the
+       pending list. Open.
    * - PR-04
      - CI cannot come below 25 minutes by moving the derivative's part to
        release 2.1, because that part runs its bench (about 12 minutes) and
@@ -684,15 +691,20 @@ among the release 2.1 rows of the runs table.
        lock, design and bench. Release 2.0, whose RTL and bench are
        frozen, keeps lock and design in CI and runs its bench in ``make
        signoff``.
-     - A timed CI dry run on a clean clone with an empty HOME. Open: its
-       run is still to come.
+     - A timed CI dry run on a clean clone with an empty HOME: 15 minutes
+       22 seconds, every part passing (R48). Closed.
    * - PR-05
      - Is the power goal reachable, and does it ask for both changes?
      - not a fault
      - None. By the sizing of the goal (Hongze-CAF specification, section
        Power goals), the port gates alone leave the block above 118.0 mW
        (10,543 nJ a hypothesis), so the tree or the capture flops must add
-       to the saving. The capture flops' gates are that second part.
+       to the saving. The capture flops' gates and the register groups'
+       gates are that part.
      - Sign-off's ``power_mw`` and the energy goal, and the table of power
-       by part for releases 2.0 and 2.1 on the same workload. Open: its run
-       is still to come.
+       by part for releases 2.0 and 2.1 on the same workload. The port gates
+       took the macros' view from 31.3 to 12.6 mW, but with them alone the
+       block drew 123.6 mW (R43), because the tree built to the slew limit
+       draws some 7 mW more than release 2.0's. The gates of the largest
+       register groups took it to 117.5 mW (R44), and R47 reads 120.2 mW
+       after its timing and slew repair. Listed in the pending list. Open.

@@ -386,6 +386,79 @@ afresh from the final DEF, and it writes no manifest if any view is missing
 or empty. The abstract is compared with the final DEF as in section
 Hand-off views, and all items passed on the views of R38 and of R39.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with every SRAM port and the largest idle
+register groups clock-gated (Hongze-CAF specification, section Release 2.1:
+power recovery). Its function, ports, register map (``CONFIG`` reads
+0x0108_0202), result words, resets, scan ports, cycle counts (7,445 a
+hypothesis) and outline are release 2.0's. Its figures come from R47, the
+layout of commit ``0349c92`` and its sign-off run. It is not signed off: the
+power goal is missed (below), and the own clock-slew check and the
+abstract comparison are listed in the pending list.
+
+Outline, pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core, keep-out, grid and IR-drop feed points are release 2.0's:
+its final DEF gives exactly release 2.0's feed points
+(``signoff/power_sources_bu2.toml``), 144 on each rail. The pins keep their
+edges, layers, shapes, groups and allowed ranges, but the pin placer chose
+their positions from release 2.1's own placement, so 241 pins of the LEF
+abstract lie elsewhere in their ranges than in release 2.0
+(``make check-abstract-bu2p``). A chip that routed to release 2.0's pins
+must route to release 2.1's again until its floorplan takes release 2.0's
+positions.
+
+Power
+~~~~~
+
+On the same sustained workload, at the typical corner with 5 mW added for
+each macro:
+
+=========================================  ===========  ===========
+Part (mW)                                  Release 2.0  Release 2.1
+=========================================  ===========  ===========
+Clock network                              21.9         28.5
+Registers                                  26.6         20.8
+Other logic                                17.7         18.4
+Macros, from their Liberty view            31.3         12.6
+Macros, 5 mW added for each of eight       40.0         40.0
+Total                                      137.6        120.2
+Energy a hypothesis (nJ)                   12,292       10,740
+=========================================  ===========  ===========
+
+Release 2.0's column is R39's. The goal of release 2.1 is 118.0 mW and
+10,543 nJ a hypothesis, so both are missed by about 2%. The static IR drop
+is 0.33% and the worst current density 0.480 of its limit.
+
+Clocks and timing model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree is deeper than release 2.0's, because every clock-tree pin is
+held within 0.150 ns at every corner. The mean arrival at the registers of
+each port's paths, as sign-off times the port budgets, and the core tree at
+the slow corner:
+
+============================  ========  ========  ========
+Mean arrival (ns)             ss        tt        ff
+============================  ========  ========  ========
+``clk_core``                  6.138     3.369     2.245
+``clk_sample``                1.588     0.888     0.600
+``clk_apb``                   1.111     0.620     0.420
+============================  ========  ========  ========
+
+The core tree's mean latency is 6.44 ns at the slow corner with 0.526 ns of
+skew (``make bu2p-clock-trees``), against release 2.0's 4.01 ns and
+0.394 ns (R38), so a chip tree balanced for release 2.0 must be balanced
+again for about 2.4 ns more insertion delay on ``clk_core`` at the slow
+corner.
+The port skew is 0.164 ns. The Liberty models of release 2.1
+(``build/handoff_bu2p``, three corners, each written in a session of its
+own) carry these latencies, so they replace release 2.0's in the chip's
+timing.
+
 Hand-off views
 --------------
 

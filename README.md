@@ -18,7 +18,9 @@ patch, made as a metal-only ECO on the routed release 1.1. Release 1.3 makes
 the APB bridge wait, after an APB reset, for a sample of the core's reset
 level, made as a functional ECO on the routed release 1.2. Release 2.0 is
 release 1.3's function with two butterfly units, laid out anew on an
-outline of its own.
+outline of its own. Release 2.1 is release 2.0 on less power, a drop-in
+replacement on the same outline and pins: every SRAM port and the largest
+idle register groups are clock-gated, laid out anew.
 
 ![Routed layout](doc/layout.png)
 
@@ -39,12 +41,14 @@ the south edge; none shows at this scale.
 | 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25, R32, R39 |
 | 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26, R32, R39 |
 | 2.0 | `f087267` | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), RTL freeze `7d470d2a0c`, layout of R38 | signed off: `SIGNOFF PASS` in R39 (`--record`, fresh clone) and the release run R40, every own check passing, nothing listed | R27 to R42 |
+| 2.1 | not released | release 2.0 with `eco/bu2_power.patch` (SRAM port and register-group clock gates), RTL freeze `73a4de7`, layout of R47 | not signed off: see its targets below; its own clock-slew check is listed in `signoff/pending` | R43 to R48 |
 
-All five configurations rebuild from this repository: `make signoff` builds
+All six configurations rebuild from this repository: `make signoff` builds
 release 1.0 to GDS, applies the functional ECO of release 1.1 to a copy of
 its sources and to its routed database, the metal-only ECO of release 1.2 to
 that result and the functional ECO of release 1.3 to release 1.2, lays out
-the derivative of release 2.0, and signs off all five. The committed `rtl/`, `tb/` and `model/` are those of release
+the derivatives of releases 2.0 and 2.1, and signs off all six. A fresh
+clone's run of all six has not been made yet; R39's ran the first five. The committed `rtl/`, `tb/` and `model/` are those of release
 1.0. Releases 1.1 and 1.2 share one patched copy, and release 1.3 applies
 its own patch after release 1.1's. Releases 1.0 to 1.2 keep the reset fault
 of the APB bridge described below, and stay as released. Every layout stage
@@ -111,7 +115,9 @@ run of `signoff/hongze_caf_bu2.toml` with `--record` ended `SIGNOFF PASS` in
 R39, a fresh clone of the release commit `f087267` with an empty build
 folder and an empty HOME, and the release run R40 on R39's build ended
 `SIGNOFF PASS` with nothing open or not run. Every own check passed on the
-layout, and `signoff/pending` holds no row for it. The layout is shown in
+layout at its release. The clock-slew report became a check afterwards
+(commit `5bea463`), which the released layout fails at the flow's own
+limit of 0.18 ns; that row stands in `signoff/pending`. The layout is shown in
 [doc/layout_bu2.png](doc/layout_bu2.png), and the figures of its first
 full pass R33 stand in the record of R30 to R36.
 
@@ -125,7 +131,7 @@ full pass R33 stand in the record of R30 to R36.
 | Sample clock 40 ns, APB clock 20 ns, shift mode at 40 ns | slack >= 0 | met in both modes at every corner | sign-off, R39 (`f087267`) |
 | Port budgets, registers on port paths near the mean clock arrival | 0.5 ns (core) | met, port skew 0.108 ns | sign-off, R39 (`f087267`) |
 | Clock-pin slew at the typical corner | 150 ps | 131.31 ps, 0 of 8,532 pins over (R33: 176.71 ps, 249 over) | sign-off, R39 (`f087267`) |
-| Clock-pin slew, own report on the same layout | 150 ps | 130.6 ps at typical, 0.208 ns at slow | `make bu2-clock-slew`, R38 (`e0b943e`) |
+| Clock-pin slew, own check at the final SDC's limit, every tree pin, three corners, two modes | 0.18 ns (the flow's limit) | fails: 642 pins over at slow (worst 0.737 ns on spine-tap nets), 125 at typical (0.456 ns), 60 at fast; listed in `signoff/pending` | `make bu2-clock-slew` on the released layout (`e0b943e`), run at `5bea463` |
 | Core clock tree at ss: mean latency, skew, depth | | 4.01 ns, 0.394 ns, 10 to 15 levels (R33: 3.34, 0.461, 7 to 11; release 1.3: 4.16, 0.298, 10 to 12) | `make bu2-clock-trees`, R38 (`e0b943e`) |
 | Global routing | no overflow | 0 tracks over (R33: 36), 4.78 m | flow, R38 (`e0b943e`) |
 | Static IR drop per rail, 5 mW per macro, fed at the met5 stripe ends | 3% of 1.8 V | 0.36% at 137.6 mW (clock trees 21.9 mW) | sign-off, R39 (`f087267`) |
@@ -141,6 +147,52 @@ full pass R33 stand in the record of R30 to R36.
 | SRAM address and mask pin slew, slow corner | 0.040 ns | 0.0373 ns | sign-off, R39 (`f087267`) |
 | Read data held 0.20 ns after the macro's clock edge, all corners | margin >= 0 | +0.174 ns (fast corner) | `make bu2-check-capture-hold`, R39 (`f087267`) |
 | Hand-off views and their checks | all written and checked | 17 files in the manifest; release 1.0's view checks pass | `make bu2-views`, `make test-views-checks-bu2`, R39 (`f087267`) |
+
+## Targets and results, release 2.1
+
+Release 2.1 is release 2.0's copy with `eco/bu2_power.patch` after it
+(`make bu2p-source`), laid out anew by `make bu2p-TARGET` on release 2.0's
+outline and grid. Its RTL is frozen at commit `73a4de7`. It is not signed
+off: the whole sign-off run of `signoff/hongze_caf_bu2_power.toml` with
+`--record` on the main build's layout of commit `0349c92` (R47) ended
+`SIGNOFF FAIL` with 28 checks passed and the power goals missed, and two own
+checks are listed. The layout is shown in
+[doc/layout_bu2p.png](doc/layout_bu2p.png). A fresh clone's `make signoff`
+of all six configurations has not been run.
+
+| Target (specification) | Limit | Result | Source |
+|---|---|---|---|
+| Power on the sustained workload | 118.0 mW | 120.21 mW, missed and listed (R44: 117.49 mW; release 2.0: 137.59 mW) | sign-off goal, R47 (`0349c92`) |
+| Energy per hypothesis | 10,543 nJ | 10,740 nJ, missed and listed (R44: 10,496 nJ) | sign-off goal, R47 (`0349c92`) |
+| Cycles per hypothesis, two butterfly units | 7,600 | 7,445 | sign-off bench, R47 (`0349c92`) |
+| Die, release 2.0's | 5,530,650 to 5,530,850 um2 | 5,530,750.68 um2 | sign-off goal, R47 (`0349c92`) |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty | slack >= 0 | +0.204 ns | sign-off, R47 (`0349c92`) |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.083 ns | sign-off, R47 (`0349c92`) |
+| Port budgets at the mean clock arrival | 0.5 ns (core) | met, port skew 0.164 ns | sign-off, R47 (`0349c92`) |
+| Clock-pin slew at the typical corner | 150 ps | 107.5 ps | sign-off, R47 (`0349c92`) |
+| Clock-path slew, every tree pin, three corners, two modes | 0.150 ns | 207 pins over at slow (worst 0.328 ns), 4 at typical, 0 at fast; listed | `make bu2p-clock-slew`, R47 layout |
+| Core clock tree at ss: skew, mean latency (aims 0.30 ns, 3.5 ns) | aims | 0.526 ns, 6.44 ns, 21 to 26 levels, 2,580 clock buffers; aims missed | `make bu2p-clock-trees`, R47 layout |
+| Read data held 0.20 ns after the macro's clock edge, all corners | margin >= 0 | +0.161 ns (fast), +0.221 ns (slow) | `make bu2p-check-capture-hold`, R47 layout |
+| Static IR drop per rail | 3% of 1.8 V | 0.33% | sign-off, R47 (`0349c92`) |
+| DC current density | 1.0 of the LEF limit | worst 0.480 (VSS via4) | `make bu2p-check-current-density`, R47 layout |
+| DRC, LVS, antennas, router | clean | clean | sign-off, R47 (`0349c92`) |
+| Line and branch coverage, mutants | the command's bars | 99.83%, 98.65%; 93.3% and 85% of the control draw killed | sign-off, R47 (`0349c92`) |
+| Routed netlist against the RTL, equivalence tool | every point proved | 884 of 884 | `make bu2p-equiv-final-base`, R47 layout |
+| Abstract and feed points equal to release 2.0's | equal | feed points, outline and keep-out equal; 241 pins moved within their ranges; listed | `make check-abstract-bu2p`, R47 layout |
+| Clock gates by kind | 4 unit, 6 register-group, 16 port, 80 capture | as expected | `make clock-gates-bu2p`, R47 layout |
+| Every other own check of release 2.0 (cells, floorplan, resets, four-state run, scan shift, capture flops, SRAM pins, feed points, grid, I/O bench, reset proofs, views) | pass | pass | `make signoff-own-bu2p`, R47 layout |
+
+Power by part on the same workload, in mW (sign-off; release 2.0 from R39):
+
+| Part | Release 2.0 | Release 2.1 (R47) |
+|---|---|---|
+| Clock network | 21.9 | 28.5 |
+| Registers | 26.6 | 20.8 |
+| Other logic | 17.7 | 18.4 |
+| Macros, their Liberty view | 31.3 | 12.6 |
+| Macros, 5 mW added for each of eight | 40.0 | 40.0 |
+| Total | 137.6 | 120.2 |
+| Energy a hypothesis (nJ) | 12,292 | 10,740 |
 
 ## Status
 
@@ -222,8 +274,49 @@ Closed:
   to 1.3. The placed and routed slack of the same 20 worst endpoints stand
   side by side in the record of R30 to R36 (design review, DV-02), and the
   design-review rows DV-01 to DV-04 are closed.
+- Release 2.1: its sources (`eco/bu2_power.patch`, checked to change only
+  `rtl/`), RTL frozen at `73a4de7` after its first full pass R45; its
+  function checks on the copy (model tests, the locked bench at 7,445
+  cycles, reset-window bench, overlap test, I/O bench, reset proofs,
+  coverage, mutants and the wrappers' port-clock bench with four bad
+  copies); its layout (R47) with setup, hold, electrical, antenna, DRC and
+  LVS passing at sign-off; its hand-off views (`make views`); and CI with
+  it as the design under work (R48). The design-review rows PR-01 and PR-04
+  are closed.
+- The clock-slew report is a check of every clock-tree pin at three corners
+  and both modes against the final SDC's clock-path limit (`make
+  bu2-clock-slew`, `make bu2p-clock-slew`), seen failing on three bad
+  inputs; releases 1.0 to 1.3 state no such limit.
 
 Open and weaknesses:
+- Release 2.1 is not signed off. Its power on the sustained workload is
+  120.21 mW against the goal of 118.0 mW (energy 10,740 against 10,543 nJ a
+  hypothesis) in R47. The port gates took the macros' view from 31.3 to
+  12.6 mW and the register-group gates the registers from 26.6 to 20.8 mW,
+  but the tree built to the 0.150 ns clock-path limit draws 28.5 mW against
+  release 2.0's 21.9 (its leaves drive about ten flops each where release
+  2.0's drove seventeen), and the timing and slew repair of R47 added 1.8 mW
+  of other logic over R44, which met the goal at 117.49 mW. Listed in
+  `signoff/pending`.
+- Release 2.1's own clock-slew check finds 207 clock-tree pins over
+  0.150 ns at the slow corner (worst 0.328 ns) and 4 at the typical corner
+  (record of R43 to R48). Three tries missed it; listed.
+- Release 2.1's tree misses its aims: skew 0.526 ns (aim 0.30), mean
+  latency 6.44 ns (aim 3.5) at the slow corner, and 28.5 mW of clock power
+  (aim 14). Under the 0.150 ns limit a clock buffer reaches about 300 um,
+  and the farthest groups lie 1.1 to 1.5 mm from the top of the column.
+- Release 2.1's pins lie in release 2.0's ranges but not at its positions
+  (241 of the abstract's pins differ), so it is not yet a drop-in
+  replacement at the pins; outline, keep-out, grid and feed points are
+  equal. The floorplan must take release 2.0's pin positions as numbers.
+  Listed.
+- Release 2.1: two mutants of the draw survive because of the gates, a
+  capture gate's test enable held high (survivor 12, which the wrappers'
+  port-clock bench kills as a bad copy) and capture A1's `csb1` held low,
+  which cannot change a port because the port's gate passes an edge only
+  while the select is high.
+- Release 2.1: the placed and routed slack of the same worst paths have not
+  been set side by side.
 - Release 2.0: the core clock's skew at the slow corner is 0.394 ns (R38),
   above release 1.3's 0.298 ns and the 0.30 ns aimed at. The tree builder
   builds each of the 122 group nets of the trunk on its own, and the step
@@ -233,17 +326,20 @@ Open and weaknesses:
   Hold at the fast corner keeps +0.086 ns, and the mean latency rose from
   3.34 to 4.01 ns with the repeaters, the capture leaves and the delay
   cells.
-- Release 2.0: the unit I/O bench builds its register unit with two
-  butterfly units in every release, so on releases 1.0 to 1.3 its `CONFIG`
-  check holds the two-unit value; the released one-unit value is read only
-  by the reset-window bench at the top level. On the derivative the bench
-  reads exactly release 1.3's files but the top, so it adds no check of
-  its own for two units. The sequencer's `transform_done` proof ended with
+- The unit I/O bench now builds its register unit with the release's own
+  unit count and checks `CONFIG` against it (one unit for releases 1.0 to
+  1.3, two for 2.0 and 2.1). On the derivatives the bench reads exactly
+  release 1.3's files but the top, so it adds no check of its own for two
+  units beyond `CONFIG`. The sequencer's `transform_done` proof ended with
   exit 0 in all three runs on the derivative, where it gave no answer in
   five runs on the one-unit releases; three runs do not show it repeatable.
-- Release 2.0: the clock-pin slew report of `make bu2-clock-slew` is a
-  report for judging trials, not a check, and fails only when it cannot
-  read a slew; the sign-off command judges the limit.
+- Release 2.0: its own clock-slew check (`make bu2-clock-slew`, now a
+  check of every clock-tree pin at three corners and both modes against the
+  final SDC's limit) fails on the released layout: 642 pins over 0.18 ns at
+  the slow corner, worst 0.737 ns on the planned spine-tap nets, which the
+  limit set before the tree never bounded. The release stands as it is and
+  the item is listed in `signoff/pending` (`clock-slew-bu2`); sign-off's own
+  clock-pin check at the typical corner passed (131.31 ps).
 - Release 2.0: global routing derates met2 not at all and met1 and met3 by
   0.1 (release 1.0: 0.1 on the vertical layers, 0.2 on the horizontal), so
   the detailed router, which ended without violations, carries the margin
@@ -260,9 +356,9 @@ Open and weaknesses:
   one that the netlist shows to carry the mutant, not a compare shared
   between lanes. The four survivors of releases 1.0 to 1.3 survive too,
   with the same arguments.
-- CI took 27 minutes 25 seconds (R42), above the 20 minutes it aims at: the
-  derivative's bench and mutants run in one sign-off call, and its mutants
-  cannot start before its bench.
+- CI took 15 minutes 22 seconds on a clean clone (R48), with release 2.1 as
+  the design under work; its bench and its coverage and mutants run in two
+  sign-off calls side by side, and release 2.0 keeps its lock and design.
 - Release 2.0: a gate of the placed netlist changed from AND to OR ended
   without an answer within the 600 s budget on three gates tried (R34), so
   the placed-netlist proof is seen to fail on release 1.3's one-unit RTL
@@ -334,46 +430,46 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs five parts side by side. The first runs release 1.0's model
+It runs eight parts side by side. The first runs release 1.0's model
 tests, the I/O unit testbench against its known misses, the reset-window
 bench with its mutant copies, the overlap test and the bad inputs of the
 reset proofs, and the sign-off command's `lock,design,bench`. The second
 runs the patched copy of release 1.1 with its model tests, the I/O bench
 and the function checks of its configuration (`lock,design,bench`), the lock
 of release 1.2's configuration, and the patched copy of release 1.3 with its
-overlap test (no listed miss) and its `lock,design,bench`. The other three
-run the derivative of release 2.0. The third takes its patched copy with
-its model tests, the overlap test, the proof of its surviving mutant, the
-I/O bench against its known misses and the bad inputs of its reset proofs,
-and the function checks of its configuration with coverage and mutants.
-The fourth runs its synthesis, the flow through placement with its
-placed-design checks, the proof of the placed netlist with its bad input,
-the early sign-off on the placed DEF, and the project's own checks
-(floorplan and scan targets, reset domains, four-state run, scan shift,
-capture-flop distance, SRAM pin slews and the grid's ring crossings on the
-placed layout). The fifth runs its reset proofs. CI passed in
-27 minutes 25 seconds on a clean clone with an empty HOME at commit
-`075ffcd` (R42), on an otherwise idle machine, and in 27 minutes 36
-seconds at the release commit `f087267` (R41) while two sign-off runs of
-R39 shared the machine. R36 took 25 minutes 28 seconds before the I/O
-bench and the reset proofs joined. The derivative's function checks set
-that time (its bench alone takes about 12 minutes), so CI is above the 20
-minutes it aims at.
+overlap test (no listed miss); the third runs release 1.3's
+`lock,design,bench`. The fourth runs release 2.0's cheap function checks
+(model tests, overlap test, the proof of its surviving mutant, the I/O
+bench and the bad inputs of its reset proofs) and its `lock,design`; its
+bench, coverage and mutants run in `make signoff`. The other four run
+release 2.1, the design under work: its patch check, model tests, overlap
+test, I/O bench, port-clock bench and the bad inputs of its reset proofs
+with `lock,design,bench`; its coverage and mutants in a sign-off call of
+their own; its synthesis, the flow through placement with the placed-design
+checks, the proof of the placed netlist with its bad input (release 2.0's
+RTL, which must differ), the early sign-off on the placed DEF and the own
+checks on the placed layout; and its reset proofs. CI passed in 15 minutes
+22 seconds on a clean clone with an empty HOME at commit `0349c92` (R48),
+while a sign-off run shared the machine (R42, with release 2.0 under work:
+27 minutes 25 seconds).
 
 `make signoff` rebuilds release 1.0 to GDS, applies the functional ECO of
 release 1.1 (`make eco`: patched copy, synthesis and the ECO stage), the
 metal-only ECO of release 1.2 (`make eco2-layout`) and the functional ECO of
 release 1.3 (`make eco3`), lays out the derivative of release 2.0 to GDS
-(`make bu2-layout`), writes the hand-off views of the five releases
+(`make bu2-layout`) and release 2.1 (`make bu2p-layout`), writes the hand-off views of the six releases
 (`build/handoff/`, `build/handoff_eco/`, `build/handoff_eco2/`,
 `build/handoff_eco3/`, after comparing each abstract with the one before,
-and `build/handoff_bu2/`, which also holds the final DEF, the scan chains
-and the feed points), then runs the whole sign-off on the five configurations
-(`signoff/hongze_caf.toml`, `signoff/hongze_caf_eco1.toml` to
-`signoff/hongze_caf_eco3.toml` and `signoff/hongze_caf_bu2.toml`), two side
-by side, the own checks on the five final layouts (`make signoff-own-bu2`
-for the derivative, with its I/O bench, reset proofs, view checks and
-clock-pin slew report) and the proof of each routed netlist against its RTL
+`build/handoff_bu2/` and `build/handoff_bu2p/`, which also hold the final
+DEF, the scan chains and the feed points), then runs the whole sign-off on
+the six configurations (`signoff/hongze_caf.toml`,
+`signoff/hongze_caf_eco1.toml` to `signoff/hongze_caf_eco3.toml`,
+`signoff/hongze_caf_bu2.toml` and `signoff/hongze_caf_bu2_power.toml`), two
+side by side, the own checks on the six final layouts (`make
+signoff-own-bu2` and `make signoff-own-bu2p` for the derivatives, with
+their I/O bench, reset proofs, view checks and clock-slew check, and for
+release 2.1 the port-clock bench, the clock-gate count and the abstract held
+to release 2.0's) and the proof of each routed netlist against its RTL
 (`make equiv-final`, and `make bu2-equiv-final-base` among the derivative's
 own checks). It fails if any of them fails. A new checkout over a
 finished build redoes no stage, because each stage depends on stamps of its
@@ -392,7 +488,11 @@ records each run's figures in `runs/signoff.csv`. `make reset-proofs`,
 `make bu2-unit-counts`, `make bu2-path-slack`, `make bu2-check-supply-grid`,
 `make bu2-clock-slew`, `make bu2-clock-trees`, `make bu2-views`,
 `make io-bench-bu2`,
-`make bu2-power-sources-bu2` and any other target as `make bu2-TARGET`.
+`make bu2-power-sources-bu2` and any other target as `make bu2-TARGET`, and
+for release 2.1 `make bu2p-source`, `make bu2p-layout`, `make
+bu2p-clock-slew`, `make bu2p-clock-trees`, `make check-abstract-bu2p`,
+`make clock-gates-bu2p`, `make sram-port-clocks-bu2p`, `make
+signoff-own-bu2p` and any other target as `make bu2p-TARGET`.
 
 The project needs the `signoff` command, the sky130A PDK in `$PDK_ROOT`,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout with its Python
