@@ -1110,11 +1110,16 @@ where it arose.
   ``clkbuf_8`` and ``clkbuf_16`` only, since ``clkbuf_4`` reaches 150 ps at
   the typical corner with 0.05 pF.
 
-``make bu2-clock-slew`` extracts the routed layout at the typical and the
-slow corner and gives the worst clock pin by class and by the kind of cell
-that drives it, in about a minute. Its worst pin on R38's layout is
+``make bu2-clock-slew`` then extracted the routed layout at the typical and
+the slow corner and gave the worst clock pin by class and by the kind of
+cell that drives it, in about a minute. Its worst pin on R38's layout was
 130.6 ps, against sign-off's 131.31 ps for the same pin (R33: 185.6 against
-176.71 ps).
+176.71 ps). It has since become a check of every clock-tree pin, the
+planned trunk's buffer inputs included, at three corners and both modes
+against the final SDC's limit. On the released layout it finds the spine-tap
+nets up to 0.737 ns at the slow corner against the flow's 0.18 ns, since
+the limit set before the tree never bounded the planned trunk; that item
+stands in ``signoff/pending``.
 
 ==================================  =============  =============
 Worst clock pin (ns), tt / ss       R33            R38
