@@ -501,3 +501,13 @@ table give the cause and the fix.
      - n/a
      - 15 min 22 s
      - ``r43_r48_bu2p_first_pass.rst``
+   * - R49
+     - CI dry run of ``56dc086``
+     - ``make ci`` on a clean clone with an empty HOME, idle machine: passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14 min 20 s
+     - ``r43_r48_bu2p_first_pass.rst``

@@ -228,3 +228,7 @@ R47's sign-off run: every one of the eight parts passed, in 15 minutes
 22 seconds (R42: 27 minutes 25 seconds). The bench of release 2.1 and its
 coverage and mutants run in two sign-off calls side by side, and release
 2.0 keeps only its lock and design in CI.
+
+R49 repeated the dry run at ``56dc086``, the records' commit, on an idle
+machine: every part passed in 14 minutes 20 seconds. The commits after it
+change only documents.

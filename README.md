@@ -41,7 +41,7 @@ the south edge; none shows at this scale.
 | 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25, R32, R39 |
 | 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26, R32, R39 |
 | 2.0 | `f087267` | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), RTL freeze `7d470d2a0c`, layout of R38 | signed off: `SIGNOFF PASS` in R39 (`--record`, fresh clone) and the release run R40, every own check passing, nothing listed | R27 to R42 |
-| 2.1 | not released | release 2.0 with `eco/bu2_power.patch` (SRAM port and register-group clock gates), RTL freeze `73a4de7`, layout of R47 | not signed off: see its targets below; its own clock-slew check is listed in `signoff/pending` | R43 to R48 |
+| 2.1 | not released | release 2.0 with `eco/bu2_power.patch` (SRAM port and register-group clock gates), RTL freeze `73a4de7`, layout of R47 | not signed off: `SIGNOFF FAIL` in R47 on the power goals alone (120.21 mW against 118.0); the own clock-slew and abstract checks are listed in `signoff/pending` | R43 to R49 |
 
 All six configurations rebuild from this repository: `make signoff` builds
 release 1.0 to GDS, applies the functional ECO of release 1.1 to a copy of
@@ -448,9 +448,10 @@ with `lock,design,bench`; its coverage and mutants in a sign-off call of
 their own; its synthesis, the flow through placement with the placed-design
 checks, the proof of the placed netlist with its bad input (release 2.0's
 RTL, which must differ), the early sign-off on the placed DEF and the own
-checks on the placed layout; and its reset proofs. CI passed in 15 minutes
-22 seconds on a clean clone with an empty HOME at commit `0349c92` (R48),
-while a sign-off run shared the machine (R42, with release 2.0 under work:
+checks on the placed layout; and its reset proofs. CI passed in 14 minutes
+20 seconds on a clean clone with an empty HOME at commit `56dc086` (R49),
+and in 15 minutes 22 seconds at `0349c92` (R48) while a sign-off run shared
+the machine (R42, with release 2.0 under work:
 27 minutes 25 seconds).
 
 `make signoff` rebuilds release 1.0 to GDS, applies the functional ECO of
