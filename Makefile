@@ -154,6 +154,7 @@ include tests/unit/io_bench.mk
 include tests/unit/reset_window.mk
 include tests/unit/bu2.mk
 include tests/unit/bu2_power.mk
+include flow/eco_reply.mk
 
 # Scan shift of the placed netlist. The database is copied first, because the flow may rewrite it meanwhile.
 SCAN_DIR ?= $(BUILD)/scan
@@ -329,13 +330,14 @@ ci-checks: ci-flow
 	$(MAKE) check-sram-drivers test-check-sram-drivers $(PLACED_SRAM_PINS)
 
 # Sign-off from a clean checkout: the whole flow to GDS of release 1.0, the functional ECO of release
-# 1.1 on that layout, the metal-only ECO of release 1.2 on release 1.1, the functional ECO of release
-# 1.3 on release 1.2, the derivatives of releases 2.0 and 2.1 to GDS, the hand-off views of all six,
-# the sign-off command on the six configurations, the project's own checks on the six final layouts,
-# and the proof of each release's routed netlist against its own RTL. Misses listed in signoff/pending leave the command's verdict open. An own check
-# whose key stands in signoff/pending (a key without a colon) is still run and printed, and a failure
-# with the verdict that the row describes is reported as open rather than fatal. Any other failure, a
-# crash or a missing input, stays fatal.
+# 1.1 on that layout, the metal-only ECO of release 1.2 on release 1.1, the functional ECOs of release
+# 1.3 on release 1.2 and of release 1.4 on release 1.3, the derivatives of releases 2.0 and 2.1 to GDS,
+# the functional ECO of release 2.0.1 on release 2.0, the hand-off views of all eight, the sign-off
+# command on the eight configurations, the project's own checks on the eight final layouts, and the
+# proof of each release's routed netlist against its own RTL. Misses listed in signoff/pending leave
+# the command's verdict open. An own check whose key stands in signoff/pending (a key without a colon)
+# is still run and printed, and a failure with the verdict that the row describes is reported as open
+# rather than fatal. Any other failure, a crash or a missing input, stays fatal.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 CELL_CHECK_FILES := $(SYNTH_NETLIST) $(foreach stage,3_place 4_cts 5_2_route 6_final,$(FLOW_RESULTS)/$(stage).odb) \
 	$(FLOW_RESULTS)/6_final.gds
@@ -352,8 +354,9 @@ CURRENT_OPEN = ^FAIL current density: 1 over the limit, 0 other problems, worst 
 
 # Two runs go side by side, which the cores and memory allow (three at once ran out of memory in a
 # routing check), and the next starts when one ends. Each prints its report when all have ended. The
-# runs of the two derivatives take some 60 minutes each, so they start first.
-SIGNOFF_CONFIGS := hongze_caf_bu2 hongze_caf_bu2_power hongze_caf hongze_caf_eco1 hongze_caf_eco2 hongze_caf_eco3
+# runs of the derivatives take some 60 minutes each, so they start first.
+SIGNOFF_CONFIGS := hongze_caf_bu2 hongze_caf_bu2_eco1 hongze_caf_bu2_power hongze_caf hongze_caf_eco1 \
+	hongze_caf_eco2 hongze_caf_eco3 hongze_caf_eco4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
 # SIGNOFF_ARGS=--record appends each run's figures to runs/signoff.csv.
@@ -367,7 +370,7 @@ SIGNOFF_LOGS = $(BUILD)/signoff_logs
 # and this one would start the sign-off runs.
 SIGNOFF_MAKE = $(MAKE)
 
-signoff: final layout-picture eco3 views bu2-layout bu2p-layout
+signoff: final layout-picture eco3 eco4 views bu2-layout bu2eco1 bu2p-layout
 	mkdir -p $(SIGNOFF_LOGS)
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
 		sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/CONFIG.log 2>&1'; \
@@ -379,6 +382,8 @@ signoff: final layout-picture eco3 views bu2-layout bu2p-layout
 	$(SIGNOFF_MAKE) signoff-own-eco3 || status=1; \
 	$(SIGNOFF_MAKE) signoff-own-bu2 || status=1; \
 	$(SIGNOFF_MAKE) signoff-own-bu2p || status=1; \
+	$(SIGNOFF_MAKE) signoff-own-eco4 || status=1; \
+	$(SIGNOFF_MAKE) signoff-own-bu2eco1 || status=1; \
 	$(SIGNOFF_MAKE) equiv-final test-equiv-final || status=1; exit $$status
 
 signoff-own:

@@ -283,3 +283,30 @@ RESET_WINDOW_ECO3_SETTINGS = RESET_WINDOW_RTL=$(ECO3_SRC)/rtl RESET_WINDOW_DIR=$
 
 reset-window-eco3 test-reset-window-eco3 reset-proofs-eco3 test-reset-proofs-eco3: $(ECO3_DESIGN)
 	$(MAKE) $(@:-eco3=) $(RESET_WINDOW_ECO3_SETTINGS)
+
+# Refused accesses (a write to ID, a COMMAND write of 3, a read outside the map, a push to a full
+# queue) met by a core reset swept across the acknowledge's crossing. The run must pass on the
+# releases whose bridge keeps its reply through a core reset, and fail with a refused access
+# completed without apb_pslverr on a release whose core reset clears it.
+RESET_REFUSED_RUNS := refused:0:1
+RESET_REFUSED_LINE := completed without pslverr
+
+# Run on the RTL in $(1), in $(2): exit 0 when it passes, 1 when the bench fails, 2 without a verdict
+reset_refused_run = ( rm -f $(2)/runs.txt && mkdir -p $(2) && \
+	$(call reset_window_prepare,$(1),$(2)/runs,$(RESET_REFUSED_RUNS),$(2)/runs.txt) && \
+	$(call reset_window_execute,$(2)/runs.txt) || exit 2; \
+	$(call reset_window_verdict,$(2)/runs,$(RESET_REFUSED_RUNS)) > $(2)/verdict.txt; \
+	status=$$?; cat $(2)/verdict.txt; grep -h "^refused:" $(2)/runs/*/bench.log; exit $$status )
+
+.PHONY: reset-refused test-reset-refused
+
+reset-refused:
+	$(call reset_refused_run,$(RESET_WINDOW_RTL),$(RESET_WINDOW_DIR)/refused/run)
+
+# The released bridge named by RESET_REFUSED_RELEASE_RTL must fail the run, on the reply
+test-reset-refused:
+	$(call reset_refused_run,$(RESET_REFUSED_RELEASE_RTL),$(RESET_WINDOW_DIR)/refused/release); \
+		status=$$?; test $$status -eq 1 || { echo "FAIL the released bridge gave exit $$status, not a failing bench"; exit 1; }
+	grep -hF '$(RESET_REFUSED_LINE)' $(RESET_WINDOW_DIR)/refused/release/runs/*/bench.log | head -5
+	echo "bad input: the released bridge fails the refused run, $$(grep -chF '$(RESET_REFUSED_LINE)' \
+		$(RESET_WINDOW_DIR)/refused/release/runs/*/bench.log) points without pslverr"

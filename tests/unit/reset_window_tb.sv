@@ -1,5 +1,5 @@
-// Core resets in the cycles that a register without its reset would carry through, and core resets
-// overlapping an APB reset, ports checked after each
+// Core resets in the cycles that a register without its reset would carry through, core resets
+// overlapping an APB reset and core resets that meet refused accesses, ports checked after each
 `timescale 1ns/1ps
 module reset_window_tb;
 
@@ -942,6 +942,159 @@ module reset_window_tb;
     end
   endtask
 
+  // Refused accesses met by a core reset: a write to a read-only register, a
+  // COMMAND write of 3, a read outside the map and a push to a full queue.
+  // The core answers each with pslverr, and so does the bridge once the
+  // reset level has crossed, so each must complete exactly once with pslverr
+  // wherever the reset falls. The reset is asserted a set delay after the
+  // drive point of the setup phase. These transfers complete 160 to 180 ns
+  // after that point, so the sweep runs on to 200 ns and its last delay must
+  // find the transfer complete.
+  localparam int REFUSED_KINDS = 4;
+  localparam int REFUSED_PUSH = 3;
+  localparam realtime REFUSED_STEP = 2.0;
+  localparam realtime REFUSED_LAST = 200.0;
+
+  // Completions at the port while the watch is open, counted on the edges
+  // where the master samples apb_pready. The counter runs as a thread of the
+  // sweep, so the other runs keep their processes and random streams.
+  bit completion_watch = 0;
+  int unsigned completion_count = 0;
+
+  task automatic watch_completions();
+    completion_count = 0;
+    completion_watch = 1;
+    fork
+      while (completion_watch) begin
+        @(posedge clk_apb);
+        if (completion_watch && rst_apb_n && apb_pready)
+          completion_count++;
+      end
+    join_none
+  endtask
+
+  // First core edge after the setup drive point, which gives the phase
+  realtime next_core_edge = 0.0;
+
+  function automatic string refused_name(input int kind);
+    case (kind)
+      0: return "refused write to ID";
+      1: return "refused COMMAND write of 3";
+      2: return "refused read of 0x018";
+      default: return "refused push to a full queue";
+    endcase
+  endfunction
+
+  // An arm with no samples on offer runs until the next core reset, so the
+  // two searches pushed behind it stay in the queue
+  task automatic fill_queue();
+    logic [31:0] status;
+    reg_write(COMMAND, 2);
+    reg_write(COMMAND, 1);
+    reg_write(COMMAND, 1);
+    reg_read(STATUS, status);
+    check(status[5:4] == 2 && status[1], $sformatf("STATUS %08h: queue not full behind a filling capture", status));
+  endtask
+
+  task automatic refused_trial(input int kind, input realtime delay, output bit answered_first,
+                               output int phase_bin);
+    logic [31:0] data;
+    int status;
+    realtime setup;
+    realtime finish;
+    string what;
+
+    trial_count++;
+    what = $sformatf("%s met by a core reset at %0.0f ns", refused_name(kind), delay);
+    if (kind == REFUSED_PUSH)
+      fill_queue();
+
+    // One to three idle cycles, so that the core clock meets the setup phase
+    // at each of its three phases against clk_apb
+    apb.idle(1 + $urandom_range(2));
+    setup = $realtime;
+    fork
+      begin
+        @(posedge clk_core);
+        next_core_edge = $realtime;
+      end
+    join_none
+    watch_completions();
+    fork
+      begin
+        case (kind)
+          0: apb.transfer(1, ID, 32'h0000_0001, data, status);
+          1: apb.transfer(1, COMMAND, 3, data, status);
+          2: apb.transfer(0, 12'h018, 0, data, status);
+          default: apb.transfer(1, COMMAND, 1, data, status);
+        endcase
+        finish = $realtime;
+      end
+      begin
+        #(delay);
+        pulse_core_reset(MIN_RESET);
+      end
+    join
+
+    // A second completion would show here, with the bus idle to the end of the reset
+    apb.idle(4);
+    completion_watch = 0;
+    phase_bin = $rtoi(core_period - (next_core_edge - setup)) % 12;
+    answered_first = finish - APB_SKEW < core_reset_assert;
+    check(status != DONE, $sformatf("%s: completed without pslverr", what));
+    check(status == DONE || status == SLVERR, $sformatf("%s: ended with status %0d", what, status));
+    check(completion_count == 1 || (status != DONE && status != SLVERR),
+          $sformatf("%s: completed %0d times", what, completion_count));
+    check(kind != 2 || data == 0, $sformatf("%s: read data %08h", what, data));
+    check(delay < REFUSED_LAST || answered_first,
+          $sformatf("%s: still open, so the sweep ends inside the crossing", what));
+    new_epoch();
+    wait_service();
+  endtask
+
+  // Rounds of the whole sweep, every kind at each delay in turn
+  task automatic test_refused();
+    int unsigned rounds;
+    int unsigned index;
+    int trials [REFUSED_KINDS];
+    int answered [REFUSED_KINDS];
+    logic [11:0] phases [REFUSED_KINDS];
+    string counts;
+
+    rounds = 3;
+    void'($value$plusargs("rounds=%d", rounds));
+
+    // Every failing point must report
+    error_limit = 5000;
+    for (int kind = 0; kind < REFUSED_KINDS; kind++) begin
+      trials[kind] = 0;
+      answered[kind] = 0;
+      phases[kind] = '0;
+    end
+    index = 0;
+    for (int round = 0; round < rounds; round++)
+      for (realtime delay = 0.0; delay <= REFUSED_LAST; delay += REFUSED_STEP)
+        for (int kind = 0; kind < REFUSED_KINDS; kind++) begin
+          if (index % parts == part) begin
+            bit first;
+            int bin;
+            trial_name = $sformatf("refused, round %0d", round);
+            refused_trial(kind, delay, first, bin);
+            trials[kind]++;
+            answered[kind] += first;
+            phases[kind][bin] = 1'b1;
+          end
+          index++;
+        end
+    trial_name = "refused sweep";
+    counts = $sformatf("%0d writes to ID, %0d COMMAND writes of 3, %0d reads of 0x018, %0d pushes to a full queue",
+                       trials[0], trials[1], trials[2], trials[3]);
+    $display("refused: %s; %0d, %0d, %0d and %0d completed before the reset", counts, answered[0], answered[1],
+             answered[2], answered[3]);
+    $display("refused: core clock phase at the setup in %0d, %0d, %0d and %0d of twelve 1 ns bins",
+             $countones(phases[0]), $countones(phases[1]), $countones(phases[2]), $countones(phases[3]));
+  endtask
+
   // Power-on: every reset from time 0 for at least the minimum length
   task automatic power_on();
     realtime release_at [3];
@@ -979,6 +1132,7 @@ module reset_window_tb;
       "transform": test_fft(1);
       "bridge": test_bridge();
       "overlap": test_overlap();
+      "refused": test_refused();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk_core);

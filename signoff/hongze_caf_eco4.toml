@@ -1,0 +1,182 @@
+# Hongze-CAF sign-off configuration of release 1.4, the functional ECO on the routed release 1.3
+include = ["signoff/hongze_caf_eco4.limits.toml", "signoff/power_sources.toml"]
+design = "build/eco4/design.json"
+
+# Own targets of the ECO, set before its first run. The frozen check leaves filler cells out of its
+# counts: the ECO adds one tie cell, removes no cell and moves none, and routes two nets again (the
+# core reset net that loses the reply flop and the new tie net), with room for antenna repair.
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8
+
+# The kit's macro models print every read and would fill the bench logs with
+# millions of lines and slow every run. These quiet models keep the same pins
+# and the same timing (read data 3 ns after the falling edge, invalid 1 ns
+# after the rising edge). The layout uses run-time copies of the SRAM LEFs
+# that give every input pin an antenna gate area (flow/sram_views.py).
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# Power over the steady part of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Modes: one SDC, the mode comes from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/hongze_caf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hongze_caf.sdc"]
+
+# Scan is added by the layout flow: flops swapped after the floorplan, chains stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_sample_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset is released through caf_reset_synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_sample_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode lets the reset ports drive the flops directly, past their synchronizers, and the tester holds them inactive while shifting"
+
+# Crossings between the three clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge", "u_apb_bridge.request", "u_registers.irq", "u_sample_fifo.arm_acknowledge", "u_sample_fifo.arm_request", "u_sample_fifo.read_gray", "u_sample_fifo.write_gray"]
+reason = "four-phase request and acknowledge levels, the Gray-coded FIFO pointers and the interrupt level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_bridge.core_alive", "u_sample_fifo.core_alive", "u_sample_fifo.sample_alive"]
+modes = ["func"]
+reason = "levels that are low while their own domain is in reset; the other domain takes them through a two-flop synchronizer and clears its half of the crossing on its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.storage"]
+to = ["u_sample_fifo.pair_data"]
+reason = "FIFO words, each loaded on the clk_sample edge that moves the Gray write pointer, which reaches clk_core through four flops, and held until the read pointer returns through two flops to free the entry"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
+to = ["u_apb_bridge.reg_address", "u_apb_bridge.reg_write", "u_apb_bridge.reg_write_data"]
+reason = "APB request fields, loaded on the clk_apb edge that raises the request, which reaches clk_core through two flops, and held until the acknowledge returns; they have no reset, and an APB reset lasts longer than the fall of the request takes to cross"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "register reply, loaded on the clk_core edge that raises the acknowledge, which reaches clk_apb through two flops, and held until the request falls; it has no reset, so a core reset leaves it as the core gave it"
+
+# Synthesis of the patched RTL, and the final layout of the ECO stage (flow variant eco4)
+[files]
+synth = "build/eco4/synth/hongze_caf.v"
+def = "build/flow/work/results/sky130hd/hongze_caf/eco4/6_final.def"
+gds = "build/flow/work/results/sky130hd/hongze_caf/eco4/6_final.gds"
+
+# The ECO starts at the routed release 1.3 and keeps its ports, pins, outline, placement and clock tree.
+# Filler cells do not count here: the ECO takes out only the fill under the new tie cell and fills the
+# rest of that gap again.
+[frozen]
+start = "build/flow/work/results/sky130hd/hongze_caf/eco3/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.4 is a functional ECO on the placed and routed release 1.3"
+
+# No [[timing.macro_pin]]: every SRAM address and mask pin meets its own 0.04 ns limit through the
+# inverter chain that the floorplan places at it (0.037 ns worst on the routed layout).
+# A pin that routing pushes over goes on that list with its measured slew as the reason.
+
+# Port drivers, loads and the budgets that the specification leaves to the project.
+# Scan ports get a fifth of their chain's clock period: chains 0 to 5 clk_core, 6 clk_sample, 7 clk_apb.
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "sample_*"
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*[6]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*[7]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# The patched copy with release 1.3's bridge put back: the APB reset run must fail on it.
+[[fault]]
+name = "release_bridge"
+build = "cp build/eco3/src/rtl/caf_apb_bridge.sv build/eco4/src/rtl/"
+fails = "bench:run/test=apb_reset,seed=6"
