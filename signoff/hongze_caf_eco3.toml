@@ -87,19 +87,19 @@ reason = "levels that are low while their own domain is in reset; the other doma
 scheme = "qualified"
 from = ["u_sample_fifo.storage"]
 to = ["u_sample_fifo.pair_data"]
-reason = "FIFO words, written a cycle before the Gray write pointer moves and read only at entries that the synchronized pointer shows as full"
+reason = "FIFO words, each loaded on the clk_sample edge that moves the Gray write pointer, which reaches clk_core through four flops, and held until the read pointer returns through two flops to free the entry"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
 to = ["u_apb_bridge.reg_address", "u_apb_bridge.reg_write", "u_apb_bridge.reg_write_data"]
-reason = "APB request fields, held from before the request level rises until the acknowledge returns, taken when the synchronized request rises"
+reason = "APB request fields, loaded on the clk_apb edge that raises the request, which reaches clk_core through two flops, and held until the acknowledge returns; they have no reset, and an APB reset lasts longer than the fall of the request takes to cross"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
-reason = "register reply, held by the core from before the acknowledge rises until the request falls, taken when the synchronized acknowledge rises"
+reason = "register reply, loaded on the clk_core edge that raises the acknowledge, which reaches clk_apb through two flops, and held until the request falls; a core reset clears its error bit, so a refused access that the core answered just before the reset can complete without apb_pslverr (mended in releases 1.4 and 2.0.1)"
 
 # Synthesis of the patched RTL, and the final layout of the ECO stage (flow variant eco3)
 [files]
