@@ -269,12 +269,12 @@ PLACED_SRAM_PINS = SRAM_PIN_LAYOUT=$(FLOW_RESULTS)/3_place.odb SRAM_PIN_SPEF= SR
 # all have ended. ci fails if any part fails. The benches of releases 1.3 and 2.1 take some 12 minutes
 # each to compile, so their sign-off calls start in parts of their own.
 CI_LOGS = $(BUILD)/ci_logs
-CI_PARTS = ci-function ci-eco ci-eco3 ci-bu2-function ci-bu2p-function ci-bu2p-mutants ci-bu2p-flow \
+CI_PARTS = ci-function ci-eco ci-eco3 ci-reply ci-bu2-function ci-bu2p-function ci-bu2p-mutants ci-bu2p-flow \
 	ci-bu2p-proofs
 
 ci: cells
 	mkdir -p $(CI_LOGS)
-	$(MAKE) bu2-source bu2p-source eco3-source
+	$(MAKE) bu2-source bu2p-source eco3-source eco4-source bu2eco1-source
 	status=0; \
 	for part in $(CI_PARTS); do \
 		{ $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; echo $$? > $(CI_LOGS)/$$part.status; } & \
@@ -308,9 +308,19 @@ ci-eco: cells
 	$(MAKE) eco3-source
 	$(MAKE) reset-overlap-eco3 test-reset-overlap-eco3
 
+# Release 1.3 is frozen, so its lock and design run here and its bench in make signoff. Releases 1.4
+# and 2.0.1: the refused-access run on both copies and on the released bridges, which must fail it,
+# release 1.4's lock, design and bench, and release 2.0.1's lock and design, whose bench differs from
+# release 1.4's only in the unit count and runs in make signoff.
 ci-eco3:
 	$(MAKE) eco3-source
-	signoff run signoff/hongze_caf_eco3.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_eco3
+	signoff run signoff/hongze_caf_eco3.toml --only lock,design -j 4 --out $(BUILD)/signoff/ci_eco3
+
+ci-reply:
+	$(MAKE) eco3-source eco4-source bu2-source bu2eco1-source
+	$(MAKE) reset-refused-eco4 test-reset-refused-eco4 reset-refused-bu2eco1 test-reset-refused-bu2eco1
+	signoff run signoff/hongze_caf_bu2_eco1.toml --only lock,design -j 2 --out $(BUILD)/signoff/ci_bu2_eco1
+	signoff run signoff/hongze_caf_eco4.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_eco4
 
 ci-flow: cells
 	$(MAKE) synth

@@ -947,9 +947,9 @@ module reset_window_tb;
   // The core answers each with pslverr, and so does the bridge once the
   // reset level has crossed, so each must complete exactly once with pslverr
   // wherever the reset falls. The reset is asserted a set delay after the
-  // drive point of the setup phase. These transfers complete 160 to 180 ns
-  // after that point, so the sweep runs on to 200 ns and its last delay must
-  // find the transfer complete.
+  // drive point of the setup phase, and the last delay must find the
+  // transfer already complete, so that the sweep reaches past the crossing
+  // at every phase.
   localparam int REFUSED_KINDS = 4;
   localparam int REFUSED_PUSH = 3;
   localparam realtime REFUSED_STEP = 2.0;
