@@ -24,7 +24,9 @@ timing views are release 1.2's but for the bridge's paths. Release 2.0 is
 release 1.3 built with two butterfly units on a new layout and a larger
 outline, so a chip needs a new place, new supply joins and a new clock
 balance for it, and it hands off views of its own (section Release 2.0
-below).
+below). Releases 1.4 and 2.0.1 are releases 1.3 and 2.0 with one functional
+ECO of the bridge's reply, and take their places at the chip (section
+Releases 1.4 and 2.0.1 below).
 
 Coordinates are in um in the frame of the block, with the origin at its
 south-west corner. The figures below come from the whole sign-off run R08
@@ -105,11 +107,14 @@ order of the resets.
 
 What changes for the chip:
 
-* APB. A transfer that starts in the first two ``clk_apb`` cycles after
-  ``rst_apb_n`` ends gets at most two more wait states, and is then served
-  as usual, whatever the order of the resets. With ``rst_apb_n`` released
-  before ``rst_core_n``, every transfer until the core reset ends completes
-  with ``apb_pslverr``, read data 0 and no effect.
+* APB. A transfer whose setup phase starts at the first rising ``clk_apb``
+  edge after ``rst_apb_n`` rises at the port gets at most three more wait
+  states, one fewer for each later edge, none from the fourth rising edge,
+  and is then served as usual, whatever the order of the resets. Releases
+  1.0 to 1.2 give the same while the core is in reset, and one wait state,
+  at the first edge only, while it is out of reset. With ``rst_apb_n``
+  released before ``rst_core_n``, every transfer until the core reset ends
+  completes with ``apb_pslverr``, read data 0 and no effect.
 * The master's duty at an APB reset. A master must end a transfer that is
   open when ``rst_apb_n`` asserts, as a master on the same reset does, and
   the core has then served it once or not at all. A master that holds
@@ -191,7 +196,10 @@ Throughput and CONFIG
 
 With two units the block completes 1.69 times as many hypotheses each second
 as release 1.3. The cycle counts come from the testbench's sustained
-workload in R39, release 1.3's from R22.
+workload in R39, release 1.3's from R22. Cycles per hypothesis are the core
+cycles between the first and last record headers of that workload, with the
+queue kept full, divided by the hypotheses completed between them, so
+records and set-up are included.
 
 ==========================================  ===============  ===============
 Figure                                      Release 1.3      Release 2.0
@@ -459,6 +467,32 @@ The port skew is 0.164 ns. The Liberty models of release 2.1
 own) carry these latencies, so they replace release 2.0's in the chip's
 timing.
 
+Releases 1.4 and 2.0.1
+----------------------
+
+Releases 1.4 and 2.0.1 are releases 1.3 and 2.0 with the bridge's reply
+kept through a core reset (Hongze-CAF specification, section APB reset and
+the bridge), each made as a functional ECO on the routed layout of the
+release it mends. A refused access that meets a core reset now always ends
+with ``apb_pslverr``, so software can count queued searches by the pushes
+that complete without it. No register tells the new releases from the old.
+
+What changes for the chip:
+
+* One path of the bridge. The reply's error bit has no reset, so its flop
+  loses its recovery and removal arcs against ``rst_core_n``, and the
+  asynchronous path from ``rst_core_n`` to the ``apb_pslverr`` output flop
+  is gone. A chip-level reset-domain check finds no reset of the core
+  reaching that output any more.
+* Pins, abstract and supply. Ports, pin shapes and order, outline, the LEF
+  abstract (byte for byte the mended release's) and the supply nets (line
+  for line) are unchanged. ``make views`` writes the views into
+  ``build/handoff_eco4/`` and ``build/handoff_bu2_eco1/`` with their
+  manifests, and the timing models and parasitics differ from the mended
+  release's only at the reply flop, one tie cell and the two rerouted nets.
+* Timing, power and scan. Setup and hold slack, port timing, clock
+  latencies, power and the scan chains are those of the mended release.
+
 Hand-off views
 --------------
 
@@ -675,13 +709,22 @@ Reset alone         Effect at the ports
                     the reset has ended.
 ``rst_core_n``      ``result_valid`` drops and the record in flight is lost,
                     so the consumer finds the next record by bit 63 of its
-                    header. Both sample ready outputs drop and an open
-                    capture closes. Queue, search, registers and result FIFO
-                    clear. An APB transfer open when the reset arrives
-                    completes once with ``apb_pslverr``, and later transfers
-                    complete with ``apb_pslverr``, read data 0 and no effect
-                    until the reset ends. A transfer that straddles the
-                    release completes exactly once.
+                    header. Both sample ready outputs drop and an open capture
+                    closes. A word can still be taken, and is dropped, on the
+                    first three ``clk_sample`` edges after the assertion.
+                    Queue, search, registers and result FIFO clear. In
+                    releases 1.4 and 2.0.1 an APB transfer that is open when
+                    the reset arrives completes once: with ``apb_pslverr`` if
+                    the core had not answered it, and otherwise with the
+                    core's reply or ``apb_pslverr``, so a refused access
+                    always ends with ``apb_pslverr``. In releases 1.0 to 1.3,
+                    2.0 and 2.1 a refused access that the core answered just
+                    before the reset can complete without ``apb_pslverr``
+                    (read data 0), so a push refused for a full queue then
+                    reads as accepted. Later transfers complete with
+                    ``apb_pslverr``, read data 0 and no effect until the reset
+                    ends. A transfer that straddles the release completes
+                    exactly once.
 ``rst_apb_n``       The APB side of the bridge clears and drops its request.
                     A request that the core has already taken is still
                     served, so an open transfer has been served once or not

@@ -48,8 +48,9 @@ Port                 Dir    Width  Clock         Function
 The sample and result ports follow the usual valid/ready rules: a word
 transfers on a rising edge where valid and ready are both high, valid never
 waits for ready, and data holds while valid is high and ready low. The block
-may raise and lower ready at any time. APB follows AMBA 3 APB with wait states
-(``apb_pready``) and error responses (``apb_pslverr``).
+may raise and lower ready at any time. A sample source may lower valid before
+its word is taken. APB follows AMBA 3 APB with wait states (``apb_pready``) and
+error responses (``apb_pslverr``).
 
 Register map
 ------------
@@ -66,16 +67,19 @@ Offset   Name                Access  Fields
 0x004    ``CONFIG``          RO      [1:0] butterfly units, [11:8] queue depth (2),
                                      [19:16] result FIFO depth in words (8),
                                      [27:24] revision (1; 0 in release 1.0)
-0x008    ``STATUS``          RO      [0] capture complete, [1] capture filling,
-                                     [2] search busy, [5:4] queue level,
+0x008    ``STATUS``          RO      [0] capture complete, [1] capture filling
+                                     (0 while an arm waits for a sample reset to
+                                     end), [2] search busy, [5:4] queue level,
                                      [8] result FIFO not empty
-0x00C    ``EVENTS``          RW1C    [0] record written, [1] capture complete,
-                                     [2] capture aborted by a sample reset,
+0x00C    ``EVENTS``          RW1C    [0] record written (set as the record's last
+                                     word enters the result FIFO), [1] capture
+                                     complete, [2] capture aborted by a sample reset,
                                      [3] queue overflow (push refused),
                                      [4] search idle (from release 1.1)
 0x010    ``IRQ_ENABLE``      RW      [4:0] one enable per event ([3:0] in
                                      release 1.0)
-0x014    ``COMMAND``         WO      write 1: push a search, write 2: push an arm
+0x014    ``COMMAND``         WO      write 1: push a search, write 2: push an arm,
+                                     reads 0 without error
 0x020    ``TAG``             RW      [7:0]
 0x024    ``DELAY_FRAC``      RW      [31:0] fraction bits of the delay
 0x028    ``DELAY_INT``       RW      [11:0] signed integer part of the delay
@@ -146,12 +150,23 @@ Result FIFO full                               The search stalls before the next
                                                accepting pushes.
 ``result_ready`` low                           ``result_valid`` and ``result_data`` hold.
 APB access while ``rst_core_n`` is asserted    Completes with ``apb_pslverr`` and no effect, read data 0.
-APB transfer open when ``rst_core_n`` asserts  Completes once with ``apb_pslverr``.
+APB transfer open when ``rst_core_n`` asserts  In releases 1.4 and 2.0.1 it completes once: with
+                                               ``apb_pslverr`` if the core had not answered it, and
+                                               otherwise with the core's reply or ``apb_pslverr``, so a
+                                               refused access always ends with ``apb_pslverr``. In
+                                               releases 1.0 to 1.3, 2.0 and 2.1 a refused access that the
+                                               core answered just before the reset can complete without
+                                               ``apb_pslverr`` (read data 0), so a push refused for a
+                                               full queue then reads as accepted.
 APB transfer across the core reset's release   Completes exactly once, either as in reset or as normal.
-APB access just after ``rst_apb_n`` ends       From release 1.3, an access in the first two ``clk_apb``
-                                               cycles gets at most two more wait states and is then
-                                               served as usual, in every order of the resets. Releases
-                                               1.0 to 1.2 add no wait.
+APB access just after ``rst_apb_n`` ends       A transfer whose setup phase starts at the first rising
+                                               ``clk_apb`` edge after ``rst_apb_n`` rises at the port
+                                               gets at most three more wait states, one fewer for
+                                               each later edge, none from the fourth rising edge.
+                                               From release 1.3 it is then served as usual, in every
+                                               order of the resets. While the core is out of reset,
+                                               releases 1.0 to 1.2 add one wait state, at the first
+                                               edge only.
 ``rst_apb_n`` released before ``rst_core_n``   From release 1.3, every access until the core reset ends
                                                completes with ``apb_pslverr`` and no effect, read data 0.
                                                In releases 1.0 to 1.2, with ``rst_core_n`` released 25 to

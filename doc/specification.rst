@@ -41,9 +41,11 @@ closes and both ready outputs stay low. Ready is also low while no capture is
 open, and data offered then is ignored.
 
 A capture is complete once all 1,024 pairs are written to the capture
-memories. It is incomplete from the moment an arm command starts it, after a
-sample-domain reset that aborts it, and after a core reset (the capture
-memories keep their contents, but the block no longer vouches for them).
+memories. ``STATUS[0]`` and ``EVENTS[1]`` show it within 200 ns of the
+``clk_sample`` edge that takes the last pair. It is incomplete from the moment
+an arm command starts it, after a sample-domain reset that aborts it, and
+after a core reset (the capture memories keep their contents, but the block no
+longer vouches for them).
 
 Hypothesis processing
 ---------------------
@@ -309,9 +311,10 @@ A host that keeps one event for a longer batch must push each new entry
 before the block becomes idle, that is, while an earlier entry waits or
 runs or a word of its record is still in the block. The safe way is to
 refill the queue when ``EVENTS[0]`` reports a record while ``STATUS[5:4]``
-still shows a queued entry. A ``COMMAND`` write
-accepted in the last cycle of the running entry keeps the block busy, since
-the push is in progress in the next cycle. A push that is accepted in the
+still shows a queued entry. This holds when the running or the queued entry
+is an arm or runs at least one hypothesis. A ``COMMAND`` write accepted in the
+last cycle of the running entry keeps the block busy, since the push is in
+progress in the next cycle. A push that is accepted in the
 cycle in which the block becomes idle, or later, starts a new batch: the
 event of the finished batch is set all the same, and the new batch sets it
 again when it ends. A push while ``EVENTS[4]`` is set leaves it set, so the
@@ -353,15 +356,18 @@ butterflies a stage issues in each cycle and in which order (section Bank
 mapping and schedule), so a search gives the same records at either size.
 At the ports only the cycle count, and with it ``LAST_CYCLES``, differs.
 
-Releases 1.0 to 1.3 are built with one unit. Release 2.0 is the derivative
+Releases 1.0 to 1.4 are built with one unit. Release 2.0 is the derivative
 with two: the function of release 1.3, with its revision field
 ``CONFIG[27:24]`` reading 1, built with ``BUTTERFLY_UNITS = 2`` on a layout
-of its own. Software tells it from release 1.3 by ``CONFIG[1:0]``.
+of its own. Software tells it from release 1.3 by ``CONFIG[1:0]``. Releases
+1.4 and 2.0.1 are releases 1.3 and 2.0 with the bridge's reply kept through a
+core reset (section APB reset and the bridge). No register tells them from
+the releases they mend.
 
 ================================================  ==============  ==============
 Size                                              One unit        Two units
 ================================================  ==============  ==============
-Releases                                          1.0 to 1.3      2.0, 2.1
+Releases                                          1.0 to 1.4      2.0 to 2.1
 ``CONFIG[1:0]``                                   1               2
 Cycles per hypothesis, limit                      about 12,600    7,600
 Hypotheses per second at 83.3 MHz, at the limit   about 6,600     about 11,000
@@ -549,6 +555,10 @@ synchronizer (``caf_synchronizer``), a Gray-coded FIFO pointer or a
 four-phase level handshake, and the data that a handshake qualifies is held
 stable while the request is visible.
 
+``clk_sample`` may stop while no capture is open, and ``clk_apb`` between
+transfers, outside a reset. The core works on, and ``apb_irq`` follows the
+events a few ``clk_apb`` cycles after ``clk_apb`` restarts.
+
 Memory read timing
 ~~~~~~~~~~~~~~~~~~
 
@@ -602,10 +612,19 @@ Reset alone         Effect
 ``rst_core_n``      All core state clears: queue, search, registers, result
                     FIFO. ``result_valid`` drops, and the record in flight is
                     lost (the consumer resynchronizes on bit 63). Both sample
-                    ready outputs drop and an open capture closes. An APB
-                    transfer that is open when the reset arrives completes
-                    once with ``apb_pslverr``, and later transfers complete
-                    with ``apb_pslverr`` and no effect until the reset ends.
+                    ready outputs drop and an open capture closes. A word can
+                    still be taken, and is dropped, on the first three
+                    ``clk_sample`` edges after the assertion. In releases 1.4
+                    and 2.0.1 an APB transfer that is open when the reset
+                    arrives completes once: with ``apb_pslverr`` if the core had
+                    not answered it, and otherwise with the core's reply or
+                    ``apb_pslverr``, so a refused access always ends with
+                    ``apb_pslverr``. In releases 1.0 to 1.3, 2.0 and 2.1 a
+                    refused access that the core answered just before the reset
+                    can complete without ``apb_pslverr`` (read data 0), so a
+                    push refused for a full queue then reads as accepted. Later
+                    transfers complete with ``apb_pslverr`` and no effect until
+                    the reset ends.
 ``rst_apb_n``       The APB side of the bridge clears and drops its request,
                     and ``apb_irq`` is low until the reset ends. A request
                     that the core has already taken is still served, so an
@@ -626,15 +645,30 @@ otherwise it raises its request to the core. A core reset that arrives later
 drops the request, and the 200 ns minimum lets it fall before the core leaves
 reset.
 
-From release 1.3 the bridge decides nothing in the first two ``clk_apb``
-cycles after the APB reset ends, because until then its synchronizer of the
-core reset level shows no sample taken since that end. A transfer that starts
-in those cycles waits with ``apb_pready`` low, which adds at most two wait
-states, and is then served as usual. This holds in every order of release.
-With ``rst_apb_n`` released before ``rst_core_n``, every access until the core
-reset ends completes with ``apb_pslverr`` and no effect.
+The core half loads its reply, the read data and the error bit, on the edge
+that raises its acknowledge, and holds it until the request falls. In
+releases 1.4 and 2.0.1 the reply has no reset, so a core reset that arrives
+while the acknowledge is still crossing to ``clk_apb`` leaves the reply as
+the core gave it, and a refused access keeps its ``apb_pslverr``. In releases
+1.0 to 1.3, 2.0 and 2.1 the core reset clears the error bit, and such a
+refused access completes without it (table above).
 
-Releases 1.0 to 1.2 take the core as out of reset in those two cycles. When
+From release 1.3 the bridge decides no transfer until its synchronizer of the
+core reset level shows a sample taken since the APB reset ended. After
+``rst_apb_n`` rises at the port, the APB reset synchronizer holds the bridge
+in reset for two ``clk_apb`` edges, and the bridge's synchronizer then needs
+two more. A transfer whose setup phase starts at the first rising edge after
+the release at the port therefore waits with ``apb_pready`` low and gets at
+most three more wait states, one fewer for each later edge, none from the
+fourth rising edge, and is then served as usual. This holds in every order
+of release. With ``rst_apb_n`` released before ``rst_core_n``, every access
+until the core reset ends completes with ``apb_pslverr`` and no effect.
+
+Releases 1.0 to 1.2 take the core as out of reset in the first two cycles
+after their APB reset synchronizer releases the bridge. While the core is in
+reset they give the same wait states, because they send such a transfer to
+the core and end it with ``apb_pslverr`` once the reset level arrives, and
+while it is out of reset they add one wait state, at the first edge only. When
 ``rst_core_n`` is released 25 to 70 ns after ``rst_apb_n``, a transfer that
 starts in that window reaches a core still in reset and is answered with
 ``apb_pslverr``, but the core serves it when its reset ends. A write or a push
