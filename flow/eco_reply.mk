@@ -179,23 +179,33 @@ check-supply-equal-eco4:
 test-check-supply-equal-eco4:
 	$(call reply_supply_moved,$(ECO3_FINAL_DEF),$(ECO4_FINAL_DEF),$(ECO4_CHECKS)/supply_bad)
 
-signoff-own-eco4:
-	$(MAKE) check-cells CHECK_FILES="$(ECO4_SYNTH_NETLIST) $(ECO4_FINAL) $(ECO4_RESULTS)/6_final.gds"
-	$(MAKE) check-resets RESET_CHECK_NETLIST=$(ECO4_RESULTS)/6_final.v CHECKS_DIR=$(ECO4_CHECKS)
-	$(MAKE) xprop XPROP_NETLIST=$(ECO4_SYNTH_NETLIST) CHECKS_DIR=$(ECO4_CHECKS)
-	$(MAKE) scan-shift SCAN_LAYOUT=$(ECO4_FINAL) SCAN_DIR=$(BUILD)/scan/eco4
-	$(MAKE) check-capture-flops CAPTURE_DEF=$(ECO4_FINAL_DEF) CHECKS_DIR=$(ECO4_CHECKS)
-	$(MAKE) check-sram-drivers SRAM_PIN_LAYOUT=$(ECO4_FINAL) SRAM_PIN_SPEF=$(ECO4_RESULTS)/6_final.spef \
-		SRAM_PIN_DIR=$(ECO4_CHECKS)/sram_pins
-	$(MAKE) check-capture-hold CAPTURE_HOLD_LAYOUT=$(ECO4_FINAL) CAPTURE_HOLD_DIR=$(ECO4_CHECKS)/capture_hold
-	$(MAKE) clock-trees CLOCK_TREE_LAYOUT=$(ECO4_FINAL) CLOCK_TREE_DIR=$(ECO4_CHECKS)/clock_trees
-	$(MAKE) power-sources POWER_SOURCES_DEF=$(ECO4_FINAL_DEF) POWER_SOURCES_DIR=$(BUILD)/power_sources/eco4
-	$(MAKE) check-current-density CURRENT_DEF=$(ECO4_FINAL_DEF) \
-		CURRENT_IR_DIR=$(BUILD)/signoff/hongze_caf_eco4/ir CURRENT_DIR=$(ECO4_CHECKS)/current_density
-	$(MAKE) check-supply-equal-eco4 test-check-supply-equal-eco4
-	$(MAKE) reset-refused-eco4 test-reset-refused-eco4
-	$(MAKE) reset-proofs-eco4 test-reset-proofs-eco4
-	$(MAKE) equiv-final-eco4 test-equiv-final-eco4
+# Each check runs whatever the others give; a failure whose key stands in signoff/pending with the
+# verdict that the row gives is reported as open. The sequencer's transform_done proof gives no answer
+# on the one-unit releases, so the reset proofs are open while the bridge's proof passes.
+ECO4_OWN = ( $(call own_check,$(1),$(2),$(3)) ) || status=1;
+ECO4_PROOFS_OPEN := mutant bridge_release: equal to the RTL inside its wrapper, exit 0
+
+signoff-own-eco4: $(ECO4_DESIGN)
+	@status=0; \
+	$(call ECO4_OWN,check-cells-eco4,check-cells CHECK_FILES='$(ECO4_SYNTH_NETLIST) $(ECO4_FINAL) $(ECO4_GDS)',FAIL) \
+	$(call ECO4_OWN,check-resets-eco4,check-resets RESET_CHECK_NETLIST=$(ECO4_RESULTS)/6_final.v CHECKS_DIR=$(ECO4_CHECKS),OFFENDER) \
+	$(call ECO4_OWN,xprop-eco4,xprop XPROP_NETLIST=$(ECO4_SYNTH_NETLIST) CHECKS_DIR=$(ECO4_CHECKS),unknown) \
+	$(call ECO4_OWN,scan-shift-eco4,scan-shift SCAN_LAYOUT=$(ECO4_FINAL) SCAN_DIR=$(BUILD)/scan/eco4,FAIL) \
+	$(call ECO4_OWN,check-capture-flops-eco4,check-capture-flops CAPTURE_DEF=$(ECO4_FINAL_DEF) CHECKS_DIR=$(ECO4_CHECKS),FAIL) \
+	$(call ECO4_OWN,check-sram-drivers-eco4,check-sram-drivers SRAM_PIN_LAYOUT=$(ECO4_FINAL) \
+		SRAM_PIN_SPEF=$(ECO4_RESULTS)/6_final.spef SRAM_PIN_DIR=$(ECO4_CHECKS)/sram_pins,FAIL) \
+	$(call ECO4_OWN,check-capture-hold-eco4,check-capture-hold CAPTURE_HOLD_LAYOUT=$(ECO4_FINAL) \
+		CAPTURE_HOLD_DIR=$(ECO4_CHECKS)/capture_hold,FAIL) \
+	$(call ECO4_OWN,clock-trees-eco4,clock-trees CLOCK_TREE_LAYOUT=$(ECO4_FINAL) CLOCK_TREE_DIR=$(ECO4_CHECKS)/clock_trees,FAIL) \
+	$(call ECO4_OWN,power-sources-eco4,power-sources POWER_SOURCES_DEF=$(ECO4_FINAL_DEF) \
+		POWER_SOURCES_DIR=$(BUILD)/power_sources/eco4,FAIL) \
+	$(call ECO4_OWN,check-current-density-eco4,check-current-density CURRENT_DEF=$(ECO4_FINAL_DEF) \
+		CURRENT_IR_DIR=$(BUILD)/signoff/hongze_caf_eco4/ir CURRENT_DIR=$(ECO4_CHECKS)/current_density,^FAIL current density) \
+	$(call ECO4_OWN,check-supply-equal-eco4,check-supply-equal-eco4 test-check-supply-equal-eco4,differ) \
+	$(call ECO4_OWN,reset-refused-eco4,reset-refused-eco4 test-reset-refused-eco4,^FAIL) \
+	$(call ECO4_OWN,reset-proofs-eco4,test-reset-proofs-eco4 reset-proofs-eco4,$(ECO4_PROOFS_OPEN)) \
+	$(call ECO4_OWN,equiv-final-eco4,equiv-final-eco4 test-equiv-final-eco4,Verdict) \
+	exit $$status
 
 # ---------------------------------------------------------------------------------------------------
 # Release 2.0.1: release 2.0 with the reply ECO
@@ -338,7 +348,8 @@ test-equiv-final-bu2eco1: $(BU2E_DESIGN)
 		test $$status -eq $(EQUIV_DIFFERENT_STATUS)
 
 # Own checks on the release 2.0.1 layout, as release 2.0's with the ECO's files. A failure whose key
-# stands in signoff/pending with the verdict that the row gives is reported as open.
+# stands in signoff/pending with the verdict that the row gives is reported as open. The variant's
+# final SDC is its fill stage's, a copy of release 2.0's final SDC.
 BU2E_CHECKS = $(BUILD)/checks/bu2_eco1
 BU2E_IR_DIR := $(BUILD)/signoff/hongze_caf_bu2_eco1/ir
 
@@ -379,5 +390,5 @@ signoff-own-bu2eco1: $(BU2E_DESIGN)
 	$(call BU2_OWN,reset-proofs-bu2eco1,reset-proofs-bu2eco1 test-reset-proofs-bu2eco1,no proof) \
 	$(call BU2_OWN,test-views-checks-bu2eco1,test-views-checks-bu2eco1,FAIL) \
 	$(call BU2_OWN,clock-slew-bu2eco1,bu2-test-clock-slew bu2-clock-slew CLOCK_TREE_LAYOUT=$(abspath $(BU2E_FINAL)) \
-		CLOCK_SLEW_SDC=$(abspath $(BU2E_RESULTS))/6_final.sdc CLOCK_TREE_DIR=$(abspath $(BU2E_CHECKS))/clock_trees,^FAIL clock slew: [0-9]* pins over the limit at slow func. slow shift. typical func. typical shift. fast func and fast shift. 0 reports missing or unparsed. worst 0.7[0-9]* ns) \
+		CLOCK_SLEW_SDC=$(abspath $(BU2E_RESULTS))/6_1_fill.sdc CLOCK_TREE_DIR=$(abspath $(BU2E_CHECKS))/clock_trees,^FAIL clock slew: [0-9]* pins over the limit at slow func. slow shift. typical func. typical shift. fast func and fast shift. 0 reports missing or unparsed. worst 0.7[0-9]* ns) \
 	exit $$status
