@@ -1343,6 +1343,73 @@ with ``repair_design`` (two ``clkbuf_1`` hold cells had driven
 margin of 50% (five capture B ``din0`` nets broke the rule by up to 13% at
 30% in R45).
 
+Functional ECO of releases 1.4 and 2.0.1
+----------------------------------------
+
+Releases 1.4 and 2.0.1 keep the bridge's reply through a core reset
+(Hongze-CAF specification, section APB reset and the bridge). In releases
+1.3 and 2.0 the core half cleared the reply's error bit in its reset branch,
+while the APB half copies it into ``apb_pslverr`` once the synchronized
+acknowledge shows. A core reset that came while the acknowledge was already
+in the APB side's synchronizer therefore completed a refused access as
+OKAY. Every crossing that sign-off takes as qualified was checked for such a
+register: the sample FIFO's words, the bridge's request fields and its read
+data have no reset, so the error bit was the only one. The change lives in
+``eco/apb_reply.patch``, which ``make eco4-source`` applies after the
+patches of releases 1.1 and 1.3, and ``make bu2eco1-source`` after those and
+``eco/bu2_units.patch``. In the RTL the error bit moves into the core half's
+process without reset and loads with the read data. The patch also adds the
+refused accesses met by a core reset to the sign-off bench's ``apb_reset``
+run. The patched RTL is synthesized with the release's script as the
+reference of the equivalence checks (``make eco4-synth``,
+``make bu2eco1-synth``: 40,087 and 50,983 cells); the layouts keep the
+releases' cells.
+
+``flow/eco_apb_reply.tcl`` is the stage for both. It reads the release's
+final database, finds the reply flop and the acknowledge flop by query, and
+checks that the reply flop is a scan flop with a reset and that both resets
+are buffered copies of one synchronized core reset. The flop's ``RESET_B``
+then leaves the core reset net for a new net that a ``conb_1``
+(``u_apb_bridge.eco_reply_reset_off``) holds high, so the flop keeps its
+cell, place, clock and scan links and never clears. The tie cell goes into
+the filler run nearest the reset pin with one site of fill on each side,
+because ``conb_1`` against some cells breaks npc.2, and every start cell is
+locked while the stage runs. Only the core reset net that loses the pin and
+the new tie net lose their wires and are routed again. The detailed router
+ended with no violation and the antenna check found none on both layouts.
+
+================================  =====================  =====================
+Stage figure (R50)                Release 1.4            Release 2.0.1
+================================  =====================  =====================
+Reply flop                        ``sdfrtp_2``           ``sdfrtp_2``
+Core reset net (pins before)      ``net3776`` (12)       ``net4275`` (5)
+Tie cell at (um)                  1,531.80, 546.72       1,516.16, 184.96
+Cells added, fill put back        1 and 1                1 and 3
+Fill removed                      one ``fill_4``         one ``fill_8``
+Nets routed again                 2                      2
+Stage, report and GDS, 8 threads  49 s                   43 s
+================================  =====================  =====================
+
+``make eco4-paths`` and ``make bu2eco1-paths`` read the reply's endpoints on
+the flow's parasitics of both layouts. The reply flop's data and scan
+inputs, ``apb_pslverr``, ``apb_prdata[0]`` and the acknowledge keep their
+slack within 2 ps at the slow and fast corners in both modes (release 1.4:
+``response_error`` D +5.085 ns setup at slow and +0.497 ns hold at fast;
+release 2.0.1: +3.766 and +0.356 ns). The reply flop no longer has a
+recovery or removal check.
+
+Sign-off's frozen check counts one cell added, none removed or moved and
+two nets rerouted on each layout, against the goals of four, none, none and
+eight that the configurations set before their first run. The whole runs
+R51 and R52 ended ``SIGNOFF PASS`` with the releases' setup and hold slack
+(+0.487 and +0.070 ns for release 1.4, +0.404 and +0.086 ns for release
+2.0.1), and the released bridge planted back fails the ``apb_reset`` run.
+The routed netlists prove equal to the patched RTL at all 578 compare
+points, and the released netlists against that RTL end as a difference, at
+the reply. On release 1.4 the sequencer's ``transform_done`` reset proof
+gives no answer, as on release 1.3, and on release 2.0.1 the clock-slew
+check fails on release 2.0's unchanged tree; both are listed.
+
 Open items
 ----------
 

@@ -511,3 +511,63 @@ table give the cause and the fix.
      - n/a
      - 14 min 20 s
      - ``r43_r48_bu2p_first_pass.rst``
+   * - R50
+     - releases 1.0 to 1.3 and 2.0 rebuilt, releases 1.4 and 2.0.1, ``ca0e1b6``
+     - GDS of all, ECO stages, sign-off ``logic`` and ``timing,layout,decks`` groups, views, refused-access runs: pass
+     - +0.487 and +0.404 (sign-off)
+     - 0
+     - +0.070 and +0.086 (sign-off)
+     - 0
+     - 0 (router and DRC)
+     - 1 cell added to each
+     - ``r50_r56_reply_eco.rst``
+   * - R51
+     - release 1.4, ``ca0e1b6``
+     - whole sign-off ``--record``: ``SIGNOFF PASS``, 31 passed
+     - +0.487 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 528,135 um2, 44,897 cells
+     - ``r50_r56_reply_eco.rst``
+   * - R52
+     - release 2.0.1, ``ca0e1b6``
+     - whole sign-off ``--record``: ``SIGNOFF PASS``, 31 passed
+     - +0.404 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 663,640 um2, 57,434 cells
+     - ``r50_r56_reply_eco.rst``
+   * - R53
+     - releases 1.3 and 2.0 as released, with the new bench
+     - sign-off bench alone: the ``apb_reset`` run fails on the refused accesses
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r50_r56_reply_eco.rst``
+   * - R54
+     - releases 1.4 and 2.0.1, ``ca0e1b6``
+     - own checks: pass, two listed (release 1.4's sequencer proof, release 2.0.1's clock slew)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r50_r56_reply_eco.rst``
+   * - R56
+     - CI dry run of ``9e7b149``
+     - ``make ci`` on a clean clone with an empty HOME, at the lowest priority beside the two release runs: passed, nine parts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22 min 32 s
+     - ``r50_r56_reply_eco.rst``

@@ -18,7 +18,10 @@ patch, made as a metal-only ECO on the routed release 1.1. Release 1.3 makes
 the APB bridge wait, after an APB reset, for a sample of the core's reset
 level, made as a functional ECO on the routed release 1.2. Release 2.0 is
 release 1.3's function with two butterfly units, laid out anew on an
-outline of its own. Release 2.1 is release 2.0 on less power, a drop-in
+outline of its own. Releases 1.4 and 2.0.1 are releases 1.3 and 2.0 with
+the APB bridge's reply kept through a core reset, so that a refused access
+always ends with `apb_pslverr`, each made as a functional ECO on the routed
+release it mends. Release 2.1 is release 2.0 on less power, a drop-in
 replacement on the same outline and pins: every SRAM port and the largest
 idle register groups are clock-gated, laid out anew.
 
@@ -29,8 +32,9 @@ The final layout of run R08 (release 1.0): capture memories B (top) and A
 the rows, and the process monitor's keep-out in the north-east corner. Cells
 are shaded by density. The 25 cells of the release 1.1 ECO lie in the
 register area of the spine, the patches of release 1.2 lie on the macros'
-side edges, and the four cells of release 1.3 sit beside the APB bridge on
-the south edge; none shows at this scale.
+side edges, the four cells of release 1.3 sit beside the APB bridge on the
+south edge, and the tie cell of release 1.4 beside the bridge's reply flop,
+550 um north of it; none shows at this scale.
 
 ## Releases
 
@@ -41,17 +45,23 @@ the south edge; none shows at this scale.
 | 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25, R32, R39 |
 | 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26, R32, R39 |
 | 2.0 | `f087267` | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), RTL freeze `7d470d2a0c`, layout of R38 | signed off: `SIGNOFF PASS` in R39 (`--record`, fresh clone) and the release run R40, every own check passing, nothing listed | R27 to R42 |
+| 1.4 | `ca0e1b6` | release 1.3 with the APB bridge's reply kept through a core reset (`eco/apb_reply.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R51 (`--record`); every own check passes but the sequencer's reset proof, which gives no answer as on release 1.3 (listed) | R50 to R56 |
+| 2.0.1 | `ca0e1b6` | release 2.0 with the same ECO on its routed layout | signed off: `SIGNOFF PASS` in R52 (`--record`); every own check passes but release 2.0's clock-slew check, which the unchanged tree fails as in release 2.0 (listed) | R50 to R56 |
 | 2.1 | not released | release 2.0 with `eco/bu2_power.patch` (SRAM port and register-group clock gates), RTL freeze `73a4de7`, layout of R47 | not signed off: `SIGNOFF FAIL` in R47 on the power goals alone (120.21 mW against 118.0); the own clock-slew and abstract checks are listed in `signoff/pending` | R43 to R49 |
 
-All six configurations rebuild from this repository: `make signoff` builds
-release 1.0 to GDS, applies the functional ECO of release 1.1 to a copy of
-its sources and to its routed database, the metal-only ECO of release 1.2 to
-that result and the functional ECO of release 1.3 to release 1.2, lays out
-the derivatives of releases 2.0 and 2.1, and signs off all six. A fresh
-clone's run of all six has not been made yet; R39's ran the first five. The committed `rtl/`, `tb/` and `model/` are those of release
-1.0. Releases 1.1 and 1.2 share one patched copy, and release 1.3 applies
-its own patch after release 1.1's. Releases 1.0 to 1.2 keep the reset fault
-of the APB bridge described below, and stay as released. Every layout stage
+All eight configurations rebuild from this repository: `make signoff`
+builds release 1.0 to GDS, applies the functional ECO of release 1.1 to a
+copy of its sources and to its routed database, the metal-only ECO of
+release 1.2 to that result, the functional ECO of release 1.3 to release 1.2
+and that of release 1.4 to release 1.3, lays out the derivatives of releases
+2.0 and 2.1, applies the functional ECO of release 2.0.1 to release 2.0, and
+signs off all eight. A fresh clone's run of all eight has not been made yet;
+R39's ran the first five. The committed `rtl/`, `tb/` and `model/` are those
+of release 1.0. Releases 1.1 and 1.2 share one patched copy, release 1.3
+applies its own patch after release 1.1's, and release 1.4 one more after
+release 1.3's. Releases 1.0 to 1.2 keep the reset fault of the APB bridge
+described below, releases 1.0 to 1.3, 2.0 and 2.1 the fault of its reply,
+and releases 1.0 to 2.0 stay as released. Every layout stage
 depends on the content of its sources rather than their dates, so a new
 checkout over a finished build redoes nothing. The README's figures for
 release 1.3 come from R22, a fresh clone of commit `4f58be9` that rebuilt
@@ -63,7 +73,12 @@ configurations with one `make signoff` (status 0 in 2 hours 50 minutes,
 every own check and routed-netlist proof passing), and from
 R38, the main build's layout of the same commit, whose final DEF R39
 reproduced byte for byte. The commits after `f087267` change only
-documents, records and the layout picture.
+documents, records and the layout picture up to release 2.1's work. The
+figures of releases 1.4 and 2.0.1 come from R50 to R54, the main build of
+commit `ca0e1b6` on a new machine, which rebuilt releases 1.0 to 1.3 and
+2.0 from the committed scripts with the figures of their release runs
+before the ECO stages ran; the commits after it change CI, the sign-off
+configurations' wording, documents and records.
 
 ## Targets and results, release 1.3
 
@@ -97,6 +112,11 @@ passed, and `signoff/pending` holds no row for it. Its grid is release
 | Read data held 0.20 ns after the macro's clock edge, all corners | margin >= 0 | +0.158 ns (fast corner) | `make check-capture-hold`, R22 (`4f58be9`) |
 | Cells outside the approved list (synthesis, ECO database, GDS) | 0 | 0 | `make check-cells`, R22 (`4f58be9`) |
 | DRC, LVS, antennas | clean | clean | sign-off, R22 (`4f58be9`) |
+
+Cycles per hypothesis, in this table and in those below, are the core cycles
+between the first and last record headers of the sustained workload, with the
+queue kept full, divided by the hypotheses completed between them, so records
+and set-up are included.
 
 Releases 1.0 to 1.2 keep their figures (R12, R15 and R16, again in R22)
 wherever the ECOs do not reach. Release 1.0 has 40,010 synthesized cells and
@@ -148,6 +168,38 @@ full pass R33 stand in the record of R30 to R36.
 | Read data held 0.20 ns after the macro's clock edge, all corners | margin >= 0 | +0.174 ns (fast corner) | `make bu2-check-capture-hold`, R39 (`f087267`) |
 | Hand-off views and their checks | all written and checked | 17 files in the manifest; release 1.0's view checks pass | `make bu2-views`, `make test-views-checks-bu2`, R39 (`f087267`) |
 
+## Targets and results, releases 1.4 and 2.0.1
+
+Releases 1.4 and 2.0.1 are releases 1.3 and 2.0 with `eco/apb_reply.patch`
+after their own patches (`make eco4-source`, `make bu2eco1-source`), made by
+one ECO stage on each routed release (`make eco4-layout`,
+`make bu2eco1-layout`). Both are signed off: the whole sign-off runs of
+`signoff/hongze_caf_eco4.toml` and `signoff/hongze_caf_bu2_eco1.toml` with
+`--record` ended `SIGNOFF PASS` in R51 and R52 at commit `ca0e1b6`. Every
+figure that the ECO does not reach is the mended release's, and the runs
+gave them again: setup, hold, power, IR drop and clock trees equal release
+1.3's (R22) and release 2.0's (R39).
+
+| Target (specification) | Limit | Release 1.4 | Release 2.0.1 | Source |
+|---|---|---|---|---|
+| Refused access met by a core reset, sign-off bench, 0 to 200 ns in 4 ns steps | completes once with `apb_pslverr` | 204 trials, all pass | 204 trials, all pass | sign-off bench, R51, R52 |
+| The same in the reset-window bench, 2 ns steps, every 1 ns phase of the core clock | as above | 1,212 trials, all pass; release 1.3's bridge fails 226 | 1,212 trials, all pass; release 2.0's bridge fails 226 | `make reset-refused-eco4`, `reset-refused-bu2eco1` and their `test-` targets, R50 |
+| Released bridge planted back | the `apb_reset` run fails | fails (`refused write to ID met by a core reset at 64 ns: completed without pslverr`) | fails, the same line | sign-off faults, R51, R52 |
+| Core clock, setup at ss, 5% OCV, 3% uncertainty | slack >= 0 | +0.487 ns | +0.404 ns | sign-off, R51, R52 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.070 ns | +0.086 ns | sign-off, R51, R52 |
+| Cycles per hypothesis | 12,600 and 7,600 | 12,557 | 7,445 | sign-off bench, R51, R52 |
+| ECO: cells added, removed, moved (sign-off, no fill) | 4, 0, 0 | 1 (a tie cell), 0, 0 | 1, 0, 0 | sign-off frozen and goals, R51, R52 |
+| ECO: nets rerouted | 8 | 2 | 2 | sign-off frozen and goals, R51, R52 |
+| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged | unchanged | sign-off frozen, R51, R52 |
+| ECO: LEF abstract and supply nets | the mended release's | byte for byte and line for line equal | equal | `make eco4-views`, `bu2eco1-views`, `check-supply-equal-*`, R50 |
+| Routed netlist against the RTL, equivalence tool | every point proved | 578 of 578; release 1.3's netlist differs at the reply | 578 of 578; release 2.0's netlist differs | `make equiv-final-eco4`, `equiv-final-bu2eco1` and their `test-` targets, R54 |
+| Reset proofs of the sequencer and the bridge | exit 0, bad inputs a difference | bridge proved; sequencer's `transform_done` no answer, as release 1.3 (listed) | both proved | `make reset-proofs-eco4`, `reset-proofs-bu2eco1`, R54 |
+| Every other own check of the mended release (cells, resets, four-state run, scan shift, capture flops and hold, SRAM pins, clock trees, feed points, current density, supply nets equal; for release 2.0.1 also the grid, I/O bench and view checks) | pass | pass | pass, but release 2.0's clock-slew check (listed) | `make signoff-own-eco4`, `signoff-own-bu2eco1`, R54 |
+| Line and branch coverage, mutants | the command's bars | 99.82%, 99.09%; 93.3% and 90% of the control draw | 99.82%, 99.10%; 93.3% and 85% | sign-off, R51, R52 |
+| Synthesized cells of the patched RTL (the equivalence reference) | about 38,000 | 40,087 | 50,983 | sign-off, R51, R52 |
+| Power on the sustained workload | | 112.3 mW | 137.6 mW | sign-off, R51, R52 |
+| DRC, LVS, antennas, router | clean | clean | clean | sign-off, R51, R52 |
+
 ## Targets and results, release 2.1
 
 Release 2.1 is release 2.0's copy with `eco/bu2_power.patch` after it
@@ -158,7 +210,8 @@ off: the whole sign-off run of `signoff/hongze_caf_bu2_power.toml` with
 `SIGNOFF FAIL` with 28 checks passed and the power goals missed, and two own
 checks are listed. The layout is shown in
 [doc/layout_bu2p.png](doc/layout_bu2p.png). A fresh clone's `make signoff`
-of all six configurations has not been run.
+of all eight configurations has not been run. Its work is deferred, and its
+RTL carries release 2.0's bridge without the reply mend of release 2.0.1.
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
@@ -205,7 +258,7 @@ Closed:
 - Full RTL at the chosen size, frozen at commit `fdb5859` (release 1.0).
   The outline is fixed at 2,721.82 x 1,944.80 um.
 - Flow from synthesis to GDS with scan, three clock trees, zero router and
-  DRC violations, and the hand-off views of all five releases with their
+  DRC violations, and the hand-off views of all eight releases with their
   manifests (`make views`).
 - Release 1.0: signed off (R08, R09, R10).
 - Release 1.1: the patch (`eco/search_idle.patch`), its synthesis, the
@@ -283,12 +336,50 @@ Closed:
   LVS passing at sign-off; its hand-off views (`make views`); and CI with
   it as the design under work (R48). The design-review rows PR-01 and PR-04
   are closed.
+- Releases 1.4 and 2.0.1: the patch (`eco/apb_reply.patch`: the bridge's
+  reply without reset, the sign-off bench's refused accesses met by a core
+  reset), its synthesis for one and two units, one scripted ECO stage for
+  both routed releases (`flow/eco_apb_reply.tcl`), their sign-off
+  configurations with the released bridge planted back as a fault, the
+  before-and-after slack of the reply's paths (`make eco4-paths`,
+  `make bu2eco1-paths`), the reset-window bench's refused run with the
+  released bridges as bad inputs, and the own checks on both layouts with
+  the supply nets held to the mended release's (`make signoff-own-eco4`,
+  `make signoff-own-bu2eco1`).
+- The reasons of the three qualified crossings in every sign-off
+  configuration say that each crossing's data is loaded on the edge that
+  moves its qualifier and held until the qualifier returns.
 - The clock-slew report is a check of every clock-tree pin at three corners
   and both modes against the final SDC's clock-path limit (`make
   bu2-clock-slew`, `make bu2p-clock-slew`), seen failing on three bad
   inputs; releases 1.0 to 1.3 state no such limit.
 
 Open and weaknesses:
+- Releases 1.0 to 1.3, 2.0 and 2.1 clear the APB bridge's reply error bit
+  with the core reset, so a refused access that the core answered just
+  before `rst_core_n` asserts can complete without `apb_pslverr`, and a
+  push refused for a full queue then reads as accepted (from 60 to 156 ns
+  after the setup phase at the 12 ns and 20 ns clocks, R53). Releases 1.4
+  and 2.0.1 mend it. Release 2.1's frozen RTL carries release 2.0's bridge,
+  so its patch must take the mend before it is released.
+- In every release an accepted transfer that the core answered just before
+  a core reset can complete with `apb_pslverr` when the reset clears the
+  acknowledge before the APB side sees it; the specification states this
+  outcome (section Resets), and the reset clears whatever the transfer did.
+- The refused-access sweeps try one core clock phase for each delay and
+  kind in the sign-off bench (4 ns steps) and sample delay against phase in
+  the reset-window bench (2 ns steps, three rounds), so a window narrower
+  than a step at one phase could be missed. Each covers one case of each
+  refusal (a write to `ID`, a `COMMAND` of 3, a read of 0x018, a push to a
+  full queue), with no APB reset during the sweep, and a second completion
+  more than four `clk_apb` cycles after the reset would be taken as the
+  next transfer's. The sign-off bench ran in Verilator with seed 6 only.
+- Release 1.4: the sequencer's `transform_done` reset proof gives no answer,
+  as on releases 1.0 and 1.3, whose sequencer it keeps; the bridge's proof
+  passes. Listed (`reset-proofs-eco4`).
+- Release 2.0.1 keeps release 2.0's clock trees and fails release 2.0's own
+  clock-slew check in the same way (642 pins over 0.18 ns at the slow
+  corner). Listed (`clock-slew-bu2eco1`).
 - Release 2.1 is not signed off. Its power on the sustained workload is
   120.21 mW against the goal of 118.0 mW (energy 10,740 against 10,543 nJ a
   hypothesis) in R47. The port gates took the macros' view from 31.3 to
@@ -356,9 +447,12 @@ Open and weaknesses:
   one that the netlist shows to carry the mutant, not a compare shared
   between lanes. The four survivors of releases 1.0 to 1.3 survive too,
   with the same arguments.
-- CI took 15 minutes 22 seconds on a clean clone (R48), with release 2.1 as
-  the design under work; its bench and its coverage and mutants run in two
-  sign-off calls side by side, and release 2.0 keeps its lock and design.
+- CI took 22 minutes 32 seconds on a clean clone (R56) at the lowest
+  priority beside two sign-off runs, above the 20 minutes aimed at; on an
+  idle machine it has not been timed since the refused-access part was
+  added (R49: 14 minutes 20 seconds). Release 2.1's bench and its coverage
+  and mutants run in two sign-off calls side by side, and releases 1.3 and
+  2.0 keep their lock and design.
 - Release 2.0: a gate of the placed netlist changed from AND to OR ended
   without an answer within the 600 s budget on three gates tried (R34), so
   the placed-netlist proof is seen to fail on release 1.3's one-unit RTL
@@ -430,49 +524,58 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs eight parts side by side. The first runs release 1.0's model
+It runs nine parts side by side. The first runs release 1.0's model
 tests, the I/O unit testbench against its known misses, the reset-window
 bench with its mutant copies, the overlap test and the bad inputs of the
 reset proofs, and the sign-off command's `lock,design,bench`. The second
 runs the patched copy of release 1.1 with its model tests, the I/O bench
 and the function checks of its configuration (`lock,design,bench`), the lock
 of release 1.2's configuration, and the patched copy of release 1.3 with its
-overlap test (no listed miss); the third runs release 1.3's
-`lock,design,bench`. The fourth runs release 2.0's cheap function checks
+overlap test (no listed miss); the third runs release 1.3's `lock,design`,
+since its RTL and bench are frozen and its bench runs in `make signoff`. The
+fourth runs the refused-access run of the reset-window bench on releases
+1.4 and 2.0.1 and on the released bridges of 1.3 and 2.0, which must fail
+it, release 2.0.1's `lock,design` and release 1.4's `lock,design,bench`. The
+fifth runs release 2.0's cheap function checks
 (model tests, overlap test, the proof of its surviving mutant, the I/O
 bench and the bad inputs of its reset proofs) and its `lock,design`; its
 bench, coverage and mutants run in `make signoff`. The other four run
-release 2.1, the design under work: its patch check, model tests, overlap
+release 2.1, whose work is deferred: its patch check, model tests, overlap
 test, I/O bench, port-clock bench and the bad inputs of its reset proofs
 with `lock,design,bench`; its coverage and mutants in a sign-off call of
 their own; its synthesis, the flow through placement with the placed-design
 checks, the proof of the placed netlist with its bad input (release 2.0's
 RTL, which must differ), the early sign-off on the placed DEF and the own
-checks on the placed layout; and its reset proofs. CI passed in 14 minutes
-20 seconds on a clean clone with an empty HOME at commit `56dc086` (R49),
-and in 15 minutes 22 seconds at `0349c92` (R48) while a sign-off run shared
-the machine (R42, with release 2.0 under work:
-27 minutes 25 seconds).
+checks on the placed layout; and its reset proofs. CI passed in 22 minutes
+32 seconds on a clean clone with an empty HOME at commit `9e7b149` (R56),
+run at the lowest priority while two sign-off runs shared the machine; it passed in 14 minutes 20 seconds at `56dc086` (R49) on an idle
+machine, before the refused-access part was added.
 
 `make signoff` rebuilds release 1.0 to GDS, applies the functional ECO of
 release 1.1 (`make eco`: patched copy, synthesis and the ECO stage), the
-metal-only ECO of release 1.2 (`make eco2-layout`) and the functional ECO of
-release 1.3 (`make eco3`), lays out the derivative of release 2.0 to GDS
-(`make bu2-layout`) and release 2.1 (`make bu2p-layout`), writes the hand-off views of the six releases
-(`build/handoff/`, `build/handoff_eco/`, `build/handoff_eco2/`,
-`build/handoff_eco3/`, after comparing each abstract with the one before,
-`build/handoff_bu2/` and `build/handoff_bu2p/`, which also hold the final
-DEF, the scan chains and the feed points), then runs the whole sign-off on
-the six configurations (`signoff/hongze_caf.toml`,
-`signoff/hongze_caf_eco1.toml` to `signoff/hongze_caf_eco3.toml`,
-`signoff/hongze_caf_bu2.toml` and `signoff/hongze_caf_bu2_power.toml`), two
-side by side, the own checks on the six final layouts (`make
-signoff-own-bu2` and `make signoff-own-bu2p` for the derivatives, with
-their I/O bench, reset proofs, view checks and clock-slew check, and for
-release 2.1 the port-clock bench, the clock-gate count and the abstract held
-to release 2.0's) and the proof of each routed netlist against its RTL
-(`make equiv-final`, and `make bu2-equiv-final-base` among the derivative's
-own checks). It fails if any of them fails. A new checkout over a
+metal-only ECO of release 1.2 (`make eco2-layout`) and the functional ECOs
+of releases 1.3 and 1.4 (`make eco3`, `make eco4`), lays out the derivative
+of release 2.0 to GDS (`make bu2-layout`) with the functional ECO of
+release 2.0.1 on it (`make bu2eco1`) and release 2.1 (`make bu2p-layout`),
+writes the hand-off views of the eight releases (`build/handoff/`,
+`build/handoff_eco/`, `build/handoff_eco2/`, `build/handoff_eco3/`,
+`build/handoff_eco4/`, after comparing each abstract with the one before,
+`build/handoff_bu2/`, `build/handoff_bu2_eco1/` and `build/handoff_bu2p/`,
+which also hold the final DEF, the scan chains and the feed points), then
+runs the whole sign-off on the eight configurations
+(`signoff/hongze_caf.toml`, `signoff/hongze_caf_eco1.toml` to
+`signoff/hongze_caf_eco4.toml`, `signoff/hongze_caf_bu2.toml`,
+`signoff/hongze_caf_bu2_eco1.toml` and
+`signoff/hongze_caf_bu2_power.toml`), two side by side, the own checks on
+the eight final layouts (`make signoff-own-bu2`, `make signoff-own-bu2eco1`
+and `make signoff-own-bu2p` for the derivatives, with their I/O bench,
+reset proofs, view checks and clock-slew check, for release 2.1 the
+port-clock bench, the clock-gate count and the abstract held to release
+2.0's, and for releases 1.4 and 2.0.1 the refused-access run, the supply
+nets held to the mended release's and their reset proofs) and the proof of
+each routed netlist against its RTL (`make equiv-final`, and
+`make bu2-equiv-final-base`, `make equiv-final-eco4` and
+`make equiv-final-bu2eco1` among the own checks). It fails if any of them fails. A new checkout over a
 finished build redoes no stage, because each stage depends on stamps of its
 sources' content under `build/content/`; `make adopt-build` takes over a
 build made without them. `make signoff SIGNOFF_ARGS=--record` also
@@ -493,7 +596,13 @@ records each run's figures in `runs/signoff.csv`. `make reset-proofs`,
 for release 2.1 `make bu2p-source`, `make bu2p-layout`, `make
 bu2p-clock-slew`, `make bu2p-clock-trees`, `make check-abstract-bu2p`,
 `make clock-gates-bu2p`, `make sram-port-clocks-bu2p`, `make
-signoff-own-bu2p` and any other target as `make bu2p-TARGET`.
+signoff-own-bu2p` and any other target as `make bu2p-TARGET`, and for
+releases 1.4 and 2.0.1 `make eco4-source`, `make eco4-synth`,
+`make eco4-layout`, `make eco4-paths`, `make eco4-views`,
+`make reset-refused-eco4`, `make signoff-own-eco4`, `make bu2eco1-source`,
+`make bu2eco1-synth`, `make bu2eco1-layout`, `make bu2eco1-paths`,
+`make bu2eco1-views`, `make reset-refused-bu2eco1` and
+`make signoff-own-bu2eco1`.
 
 The project needs the `signoff` command, the sky130A PDK in `$PDK_ROOT`,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout with its Python
@@ -507,11 +616,11 @@ names with their versions and the step each one runs.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
 | `tb/` | top-level testbench and quiet SRAM models for simulation (release 1.0) |
-| `eco/` | the patches of releases 1.1 and 1.3 to RTL, testbench, model and unit bench (release 1.2 changes only the layout), and release 2.0's size patch |
+| `eco/` | the patches of releases 1.1, 1.3 and 1.4 (also 2.0.1) to RTL, testbench, model and unit bench (release 1.2 changes only the layout), release 2.0's size patch and release 2.1's clock gates |
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | generated cases, unit testbenches, proof wrappers, own checks' bad inputs |
 | `constraints/` | the SDC for both modes |
-| `flow/` | flow settings, hook scripts, the ECO stages of releases 1.1 to 1.3, release 2.0's settings, grid step, clock trunk and branch balancing (`flow/bu2/`), and the make includes |
+| `flow/` | flow settings, hook scripts, the ECO stages of releases 1.1 to 1.4 and 2.0.1, release 2.0's settings, grid step, clock trunk and branch balancing (`flow/bu2/`), and the make includes |
 | `scripts/` | floorplan generator, approved cell list, own checks |
 | `signoff/` | sign-off configurations of the four releases and of release 2.0, locked limits, feed points, pending list |
 | `doc/` | specification, interface, design review, implementation, integration |
