@@ -1,5 +1,5 @@
 R50 to R56: functional ECO of the APB bridge's reply on releases 1.3 and 2.0
-===========================================================================
+============================================================================
 
 Releases 1.4 and 2.0.1 keep the APB bridge's reply through a core reset.
 R50 is the main build of commit ``ca0e1b6`` on a new machine: releases 1.0
@@ -89,20 +89,20 @@ The rebuilt releases gave their release runs' figures before the ECO
 (release 1.3: setup +0.487 ns, hold +0.070 ns, 112.3 mW; release 2.0:
 +0.404 ns, +0.086 ns, 137.59 mW), and the ECO moves none of them.
 
-=============================================  ==================  ==================
-Figure                                         R51, release 1.4    R52, release 2.0.1
-=============================================  ==================  ==================
-Verdict                                        ``SIGNOFF PASS``,   ``SIGNOFF PASS``,
-                                               31 passed           31 passed
-Setup at ss, hold at ff (ns)                   +0.487, +0.070      +0.404, +0.086
-Cells added, removed, moved; nets rerouted     1, 0, 0; 2          1, 0, 0; 2
-Cycles per hypothesis                          12,557              7,445
-Coverage, lines and branches                   99.82%, 99.09%      99.82%, 99.10%
-Mutants killed, all and control draw           93.3%, 90%          93.3%, 85%
-Power, IR drop                                 112.3 mW, 0.28%     137.6 mW, 0.36%
-Released bridge planted back                   ``apb_reset`` fails ``apb_reset`` fails
-Run time                                       6,102 s             6,309 s
-=============================================  ==================  ==================
+=============================================  ====================  ====================
+Figure                                         R51, release 1.4      R52, release 2.0.1
+=============================================  ====================  ====================
+Verdict                                        ``SIGNOFF PASS``,     ``SIGNOFF PASS``,
+                                               31 passed             31 passed
+Setup at ss, hold at ff (ns)                   +0.487, +0.070        +0.404, +0.086
+Cells added, removed, moved; nets rerouted     1, 0, 0; 2            1, 0, 0; 2
+Cycles per hypothesis                          12,557                7,445
+Coverage, lines and branches                   99.82%, 99.09%        99.82%, 99.10%
+Mutants killed, all and control draw           93.3%, 90%            93.3%, 85%
+Power, IR drop                                 112.3 mW, 0.28%       137.6 mW, 0.36%
+Released bridge planted back                   ``apb_reset`` fails   ``apb_reset`` fails
+Run time                                       6,102 s               6,309 s
+=============================================  ====================  ====================
 
 The surviving mutants are the four of release 1.3 in R51 and those of
 release 2.0 in R52, with the same arguments. The synthesis of the patched
