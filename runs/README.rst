@@ -561,6 +561,16 @@ table give the cause and the fix.
      - n/a
      - n/a
      - ``r50_r56_reply_eco.rst``
+   * - R55
+     - releases 1.4 and 2.0.1, ``12aa246`` (the design of ``ca0e1b6``)
+     - ``signoff run --release`` of both: ``SIGNOFF PASS``
+     - +0.487 and +0.404 (sign-off)
+     - 0
+     - +0.070 and +0.086 (sign-off)
+     - 0
+     - 0
+     - as R51 and R52
+     - ``r50_r56_reply_eco.rst``
    * - R56
      - CI dry run of ``9e7b149``
      - ``make ci`` on a clean clone with an empty HOME, at the lowest priority beside the two release runs: passed, nine parts

@@ -123,6 +123,12 @@ equal to the patched RTL at 578 of 578 points, and the released netlists
 against the same RTL end as a difference at the reply. The LEF abstracts are
 byte for byte the releases', the supply nets line for line.
 
+R55, the release runs: ``signoff run --release`` of both configurations on
+the same build, side by side on six threads each, ended ``SIGNOFF PASS``
+with nothing open or not run (32 passed in 6,281 s for release 1.4,
+32 passed in 6,283 s for release 2.0.1), and their record checks found the
+figures within 2% of R51's and R52's.
+
 R56, the CI dry run: a clean clone of ``9e7b149`` with an empty HOME
 passed all nine parts in 22 min 32 s, at the lowest priority while the two
 release runs used twelve threads. The new part runs the refused-access run

@@ -45,8 +45,8 @@ south edge, and the tie cell of release 1.4 beside the bridge's reply flop,
 | 1.2 | `27b85f7` | release 1.1 with two via4 cuts and a met5 patch at each of the 464 macro supply crossings, on its routed layout | signed off: `SIGNOFF PASS` in R15, R16, R22 and the release runs R19 and R25, every own check passing, nothing listed | R15, R16, R19, R22, R25, R32, R39 |
 | 1.3 | `4f58be9` | release 1.2 with the APB bridge's settle register (`eco/apb_settle.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R22 and the release run R26, every own check passing, nothing listed | R20, R21, R22, R26, R32, R39 |
 | 2.0 | `f087267` | release 1.3's function with two butterfly units (`eco/bu2_units.patch`), RTL freeze `7d470d2a0c`, layout of R38 | signed off: `SIGNOFF PASS` in R39 (`--record`, fresh clone) and the release run R40, every own check passing, nothing listed | R27 to R42 |
-| 1.4 | `ca0e1b6` | release 1.3 with the APB bridge's reply kept through a core reset (`eco/apb_reply.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R51 (`--record`); every own check passes but the sequencer's reset proof, which gives no answer as on release 1.3 (listed) | R50 to R56 |
-| 2.0.1 | `ca0e1b6` | release 2.0 with the same ECO on its routed layout | signed off: `SIGNOFF PASS` in R52 (`--record`); every own check passes but release 2.0's clock-slew check, which the unchanged tree fails as in release 2.0 (listed) | R50 to R56 |
+| 1.4 | `ca0e1b6` | release 1.3 with the APB bridge's reply kept through a core reset (`eco/apb_reply.patch`) on its routed layout | signed off: `SIGNOFF PASS` in R51 (`--record`) and the release run R55 (`--release`); every own check passes but the sequencer's reset proof, which gives no answer as on release 1.3 (listed) | R50 to R56 |
+| 2.0.1 | `ca0e1b6` | release 2.0 with the same ECO on its routed layout | signed off: `SIGNOFF PASS` in R52 (`--record`) and the release run R55 (`--release`); every own check passes but release 2.0's clock-slew check, which the unchanged tree fails as in release 2.0 (listed) | R50 to R56 |
 | 2.1 | not released | release 2.0 with `eco/bu2_power.patch` (SRAM port and register-group clock gates), RTL freeze `73a4de7`, layout of R47 | not signed off: `SIGNOFF FAIL` in R47 on the power goals alone (120.21 mW against 118.0); the own clock-slew and abstract checks are listed in `signoff/pending` | R43 to R49 |
 
 All eight configurations rebuild from this repository: `make signoff`
@@ -74,7 +74,7 @@ every own check and routed-netlist proof passing), and from
 R38, the main build's layout of the same commit, whose final DEF R39
 reproduced byte for byte. The commits after `f087267` change only
 documents, records and the layout picture up to release 2.1's work. The
-figures of releases 1.4 and 2.0.1 come from R50 to R54, the main build of
+figures of releases 1.4 and 2.0.1 come from R50 to R55, the main build of
 commit `ca0e1b6` on a new machine, which rebuilt releases 1.0 to 1.3 and
 2.0 from the committed scripts with the figures of their release runs
 before the ECO stages ran; the commits after it change CI, the sign-off
@@ -175,7 +175,9 @@ after their own patches (`make eco4-source`, `make bu2eco1-source`), made by
 one ECO stage on each routed release (`make eco4-layout`,
 `make bu2eco1-layout`). Both are signed off: the whole sign-off runs of
 `signoff/hongze_caf_eco4.toml` and `signoff/hongze_caf_bu2_eco1.toml` with
-`--record` ended `SIGNOFF PASS` in R51 and R52 at commit `ca0e1b6`. Every
+`--record` ended `SIGNOFF PASS` in R51 and R52 at commit `ca0e1b6`, and the
+release runs R55 (`--release`) on the same build ended `SIGNOFF PASS` with
+nothing open or not run. Every
 figure that the ECO does not reach is the mended release's, and the runs
 gave them again: setup, hold, power, IR drop and clock trees equal release
 1.3's (R22) and release 2.0's (R39).
